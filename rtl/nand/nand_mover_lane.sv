@@ -54,6 +54,7 @@ module nand_mover_lane
 
   logic        active;
   logic        mode_program;
+  tag_t        page_slot;
   logic [31:0] expected;
   logic [1:0]  full;
   logic [1:0]  full_set, full_clear;
@@ -69,7 +70,6 @@ module nand_mover_lane
   logic [31:0] low_word;
   logic        low_held;
   logic        stored_seen;
-  logic [31:0] stored_crc;
 
   // out of the staging buffer: to the die (program) or sdram writes (read)
   logic [3:0]  out_burst;
@@ -79,8 +79,8 @@ module nand_mover_lane
   logic        out_requested;
   logic [1:0]  out_pending;
   logic [2:0]  queue_count;
-  logic [63:0] queue [4];
   logic [1:0]  queue_head;
+  logic [63:0] queue_word;
   logic        queue_pop;
   logic        high_next;
   logic        crc_entry_sent;
@@ -89,10 +89,11 @@ module nand_mover_lane
   logic [31:0] crc, crc_next;
   logic        erased;
   logic        crc_take;
-  logic [63:0] crc_data;
+  logic [31:0] crc_data;
   logic        crc_last;
   logic        crc_finish;
   logic        crc_known;
+  logic        crc_match;
 
   assign busy = active;
 
@@ -108,8 +109,18 @@ module nand_mover_lane
   assign stage_waddr = {in_half, in_word};
   assign stage_wdata = in_data;
 
-  // the crc runs one cycle behind the staging writes
+  // the crc runs over the 32-bit words to or from the die, one cycle behind them
+  logic data_push, data_take;
+
+  assign data_push = mode_program && fifo_wvalid && fifo_wready && queue_count != 0;
+  assign data_take = !mode_program && fifo_rvalid && fifo_rready && !in_burst[3];
+
   nand_crc32c u_crc (.crc(crc), .data(crc_data), .next(crc_next));
+
+  // expected holds the command's crc on a program and the stored crc on a read; the crc
+  // stands still from the verdict or result on, so the result is read from it directly
+  assign crc_match  = ~crc == expected;
+  assign result_crc = !mode_program && erased && &expected ? ERASED_PAGE_CRC : ~crc;
 
   // requests: program reads a burst into a free half, read writes a full half out
   logic out_ready_half;
@@ -122,7 +133,7 @@ module nand_mover_lane
     req_valid = 1'b0;
     req_write = !mode_program;
     req_burst = mode_program ? in_burst[2:0] : out_burst[2:0];
-    req_slot  = slot;
+    req_slot  = page_slot;
     if (mode_program) req_valid = in_open && !in_outstanding;
     else              req_valid = out_ready_half && !out_requested && !out_skip;
   end
@@ -135,15 +146,22 @@ module nand_mover_lane
                        queue_count + 3'(out_pending[0]) + 3'(out_pending[1]) < 3'd3;
   assign stage_raddr = {out_burst[0], out_issued[5:0]};
 
-  // the spare bytes take the crc computed here, known by then from the verdict
+  // the spare bytes take the crc of the words sent, once its verdict is out
   assign fifo_wvalid = active && mode_program &&
                        (queue_count != 0 || (out_burst == 4'd8 && !crc_entry_sent && crc_known));
-  assign fifo_wdata  = queue_count != 0 ? (high_next ? queue[queue_head][63:32] : queue[queue_head][31:0]) :
-                                         result_crc;
+  assign fifo_wdata  = queue_count != 0 ? (high_next ? queue_word[63:32] : queue_word[31:0]) : ~crc;
   assign wr_valid    = active && !mode_program && queue_count != 0;
-  assign wr_data     = queue[queue_head];
+  assign wr_data     = queue_word;
   assign queue_pop   = queue_count != 0 &&
                        (mode_program ? (fifo_wvalid && fifo_wready && high_next) : (wr_valid && wr_ready));
+
+  // the queue sits in distributed memory, read at its head
+  logic [63:0] queue [4];
+
+  always_ff @(posedge clk)
+    if (active && out_pending[1]) queue[2'(queue_head + 2'(queue_count))] <= stage_qq;
+
+  assign queue_word = queue[queue_head];
 
   always_comb begin
     full_set   = '0;
@@ -158,6 +176,7 @@ module nand_mover_lane
     if (!rst_n) begin
       active         <= 1'b0;
       mode_program   <= 1'b0;
+      page_slot      <= '0;
       expected       <= '0;
       full           <= '0;
       in_burst       <= '0;
@@ -166,7 +185,6 @@ module nand_mover_lane
       low_word       <= '0;
       low_held       <= 1'b0;
       stored_seen    <= 1'b0;
-      stored_crc     <= '0;
       out_burst      <= '0;
       out_issued     <= '0;
       out_sent       <= '0;
@@ -174,7 +192,6 @@ module nand_mover_lane
       out_pending    <= '0;
       queue_count    <= '0;
       queue_head     <= '0;
-      queue          <= '{default: '0};
       high_next      <= 1'b0;
       crc_entry_sent <= 1'b0;
       acks           <= '0;
@@ -189,14 +206,15 @@ module nand_mover_lane
       crc_ok         <= 1'b0;
       result         <= 1'b0;
       status         <= DST_OK;
-      result_crc     <= '0;
     end else begin
       verdict <= 1'b0;
       result  <= 1'b0;
 
+      // the channel offers the slot and the crc only with start
       if (start && !active) begin
         active         <= 1'b1;
         mode_program   <= program_page;
+        page_slot      <= slot;
         expected       <= expected_crc;
         full           <= '0;
         in_burst       <= '0;
@@ -225,16 +243,16 @@ module nand_mover_lane
         if (!mode_program && fifo_rvalid && fifo_rready) begin
           if (in_burst == 4'd8) begin
             stored_seen <= 1'b1;
-            stored_crc  <= fifo_rdata;
+            expected    <= fifo_rdata;
           end else if (!low_held) begin
             low_held <= 1'b1;
             low_word <= fifo_rdata;
           end else
             low_held <= 1'b0;
         end
-        crc_take   <= in_take;
-        crc_data   <= in_data;
-        crc_last   <= in_take && mode_program && in_word == 6'd63 && in_burst == 4'd7;
+        crc_take   <= data_push || data_take;
+        crc_data   <= mode_program ? fifo_wdata : fifo_rdata;
+        crc_last   <= data_push && high_next && out_burst == 4'd7 && out_sent == 7'd63;
         crc_finish <= crc_last;
         if (crc_take) begin
           crc    <= crc_next;
@@ -243,8 +261,7 @@ module nand_mover_lane
         if (crc_finish) begin
           crc_known  <= 1'b1;
           verdict    <= 1'b1;
-          crc_ok     <= ~crc == expected;
-          result_crc <= ~crc;
+          crc_ok     <= crc_match;
         end
         if (in_take) begin
           in_word <= in_word + 1'b1;
@@ -257,7 +274,6 @@ module nand_mover_lane
         if (req_valid && req_ready && !mode_program) out_requested <= 1'b1;
         out_pending <= {out_pending[0], stage_re};
         if (stage_re) out_issued <= out_issued + 1'b1;
-        if (out_pending[1]) queue[2'(queue_head + 2'(queue_count))] <= stage_qq;
         if (queue_pop) queue_head <= queue_head + 1'b1;
         queue_count <= queue_count + 3'(out_pending[1]) - 3'(queue_pop);
         if (mode_program && fifo_wvalid && fifo_wready) begin
@@ -279,10 +295,9 @@ module nand_mover_lane
         end else if (stored_seen && acks == 4'd8 && !crc_take) begin
           active     <= 1'b0;
           result     <= 1'b1;
-          result_crc <= erased && &stored_crc ? ERASED_PAGE_CRC : ~crc;
-          if (erased && &stored_crc) status <= DST_ERASED;
-          else if (~crc == stored_crc) status <= DST_OK;
-          else                         status <= DST_CRC_ERROR;
+          if (erased && &expected) status <= DST_ERASED;
+          else if (crc_match)      status <= DST_OK;
+          else                     status <= DST_CRC_ERROR;
         end
       end
     end

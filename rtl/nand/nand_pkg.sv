@@ -52,13 +52,14 @@ package nand_pkg;
   localparam int STATUS_FAIL = 0;
   localparam int STATUS_RDY  = 6;
 
-  // crc-32c of one 64-bit word as a xor mask per result bit over {data, crc}
-  function automatic logic [95:0] crc32c_mask(logic [4:0] bit_index);
-    logic [95:0] mask;
+  // crc-32c of one 32-bit word as a xor mask per result bit over crc ^ data; the step is
+  // linear in crc ^ data, so a column is the package's word step with that bit alone in the
+  // word's second half and a zero crc
+  function automatic logic [31:0] crc32c_mask(logic [4:0] bit_index);
+    logic [31:0] mask;
     logic [31:0] result;
-    for (int j = 0; j < 96; j++) begin
-      if (j < 32) result = crc32c_word(32'd1 << j, 64'd0);
-      else        result = crc32c_word(32'd0, 64'd1 << (j - 32));
+    for (int j = 0; j < 32; j++) begin
+      result  = crc32c_word(32'd0, {32'd1 << j, 32'd0});
       mask[j] = result[bit_index];
     end
     return mask;

@@ -275,6 +275,12 @@ module tb_nand;
     if (bad != 0) fail($sformatf("slot %0d and slot %0d differ in %0d words", a, b, bad));
   endfunction
 
+  task automatic core_reset_pulse();
+    @(negedge core_clk) core_rst_n = 1'b0;
+    repeat (5) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic wait_us(real us);
     #(us * 1000.0);
   endtask
@@ -374,6 +380,17 @@ module tb_nand;
     compare_slots(20, 40);
     $display("%0t: interleaved programs and reads done", $time);
 
+    // the other die's polls fall while the first page is read out, which must still land
+    // in the first tag's slot
+    issue(0, 54, 0, DOP_READ, 24'h001000, 32'h0);
+    wait_us(25.0);
+    issue(0, 55, 1, DOP_READ, 24'h001001, 32'h0);
+    expect_done(54, DST_OK, crc_c[0], 1'b1, 200.0);
+    expect_done(55, DST_OK, crc_c[1], 1'b1, 200.0);
+    compare_slots(10, 54);
+    compare_slots(11, 55);
+    $display("%0t: read beside polls done", $time);
+
     // erase
     issue(0, 50, 0, DOP_ERASE, 24'h000100, 32'h0);
     expect_done(50, DST_OK, 32'h0, 1'b1, 400.0);
@@ -385,9 +402,7 @@ module tb_nand;
     crc_b = fill_slot(60, 60);
     issue(0, 60, 1, DOP_PROGRAM, 24'h002000, crc_b);
     while (!die_busy(1)) @(posedge nand_clk);
-    @(negedge core_clk) core_rst_n = 1'b0;
-    repeat (5) @(negedge core_clk);
-    core_rst_n = 1'b1;
+    core_reset_pulse();
     issue(0, 61, 1, DOP_READ, 24'h002000, 32'h0);
     expect_done(61, DST_OK, crc_b, 1'b1, 400.0);
     compare_slots(60, 61);
@@ -397,9 +412,7 @@ module tb_nand;
     // core_clk reset while a page is read out: no done, and the die takes the next command
     issue(0, 62, 1, DOP_READ, 24'h001001, 32'h0);
     while (!u_dut.lane_busy[0]) @(posedge nand_clk);
-    @(negedge core_clk) core_rst_n = 1'b0;
-    repeat (5) @(negedge core_clk);
-    core_rst_n = 1'b1;
+    core_reset_pulse();
     issue(0, 63, 1, DOP_READ, 24'h001001, 32'h0);
     expect_done(63, DST_OK, crc_c[1], 1'b1, 400.0);
     compare_slots(11, 63);

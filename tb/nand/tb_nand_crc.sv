@@ -3,29 +3,33 @@ module tb_nand_crc;
 
   import timaru_pkg::*;
 
-  logic [31:0] crc, next;
-  logic [63:0] data;
+  logic [31:0] crc, middle, next;
+  logic [31:0] data_low, data_high;
   int          errors;
 
-  nand_crc32c u_crc (.crc(crc), .data(data), .next(next));
+  nand_crc32c u_low  (.crc(crc),    .data(data_low),  .next(middle));
+  nand_crc32c u_high (.crc(middle), .data(data_high), .next(next));
 
   initial begin
     errors = 0;
 
-    // the xor masks against the package's bit-serial function
+    // two half-word steps against the package's bit-serial word step
     for (int i = 0; i < 2000; i++) begin
-      crc  = $urandom();
-      data = {$urandom(), $urandom()};
+      crc       = $urandom();
+      data_low  = $urandom();
+      data_high = $urandom();
       #1;
-      if (next != crc32c_word(crc, data)) begin
+      if (next != crc32c_word(crc, {data_high, data_low})) begin
         errors++;
-        $display("FAIL: crc %08h data %016h gives %08h, expected %08h", crc, data, next, crc32c_word(crc, data));
+        $display("FAIL: crc %08h data %08h %08h gives %08h, expected %08h", crc, data_high, data_low,
+                 next, crc32c_word(crc, {data_high, data_low}));
       end
     end
 
     // an erased page
-    crc  = 32'hFFFF_FFFF;
-    data = '1;
+    crc       = 32'hFFFF_FFFF;
+    data_low  = '1;
+    data_high = '1;
     for (int i = 0; i < 512; i++) begin
       #1;
       crc = next;
