@@ -71,8 +71,18 @@ module nand_channel
   localparam logic [15:0] WAIT_TADL = 16'd10;
   localparam logic [15:0] WAIT_TWHR = 16'd6;
 
-  localparam int AGE_BITS  = 14;
   localparam int DATA_LOG2 = 7;
+  localparam int WAIT_BITS = $clog2(STARTUP_US + 2);
+
+  // a die's poll countdown holds the longest first poll or interval
+  localparam int LONGEST_POLL =
+    FIRST_POLL_ERASE > FIRST_POLL_PROGRAM && FIRST_POLL_ERASE > FIRST_POLL_READ ? FIRST_POLL_ERASE :
+    FIRST_POLL_PROGRAM > FIRST_POLL_READ ? FIRST_POLL_PROGRAM : FIRST_POLL_READ;
+  localparam int COUNT_BITS = $clog2((LONGEST_POLL > POLL_INTERVAL ? LONGEST_POLL : POLL_INTERVAL) + 2);
+
+  typedef logic [COUNT_BITS-1:0] count_t;
+
+  localparam count_t INTERVAL = count_t'(POLL_INTERVAL);
 
   typedef enum logic [3:0] {
     J_SLOW,
@@ -97,18 +107,23 @@ module nand_channel
     D_DONE
   } die_state_e;
 
+  // The countdown reaches zero when both the operation's first poll time and the poll
+  // interval since the last poll have passed. settle does the same for the ready line's
+  // two microseconds after the start and one after a poll.
   typedef struct packed {
-    die_state_e          state;
-    logic                orphan;
-    tag_t                tag;
-    die_op_e             op;
-    logic [23:0]         row;
-    logic [31:0]         crc;
-    die_status_e         result;
-    logic [31:0]         result_crc;
-    logic [AGE_BITS-1:0] age;
-    logic [AGE_BITS-1:0] since_poll;
+    die_state_e  state;
+    logic        orphan;
+    die_op_e     op;
+    die_status_e result;
+    count_t      countdown;
+    logic [1:0]  settle;
   } die_t;
+
+  // tag and row, and the crc that the command brings and the result replaces
+  typedef struct packed {
+    tag_t        tag;
+    logic [23:0] row;
+  } command_t;
 
   typedef enum logic [2:0] {
     C_STARTUP,
@@ -322,7 +337,7 @@ module nand_channel
   ctrl_e      ctrl;
   logic       running;
   logic [4:0] step;
-  logic [AGE_BITS-1:0] wait_us;
+  logic [WAIT_BITS-1:0] wait_us;
   job_e       job;
   logic [2:0] job_index;
   logic [1:0] job_die;
@@ -333,15 +348,12 @@ module nand_channel
   logic [1:0] lane_die;
   logic       verdict_seen;
   logic       verdict_ok;
-  logic [31:0] verdict_crc;
   logic [1:0] done_rr;
   die_op_e    job_operation;
-  logic [31:0] job_crc;
   logic       job_orphan;
   logic       done_choice_valid;
   logic [1:0] done_choice_die;
   logic [1:0] go_kind;
-  logic [1:0] go_die;
 
   // a command waits here until its die is free; a result waits here until it is taken
   die_cmd_t   held;
@@ -350,30 +362,56 @@ module nand_channel
   logic       out_valid;
   logic       out_load;
 
+  // per-die command fields in distributed memory, read by the job's die during a job and by
+  // the die whose result goes out otherwise
+  command_t    commands [4];
+  logic [31:0] crcs [4];
+  logic [1:0]  record_die;
+  command_t    record;
+  logic [31:0] record_crc;
+  logic        intake;
+  logic        lane_write;
+  logic        record_write;
+  logic [1:0]  write_die;
+  logic [31:0] write_crc;
+
+  assign lane_write   = (lane_verdict || lane_result) && dies[lane_die].state == D_XFER;
+  assign intake       = held_valid && dies[held.die].state == D_EMPTY && !lane_write;
+  assign record_write = intake || lane_write;
+  assign write_die    = lane_write ? lane_die : held.die;
+  assign write_crc    = lane_write ? lane_result_crc : held.crc;
+
+  always_ff @(posedge clk) begin
+    if (intake)       commands[held.die] <= '{tag: held.tag, row: held.row};
+    if (record_write) crcs[write_die]    <= write_crc;
+  end
+
+  assign record_die = ctrl == C_JOB ? job_die : done_choice_die;
+  assign record     = commands[record_die];
+  assign record_crc = crcs[record_die];
+
   // scheduling
   logic [3:0] want_poll, want_start, want_xfer, want_done;
   logic [2:0] pick_poll, pick_start, pick_xfer, pick_done;
 
-  function automatic logic poll_due(die_op_e operation, logic [AGE_BITS-1:0] age, logic [AGE_BITS-1:0] since_poll,
-                                    logic ready_line);
-    logic [AGE_BITS-1:0] first;
+  function automatic count_t first_poll(die_op_e operation);
+    int first;
     case (operation)
-      DOP_READ:    first = AGE_BITS'(FIRST_POLL_READ);
-      DOP_PROGRAM: first = AGE_BITS'(FIRST_POLL_PROGRAM);
-      default:     first = AGE_BITS'(FIRST_POLL_ERASE);
+      DOP_READ:    first = FIRST_POLL_READ;
+      DOP_PROGRAM: first = FIRST_POLL_PROGRAM;
+      default:     first = FIRST_POLL_ERASE;
     endcase
-    return (age >= first && since_poll >= AGE_BITS'(POLL_INTERVAL)) ||
-           (ready_line && age >= AGE_BITS'(2) && since_poll >= AGE_BITS'(1));
+    return count_t'(first > POLL_INTERVAL ? first : POLL_INTERVAL);
   endfunction
 
-  // poll times move in microseconds, so their comparisons are registered
+  // poll times move in microseconds, so their checks are registered
   logic [3:0] due;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) due <= '0;
     else
       for (int d = 0; d < 4; d++)
-        due[d] <= poll_due(dies[d].op, dies[d].age, dies[d].since_poll, rb_high) && ctrl != C_JOB;
+        due[d] <= (dies[d].countdown == '0 || (rb_high && dies[d].settle == '0)) && ctrl != C_JOB;
 
   always_comb
     for (int d = 0; d < 4; d++) begin
@@ -403,11 +441,13 @@ module nand_channel
       want_done_q  <= want_done;
     end
 
+  // a result is loaded while no job reads the records
   assign pick_poll  = pick(want_poll_q, rr);
   assign pick_start = pick(want_start_q, rr);
   assign pick_xfer  = pick(want_xfer_q, rr);
   assign pick_done  = pick(want_done_q, done_rr);
-  assign out_load   = done_choice_valid && want_done[done_choice_die] && (!out_valid || done_ready);
+  assign out_load   = done_choice_valid && want_done[done_choice_die] && (!out_valid || done_ready) &&
+                      ctrl != C_JOB;
 
   // next bus job: polls first, then array starts, then page transfers
   typedef enum logic [1:0] {
@@ -482,7 +522,7 @@ module nand_channel
   );
 
   // outputs
-  assign op          = training ? train_op : job_op(job, job_index, job_die, dies[job_die].row, fast);
+  assign op          = training ? train_op : job_op(job, job_index, job_die, record.row, fast);
   assign op_valid    = training ? train_op_valid : ctrl == C_JOB;
   assign started     = running;
   assign cmd_ready   = running && !core_in_reset && !held_valid;
@@ -492,8 +532,9 @@ module nand_channel
   assign done_valid  = out_valid;
   assign done        = out_done;
 
-  assign lane_slot    = dies[job_die].tag;
-  assign lane_crc     = dies[job_die].crc;
+  // the lane takes its slot and crc with lane_start, while the job's die is read
+  assign lane_slot    = record.tag;
+  assign lane_crc     = record_crc;
   assign lane_discard = dies[lane_die].orphan;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -501,7 +542,7 @@ module nand_channel
       ctrl         <= C_STARTUP;
       running      <= 1'b0;
       step         <= '0;
-      wait_us      <= AGE_BITS'(STARTUP_US);
+      wait_us      <= WAIT_BITS'(STARTUP_US);
       job          <= J_SLOW;
       job_index    <= '0;
       job_die      <= '0;
@@ -515,14 +556,11 @@ module nand_channel
       held         <= '0;
       held_valid   <= 1'b0;
       job_operation <= DOP_READ;
-      job_crc      <= '0;
       go_kind      <= '0;
-      go_die       <= '0;
       out_done     <= '0;
       out_valid    <= 1'b0;
       verdict_seen <= 1'b0;
       verdict_ok   <= 1'b0;
-      verdict_crc  <= '0;
       for (int d = 0; d < 4; d++) dies[d] <= '0;
     end else begin
       lane_start <= 1'b0;
@@ -531,44 +569,41 @@ module nand_channel
       if (tick) begin
         if (wait_us != 0) wait_us <= wait_us - 1'b1;
         for (int d = 0; d < 4; d++) begin
-          if (dies[d].age != '1)        dies[d].age        <= dies[d].age + 1'b1;
-          if (dies[d].since_poll != '1) dies[d].since_poll <= dies[d].since_poll + 1'b1;
+          if (dies[d].countdown != '0) dies[d].countdown <= dies[d].countdown - 1'b1;
+          if (dies[d].settle != '0)    dies[d].settle    <= dies[d].settle - 1'b1;
         end
       end
 
-      // lane verdict and read result
+      // lane verdict and read result, whose crc goes to the record
       if (lane_verdict) begin
         verdict_seen <= 1'b1;
         verdict_ok   <= lane_crc_ok;
-        verdict_crc  <= lane_result_crc;
       end
       if (lane_result && dies[lane_die].state == D_XFER) begin
-        dies[lane_die].state      <= dies[lane_die].orphan ? D_EMPTY : D_DONE;
-        dies[lane_die].result     <= lane_status;
-        dies[lane_die].result_crc <= lane_result_crc;
+        dies[lane_die].state  <= dies[lane_die].orphan ? D_EMPTY : D_DONE;
+        dies[lane_die].result <= lane_status;
       end
 
       // intake
       if (cmd_valid && cmd_ready) begin
         held       <= cmd;
         held_valid <= 1'b1;
-      end else if (held_valid && dies[held.die].state == D_EMPTY) begin
-        held_valid             <= 1'b0;
+      end else if (intake) begin
+        held_valid            <= 1'b0;
         dies[held.die].state  <= D_PENDING;
         dies[held.die].orphan <= 1'b0;
-        dies[held.die].tag    <= held.tag;
         dies[held.die].op     <= held.op;
-        dies[held.die].row    <= held.row;
-        dies[held.die].crc    <= held.crc;
       end
 
-      // results out
+      // results out; an erase and a failed read report a zero crc
       if (done_valid && done_ready) out_valid <= 1'b0;
       if (out_load) begin
         out_valid                    <= 1'b1;
-        out_done                     <= '{tag: dies[done_choice_die].tag, channel: 3'(CHANNEL),
-                                          die: done_choice_die, status: dies[done_choice_die].result,
-                                          crc: dies[done_choice_die].result_crc};
+        out_done                     <= '{tag: record.tag, channel: 3'(CHANNEL), die: done_choice_die,
+                                          status: dies[done_choice_die].result,
+                                          crc: dies[done_choice_die].op == DOP_ERASE ||
+                                               (dies[done_choice_die].op == DOP_READ &&
+                                                dies[done_choice_die].result == DST_FAIL) ? '0 : record_crc};
         dies[done_choice_die].state  <= D_EMPTY;
         done_rr                      <= done_choice_die + 1'b1;
       end
@@ -611,36 +646,40 @@ module nand_channel
                choice_kind == K_START ? want_start[choice_die] : want_xfer[choice_die])) begin
             ctrl    <= C_DISPATCH;
             go_kind <= choice_kind;
-            go_die  <= choice_die;
+            job_die <= choice_die;
           end
 
+        // a program's transfer counts as started, so a core_clk reset orphans it
         C_DISPATCH: begin
-          ctrl      <= C_JOB;
-          job_die   <= go_die;
-          job_index <= '0;
-          rr        <= go_die + 1'b1;
-          job_operation <= dies[go_die].op;
-          job_crc       <= dies[go_die].crc;
+          ctrl          <= C_JOB;
+          job_index     <= '0;
+          rr            <= job_die + 1'b1;
+          job_operation <= dies[job_die].op;
           if (core_in_reset) ctrl <= C_RUN;
           else
             case (go_kind)
               K_POLL: begin
                 job      <= J_POLL;
                 job_next <= C_STATUS;
-                dies[go_die].since_poll <= '0;
+                for (int d = 0; d < 4; d++)
+                  if (job_die == 2'(d)) begin
+                    if (at_most(16'(dies[d].countdown), 16'(POLL_INTERVAL))) dies[d].countdown <= INTERVAL;
+                    if (dies[d].settle != 2'd2) dies[d].settle <= 2'd1;
+                  end
               end
               K_START: begin
-                job      <= dies[go_die].op == DOP_READ ? J_READ_START : J_ERASE;
+                job      <= dies[job_die].op == DOP_READ ? J_READ_START : J_ERASE;
                 job_next <= C_RUN;
-                dies[go_die].state      <= D_ARRAY;
-                dies[go_die].age        <= '0;
-                dies[go_die].since_poll <= '0;
+                dies[job_die].state     <= D_ARRAY;
+                dies[job_die].countdown <= first_poll(dies[job_die].op);
+                dies[job_die].settle    <= 2'd2;
               end
               default: begin
-                lane_die     <= go_die;
+                lane_die     <= job_die;
                 lane_start   <= 1'b1;
                 verdict_seen <= 1'b0;
-                if (dies[go_die].state == D_PENDING) begin
+                dies[job_die].state <= D_XFER;
+                if (dies[job_die].state == D_PENDING) begin
                   job          <= J_PROGRAM;
                   job_next     <= C_VERDICT;
                   lane_program <= 1'b1;
@@ -648,7 +687,6 @@ module nand_channel
                   job          <= J_READ_DATA;
                   job_next     <= C_RUN;
                   lane_program <= 1'b0;
-                  dies[go_die].state <= D_XFER;
                 end
               end
             endcase
@@ -669,14 +707,14 @@ module nand_channel
               else if (job_operation == DOP_READ && !status.value[STATUS_FAIL])
                 dies[job_die].state <= D_DATA_READY;
               else begin
-                dies[job_die].state      <= D_DONE;
-                dies[job_die].result     <= status.value[STATUS_FAIL] ? DST_FAIL : DST_OK;
-                dies[job_die].result_crc <= job_operation == DOP_PROGRAM ? job_crc : '0;
+                dies[job_die].state  <= D_DONE;
+                dies[job_die].result <= status.value[STATUS_FAIL] ? DST_FAIL : DST_OK;
               end
             end
           end
 
-        // the confirm goes out only when the page crc matched
+        // the confirm goes out only when the page crc matched; the lane's crc is already in
+        // the record either way
         C_VERDICT:
           if (verdict_seen) begin
             if (verdict_ok && !job_orphan) begin
@@ -684,14 +722,13 @@ module nand_channel
               job       <= J_CONFIRM;
               job_index <= '0;
               job_next  <= C_RUN;
-              dies[job_die].state      <= D_ARRAY;
-              dies[job_die].age        <= '0;
-              dies[job_die].since_poll <= '0;
+              dies[job_die].state     <= D_ARRAY;
+              dies[job_die].countdown <= first_poll(DOP_PROGRAM);
+              dies[job_die].settle    <= 2'd2;
             end else begin
               ctrl <= C_RUN;
-              dies[job_die].state      <= job_orphan ? D_EMPTY : D_DONE;
-              dies[job_die].result     <= DST_CRC_ERROR;
-              dies[job_die].result_crc <= verdict_crc;
+              dies[job_die].state  <= job_orphan ? D_EMPTY : D_DONE;
+              dies[job_die].result <= DST_CRC_ERROR;
             end
           end
 

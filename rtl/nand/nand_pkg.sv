@@ -52,6 +52,19 @@ package nand_pkg;
   localparam int STATUS_FAIL = 0;
   localparam int STATUS_RDY  = 6;
 
+  // value <= limit, built from gates: yosys maps a comparison to a carry chain even when
+  // one side is constant, where a few LUTs do
+  function automatic logic at_most(logic [15:0] value, logic [15:0] limit);
+    logic below, equal;
+    below = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      below = below || (equal && !value[i] && limit[i]);
+      equal = equal && value[i] == limit[i];
+    end
+    return below || equal;
+  endfunction
+
   // crc-32c of one 32-bit word as a xor mask per result bit over crc ^ data; the step is
   // linear in crc ^ data, so a column is the package's word step with that bit alone in the
   // word's second half and a zero crc

@@ -287,6 +287,7 @@ module tb_nand;
 
   logic [31:0] crc_a, crc_b, crc_c [4];
   real         started_at;
+  int          programs;
 
   initial begin
     errors = 0;
@@ -418,6 +419,20 @@ module tb_nand;
     compare_slots(11, 63);
     if (done_log.size() != 0) fail("a done appeared for the orphaned read");
     $display("%0t: core reset during a read done", $time);
+
+    // core_clk reset while a program's page goes to the die: no confirm, no done, and the
+    // die then carries out the next command
+    crc_b    = fill_slot(64, 64);
+    programs = die_programs(3);
+    issue(0, 64, 3, DOP_PROGRAM, 24'h002100, crc_b);
+    while (!u_dut.lane_busy[0]) @(posedge nand_clk);
+    core_reset_pulse();
+    issue(0, 65, 3, DOP_READ, 24'h001003, 32'h0);
+    expect_done(65, DST_OK, crc_c[3], 1'b1, 400.0);
+    compare_slots(13, 65);
+    if (die_programs(3) != programs) fail("the orphaned program was confirmed");
+    if (done_log.size() != 0) fail("a done appeared for the orphaned program");
+    $display("%0t: core reset during a program transfer done", $time);
 
     // nand_clk reset during a program: the die finishes, the tag ends with DST_FAIL
     crc_b = fill_slot(70, 70);
