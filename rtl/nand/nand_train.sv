@@ -183,7 +183,7 @@ module nand_train
       bit_pass <= T_IDLE;
       clearing <= 1'b0;
     end else begin
-      bit_pass <= bit_index < 4'd8 ? state : T_IDLE;
+      bit_pass <= !bit_index[3] ? state : T_IDLE;
       clearing <= state == T_IDLE && start && !done;
     end
 
@@ -194,7 +194,14 @@ module nand_train
   assign span_end    = closing ? position : last_position;
   assign span_length = span_end - record.span_start;
 
-  logic [9:0] reference_high, reference_low;
+  // bit 0's point, and a target's offset from it
+  logic [8:0] reference;
+  logic [9:0] offset;
+  logic       above, below;
+
+  assign offset = {1'b0, target} - {1'b0, reference};
+  assign above  = !offset[9] && !at_most(16'(offset), 16'(HALF_BEAT));
+  assign below  = offset[9] && at_most(16'(offset), 16'(1024 - HALF_BEAT - 1));
 
   always_comb begin
     record_next  = record;
@@ -205,7 +212,7 @@ module nand_train
       T_SPANS:
         if (position != 0 && (bit_unstable || closing)) begin
           record_write = 1'b1;
-          if (span_length >= 7'(SPAN_MIN)) begin
+          if (at_most(16'(SPAN_MIN), 16'(span_length))) begin
             if (record.span_start != 0 && !closing && !record.have_eye) begin
               record_next.have_eye = 1'b1;
               record_next.eye_sum  = 8'(record.span_start) + 8'(span_end);
@@ -224,19 +231,17 @@ module nand_train
         target_write = 1'b1;
         if (record.have_eye)
           target_next = 9'(record.eye_sum);
-        else if (record.gap_sum <= 8'(2 * TAPS - HALF_BEAT))
-          target_next = 9'(record.gap_sum) + 9'(HALF_BEAT);
         else
-          target_next = 9'(record.gap_sum) - 9'(HALF_BEAT);
+          target_next = 9'(record.gap_sum) + (at_most(16'(record.gap_sum), 16'(2 * TAPS - HALF_BEAT)) ?
+                                              9'(HALF_BEAT) : -9'(HALF_BEAT));
       end
       // within a beat of bit 0's point
       T_PLACE: begin
         target_write = bit_read != 0;
-        if ({1'b0, target} > reference_high && target >= 9'(2 * HALF_BEAT))
-          target_next = target - 9'(2 * HALF_BEAT);
-        else if (reference_low[9] == 1'b0 && {1'b0, target} < reference_low &&
-                 target <= 9'(2 * TAPS - 2 * HALF_BEAT))
-          target_next = target + 9'(2 * HALF_BEAT);
+        target_next  = target + (above ? -9'(2 * HALF_BEAT) : 9'(2 * HALF_BEAT));
+        if (!(above && at_most(16'(2 * HALF_BEAT), 16'(target))) &&
+            !(below && at_most(16'(target), 16'(2 * TAPS - 2 * HALF_BEAT))))
+          target_next = target;
       end
       default: ;
     endcase
@@ -253,7 +258,10 @@ module nand_train
   logic [7:0] found;
   logic [8:0] lowest, highest;
   logic [8:0] share_low, share_high, share;
+  logic [9:0] above_taps;
   logic [7:0] line_taps;
+
+  assign above_taps = {1'b0, highest} - 10'(TAPS);
 
   // a line's taps, registered; T_MOVE's gap leaves time for it to follow bit_index
   always_ff @(posedge clk) line_taps <= 8'(bit_index == 4'(RE_LINE) ? share : target - share);
@@ -282,8 +290,7 @@ module nand_train
       found          <= '0;
       lowest         <= '0;
       highest        <= '0;
-      reference_high <= '0;
-      reference_low  <= '0;
+      reference      <= '0;
       share_low      <= '0;
       share_high     <= '0;
       share          <= '0;
@@ -378,7 +385,7 @@ module nand_train
                 move_lines <= '1;
                 move_count <= 8'd1;
               end else begin
-                move_lines <= position < 7'(TAPS / 2) ? 9'(1 << RE_LINE) : 9'h0FF;
+                move_lines <= at_most(16'(position), 16'(TAPS / 2 - 1)) ? 9'(1 << RE_LINE) : 9'h0FF;
                 move_count <= 8'd2;
               end
             end
@@ -408,8 +415,8 @@ module nand_train
           if (bit_index == 4'd9) begin
             state      <= T_SHARE;
             bit_index  <= '0;
-            share_low  <= highest > 9'(TAPS) ? highest - 9'(TAPS) : 9'd0;
-            share_high <= lowest > 9'(TAPS) ? 9'(TAPS) : lowest;
+            share_low  <= above_taps[9] ? 9'd0 : above_taps[8:0];
+            share_high <= at_most(16'(lowest), 16'(TAPS)) ? lowest : 9'(TAPS);
           end
         end
 
@@ -477,10 +484,7 @@ module nand_train
       case (bit_pass)
         T_TARGETS: found[bit_read] <= record.have_eye || (record.have_first && record.have_second);
         T_PLACE:
-          if (bit_read == 0) begin
-            reference_high <= 10'(target) + 10'(HALF_BEAT);
-            reference_low  <= 10'(target) - 10'(HALF_BEAT);
-          end
+          if (bit_read == 0) reference <= target;
         T_RANGE: begin
           if (target < lowest)  lowest  <= target;
           if (target > highest) highest <= target;
