@@ -100,19 +100,22 @@ module nand_mover
     lane_req_ready[choice] = req_ready && eligible[choice];
   end
 
-  // read data and write acks return in request order
+  // read data and write acks return in request order; the lanes of the write bursts
+  // awaiting their acks sit in distributed memory
   logic [1:0]  read_order;
   logic [1:0]  read_count;
-  logic [4:0]  ack_count;
-  logic [15:0] ack_queue;
+  logic [4:0]  ack_in, ack_out;
+  logic        ack_lane [16];
+  logic        ack_pop;
   logic [5:0] read_words;
 
   assign rd_ready = read_count != 0;
+  assign ack_pop  = wr_ack && ack_in != ack_out;
   always_comb begin
     lane_rd_valid = '0;
     lane_rd_valid[read_order[0]] = rd_valid && rd_ready;
     lane_wr_ack = '0;
-    lane_wr_ack[ack_queue[0]] = wr_ack && ack_count != 0;
+    lane_wr_ack[ack_lane[ack_out[3:0]]] = ack_pop;
     lane_wr_ready = '0;
     lane_wr_ready[writer] = writing && wr_ready;
   end
@@ -122,11 +125,12 @@ module nand_mover
 
   logic accepted;
   logic read_done;
-  logic ack_pop;
 
   assign accepted  = req_valid && req_ready;
   assign read_done = rd_valid && rd_ready && read_words == 6'd63;
-  assign ack_pop   = wr_ack && ack_count != 0;
+
+  always_ff @(posedge clk)
+    if (accepted && req_write) ack_lane[ack_in[3:0]] <= choice;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -137,8 +141,8 @@ module nand_mover
       read_order  <= '0;
       read_count  <= '0;
       read_words  <= '0;
-      ack_queue   <= '0;
-      ack_count   <= '0;
+      ack_in      <= '0;
+      ack_out     <= '0;
     end else begin
       if (accepted) last_grant <= choice;
 
@@ -167,21 +171,8 @@ module nand_mover
         default: ;
       endcase
 
-      case ({accepted && req_write, ack_pop})
-        2'b10: begin
-          ack_queue[ack_count[3:0]] <= choice;
-          ack_count                 <= ack_count + 1'b1;
-        end
-        2'b01: begin
-          ack_queue <= {1'b0, ack_queue[15:1]};
-          ack_count <= ack_count - 1'b1;
-        end
-        2'b11: begin
-          ack_queue                       <= {1'b0, ack_queue[15:1]};
-          ack_queue[4'(ack_count - 5'd1)] <= choice;
-        end
-        default: ;
-      endcase
+      if (accepted && req_write) ack_in  <= ack_in + 1'b1;
+      if (ack_pop)               ack_out <= ack_out + 1'b1;
     end
 
 endmodule
