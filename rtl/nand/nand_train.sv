@@ -194,14 +194,7 @@ module nand_train
   assign span_end    = closing ? position : last_position;
   assign span_length = span_end - record.span_start;
 
-  // bit 0's point, and a target's offset from it
-  logic [8:0] reference;
-  logic [9:0] offset;
-  logic       above, below;
-
-  assign offset = {1'b0, target} - {1'b0, reference};
-  assign above  = !offset[9] && !at_most(16'(offset), 16'(HALF_BEAT));
-  assign below  = offset[9] && at_most(16'(offset), 16'(1024 - HALF_BEAT - 1));
+  logic [9:0] reference_high, reference_low;
 
   always_comb begin
     record_next  = record;
@@ -238,10 +231,11 @@ module nand_train
       // within a beat of bit 0's point
       T_PLACE: begin
         target_write = bit_read != 0;
-        target_next  = target + (above ? -9'(2 * HALF_BEAT) : 9'(2 * HALF_BEAT));
-        if (!(above && at_most(16'(2 * HALF_BEAT), 16'(target))) &&
-            !(below && at_most(16'(target), 16'(2 * TAPS - 2 * HALF_BEAT))))
-          target_next = target;
+        if ({1'b0, target} > reference_high && at_most(16'(2 * HALF_BEAT), 16'(target)))
+          target_next = target - 9'(2 * HALF_BEAT);
+        else if (reference_low[9] == 1'b0 && {1'b0, target} < reference_low &&
+                 at_most(16'(target), 16'(2 * TAPS - 2 * HALF_BEAT)))
+          target_next = target + 9'(2 * HALF_BEAT);
       end
       default: ;
     endcase
@@ -290,7 +284,8 @@ module nand_train
       found          <= '0;
       lowest         <= '0;
       highest        <= '0;
-      reference      <= '0;
+      reference_high <= '0;
+      reference_low  <= '0;
       share_low      <= '0;
       share_high     <= '0;
       share          <= '0;
@@ -484,7 +479,10 @@ module nand_train
       case (bit_pass)
         T_TARGETS: found[bit_read] <= record.have_eye || (record.have_first && record.have_second);
         T_PLACE:
-          if (bit_read == 0) reference <= target;
+          if (bit_read == 0) begin
+            reference_high <= 10'(target) + 10'(HALF_BEAT);
+            reference_low  <= 10'(target) - 10'(HALF_BEAT);
+          end
         T_RANGE: begin
           if (target < lowest)  lowest  <= target;
           if (target > highest) highest <= target;
