@@ -10,40 +10,104 @@ ECP5 black-box library (`cells_bb.v` from yosys) is passed with the sources.
 
 ## Result
 
-Final figures, after routing, four seeds each. The channel includes its read
-trainer, its bus engine and its four FIFOs:
+Figures after routing at commit 8f4fc12, four seeds each, from `make ooc-nand
+OOC_SEED=n` with each seed in its own `NAND_DIR`. The channel includes its
+read trainer, its bus engine and its four FIFOs. The figures before the area
+work are those of commit c3137d2, run the same way:
 
-| Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
-|---|---|---|---|---|---|
-| nand_channel, nand_clk | 150.22 | 147.56 | 145.43 | 143.14 MHz | 133.3 MHz |
-| nand_mover, nand_clk | 155.13 | 163.35 | 164.04 | 166.47 MHz | 133.3 MHz |
+| Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+|---|---|---|---|---|---|---|
+| nand_channel | c3137d2 | 142.11 | 147.10 | 141.92 | 147.69 MHz | 133.3 MHz |
+| nand_channel | 8f4fc12 | 143.84 | 147.28 | 151.35 | 145.26 MHz | 133.3 MHz |
+| nand_mover | c3137d2 | 155.13 | 163.35 | 164.04 | 166.47 MHz | 133.3 MHz |
+| nand_mover | 8f4fc12 | 181.46 | 174.37 | 181.65 | 181.82 MHz | 133.3 MHz |
 
 ```
-nand_channel seed 4:
-Info: Max frequency for clock 'clk': 143.14 MHz (PASS at 133.30 MHz)
-nand_mover seed 4:
-Info: Max frequency for clock 'clk': 166.47 MHz (PASS at 133.30 MHz)
+nand_channel seed 1:
+Info: Max frequency for clock 'clk': 143.84 MHz (PASS at 133.30 MHz)
+Info:     Total LUT4s:      2459/83640     2%
+nand_mover seed 2:
+Info: Max frequency for clock 'clk': 174.37 MHz (PASS at 133.30 MHz)
+Info:     Total LUT4s:      1700/83640     2%
 ```
 
-Resources from the same runs (nextpnr's count before packing), against the
-requirements' estimates:
+nextpnr's LUT count before packing is the LUT4s plus two per CCU2C and six
+per TRELLIS_DPR16X4. Against the requirements' estimates:
 
-| Unit | LUT4 | FF | EBR | Estimate |
+| Unit | c3137d2 | 8f4fc12 | EBR | Estimate |
 |---|---|---|---|---|
-| nand_channel | 3,942 | 1,731 | 2 DP16KD | 2,600 LUTs, 3 EBRs |
-| nand_mover | 2,466 | 1,520 | 4 DP16KD | 1,300 LUTs, 4 EBRs |
-| nand_train alone | 733 | 224 | 0 | part of the channel |
+| nand_channel | 3,926 | 2,459 | 2 DP16KD | 2,600 LUTs, 3 EBRs |
+| nand_mover | 2,466 | 1,700 | 4 DP16KD | 1,300 LUTs, 4 EBRs |
+| back end, 8 channels and 4 movers | 41,272 | 26,472 | 32 DP16KD | 26,000 LUTs, 40 EBRs |
 
-The trainer alone routes at 174.3, 172.4, 162.2 and 170.4 MHz on seeds 1
-to 4. The channel is 52% over its LUT estimate. The trainer takes about 730
-LUTs of it, and the output queues of the four FIFOs most of the rest of the growth
-from 3,136 LUTs with the DQS-group PHY. The mover is unchanged and 90% over,
-for the reasons in its first record (two lanes, each with its own CRC-32C,
-staging RAM and write queue).
+The back end's sum is 14,800 LUT4 smaller, 17.7% of the device. The whole
+design was not synthesized or placed again for this record. The mover
+remains 31% over its estimate, mostly in its two lanes' staging paths
+(below).
+
+## Area of the back end
+
+Yosys cell counts (`synth_ecp5 -nowidelut`), each unit synthesized alone.
+"Channel's own" is the channel less its bus engine, trainer and FIFOs:
+
+| Unit | LUT4 | CCU2C | FF | DPR16X4 | EBR |
+|---|---|---|---|---|---|
+| nand_channel | 3,066 to 1,833 | 343 to 178 | 1,731 to 1,191 | 29 to 45 | 2 |
+| channel's own | 1,953 to 751 | 174 to 27 | 775 to 251 | 0 to 16 | 0 |
+| nand_train | 443 to 454 | 85 to 72 | 224 | 20 | 0 |
+| nand_fifo 32x128 (write, read) | 108 to 94 | 16 to 12 | 203 to 197 | 0 | 1 |
+| nand_fifo 21x16 (bus ops) | 56 to 44 | 6 to 9 | 106 to 103 | 6 | 0 |
+| nand_fifo 9x4 (status) | 35 to 33 | 0 | 50 to 49 | 3 | 0 |
+| nand_bus, unchanged | 363 | 46 | 170 | 0 | 0 |
+| nand_mover | 2,398 to 1,434 | 34 | 1,520 to 821 | 0 to 33 | 4 |
+| nand_mover_lane | 1,114 to 667 | 11 | 740 to 396 | 0 to 16 | 2 |
+| nand_crc32c | 450 to 185 | 0 | 0 | 0 | 0 |
+
+In the channel, each die had two saturating 14-bit microsecond counters (age
+and time since the last poll) compared against the first poll time of its
+operation and the poll interval in every cycle. One down-counter per die now
+holds the larger of the time left to the first poll and the time left in the
+interval, and a 2-bit counter covers the ready line's two microseconds after
+a start and one after a poll. A poll goes out in the same microsecond as
+before. The tag, row and CRC of each die moved into distributed memory read
+at one die index, the job's die during a job and the reported die otherwise,
+and one CRC field serves for the expected and the reported value, so the
+copies of the expected and the verdict CRC went away.
+
+In the mover lane the page CRC-32C moved from the 64-bit staging writes to the
+32-bit words sent to or taken from the die, which halves its XOR tree. The
+verdict now comes after the last data word leaves for the die, before the
+spare-byte CRC and so before the bus engine can need the confirm. The
+four-entry read-out queue moved into distributed memory, one compare serves
+the program and the read check, and the mover keeps the lanes awaiting write
+acks in a 16-entry distributed memory with two pointers. The FIFO tells an
+empty memory from its addresses and moves its level with one adder. The
+trainer and the channel compare against constant limits with LUTs, since
+yosys builds a carry chain for every comparison.
+
+One step missed. Checking the trainer's placement from a target's offset to
+bit 0's point put a subtract, a LUT compare and an add in series into the
+targets' memory, and the channel routed at 136.2, 132.0, 139.4 and
+142.0 MHz on seeds 1 to 4. Comparing against bit 0's stored limits again, in
+parallel with both full-beat moves, gave the figures above. The message of
+commit edefd8b gives the mover as 1,316 LUT4 after its change. That count
+came from a copy with an experimental lane, and the mover measures 1,434.
+
+Two faults came to light and are fixed. The lane requested its SDRAM bursts
+with the slot of the channel's current job's die, so the later bursts of a
+read went to another tag's slot when another die was polled during the
+transfer. The lane now takes the slot with `lane_start`. A core_clk reset
+during a program's data transfer emptied the die instead of orphaning it,
+so the unconfirmed program was confirmed and a command taken after the reset
+ran as that program. A program's transfer now counts as started. The
+back-end testbench has a case for each, and the old lane and the old channel
+each fail theirs (448 words in the wrong slot, and the orphaned program
+confirmed with the next read returning the wrong page).
 
 ## Runs that decided something
 
-The first channel with the single-rate PHY missed badly:
+Before the area work, the first channel with the single-rate PHY missed
+badly:
 
 | Change | Channel nand_clk after routing, seeds 1 to 4 |
 |---|---|
@@ -81,3 +145,7 @@ mover take from a channel.
   part of these runs.
 - The I/O timing of the DQ, DQS and RE_n pins is not part of an
   out-of-context run.
+- The program verdict now follows the last data word into the write FIFO by
+  three cycles. When that FIFO runs nearly empty at the end of a page, the
+  confirm may reach the bus engine a few cycles later than before. No run
+  starved the FIFO, and the bus sequence is the same either way.
