@@ -41,7 +41,15 @@ per TRELLIS_DPR16X4. Against the requirements' estimates:
 | back end, 8 channels and 4 movers | 41,272 | 26,472 | 32 DP16KD | 26,000 LUTs, 40 EBRs |
 
 The back end's sum is 14,800 LUT4 smaller, 17.7% of the device. The whole
-design was not synthesized or placed again for this record. The mover
+`nand_backend`, synthesized alone with the committed PHY of c3137d2 in both
+cases, agrees:
+
+| nand_backend | LUT4 | CCU2C | DPR16X4 | LUT4 with carries and RAMs | FF |
+|---|---|---|---|---|---|
+| c3137d2 | 35,135 | 2,910 | 380 | 43,235 | 23,061 |
+| 0af9206 | 21,854 | 1,590 | 640 | 28,874 | 15,945 |
+
+The whole design was not synthesized or placed again for this record. The mover
 remains 31% over its estimate, mostly in its two lanes' staging paths
 (below).
 
