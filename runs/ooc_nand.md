@@ -49,9 +49,10 @@ cases, agrees:
 | c3137d2 | 35,135 | 2,910 | 380 | 43,235 | 23,061 |
 | 0af9206 | 21,854 | 1,590 | 640 | 28,874 | 15,945 |
 
-The whole design was not synthesized or placed again for this record. The mover
-remains 31% over its estimate, mostly in its two lanes' staging paths
-(below).
+The whole design was not synthesized or placed again for this record. The
+mover remains 31% over its estimate, mostly in its two lanes' staging paths
+(below). The channel's worst path on seeds 1, 2 and 4 is now the bus
+engine's read room check (`nand_bus.sv`, lines 111 to 116).
 
 ## Area of the back end
 
@@ -76,8 +77,9 @@ and time since the last poll) compared against the first poll time of its
 operation and the poll interval in every cycle. One down-counter per die now
 holds the larger of the time left to the first poll and the time left in the
 interval, and a 2-bit counter covers the ready line's two microseconds after
-a start and one after a poll. A poll goes out in the same microsecond as
-before. The tag, row and CRC of each die moved into distributed memory read
+a start and one after a poll. By construction a poll goes out in the same
+microsecond as before, and the back-end testbench's first completions fall
+at the same times as before. The tag, row and CRC of each die moved into distributed memory read
 at one die index, the job's die during a job and the reported die otherwise,
 and one CRC field serves for the expected and the reported value, so the
 copies of the expected and the verdict CRC went away.
