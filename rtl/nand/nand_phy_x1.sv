@@ -50,7 +50,7 @@ module nand_phy_x1 #(
   logic [15:0] beat_pair;
   logic [1:0]  re_beats;
   logic [1:0]  dqs_beats;
-  logic        dq_drive, dq_drive_pin, dqs_drive;
+  logic        dq_drive, dqs_drive;
   logic [3:0]  ce_n_q;
   logic [2:0]  control_q;
 
@@ -60,7 +60,6 @@ module nand_phy_x1 #(
       re_beats     <= 2'b11;
       dqs_beats    <= 2'b00;
       dq_drive     <= 1'b0;
-      dq_drive_pin <= 1'b0;
       dqs_drive    <= 1'b0;
       ce_n_q       <= 4'hF;
       control_q    <= 3'b001;
@@ -69,14 +68,21 @@ module nand_phy_x1 #(
       re_beats     <= re_toggle[second] ? 2'b01 : {2{re_n}};
       dqs_beats    <= dqs_toggle[second] ? 2'b01 : 2'b00;
       dq_drive     <= dq_oe;
-      dq_drive_pin <= dq_drive;
       dqs_drive    <= dqs_oe;
       ce_n_q       <= ce_n;
       control_q    <= {cle, ale, we_n};
     end
 
-  // control pins, one I/O register each, level with the data registers
+  // The DQ and DQS enables at the pins have no reset and follow registers that do, so a
+  // reset in the middle of a data input releases the bus at a clock edge, after the strobe
+  // has finished its half cycle and the last byte its hold time. The die goes on taking
+  // data through a reset of the controller and would otherwise see a runt strobe.
   /* verilator lint_off PROCASSINIT */
+  logic dq_drive_pin = 1'b0;
+
+  always_ff @(posedge clk) dq_drive_pin <= dq_drive;
+
+  // control pins, one I/O register each, level with the data registers
   for (genvar i = 0; i < 4; i++) begin : g_ce
     (* syn_useioff, ioff_dir = "output" *) logic q = 1'b1;
     always_ff @(posedge clk) q <= ce_n_q[i];
@@ -95,19 +101,24 @@ module nand_phy_x1 #(
   // middle of the data beats. Its pattern and enable take the 2.5 ns step between the two
   // clocks in one register each, as the clock plan's crossing list allows.
   logic [1:0] dqs_beats_late;
-  logic       dqs_drive_late, dqs_drive_pin;
+  logic       dqs_drive_late;
   logic       dqs_out;
 
   always_ff @(posedge dqs_clk or negedge dqs_rst_n)
     if (!dqs_rst_n) begin
       dqs_beats_late <= 2'b00;
       dqs_drive_late <= 1'b0;
-      dqs_drive_pin  <= 1'b0;
     end else begin
       dqs_beats_late <= dqs_beats;
       dqs_drive_late <= dqs_drive;
-      dqs_drive_pin  <= dqs_drive_late;
     end
+
+  // the strobe pattern stops low at the rising edge where the enable drops
+  /* verilator lint_off PROCASSINIT */
+  logic dqs_drive_pin = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dqs_clk) dqs_drive_pin <= dqs_drive_late;
 
   ODDRX1F u_dqs_out (
     .SCLK(dqs_clk), .RST(1'b0), .D0(dqs_beats_late[0]), .D1(dqs_beats_late[1]), .Q(dqs_out)
@@ -115,19 +126,19 @@ module nand_phy_x1 #(
 
   assign pin_dqs = dqs_drive_pin ? dqs_out : 1'bz;
 
-  // delay lines: LOADN returns every tap to 0, also in reset, and each MOVE pulse adds
-  // one tap
-  logic       delay_load_q;
+  // Delay lines: LOADN returns every tap to 0 and each MOVE pulse adds one tap. The taps
+  // are kept through a reset, because a line that changes its delay while RE_n toggles cuts
+  // a pulse short. The trainer loads tap 0 before its sweep.
+  /* verilator lint_off PROCASSINIT */
+  logic       delay_load_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [8:0] move_q;
 
+  always_ff @(posedge clk) delay_load_q <= delay_load;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      delay_load_q <= 1'b1;
-      move_q       <= '0;
-    end else begin
-      delay_load_q <= delay_load;
-      move_q       <= delay_step;
-    end
+    if (!rst_n) move_q <= '0;
+    else        move_q <= delay_step;
 
   // RE_n
   logic re_out;
