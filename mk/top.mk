@@ -74,14 +74,18 @@ top-release-build:
 	mkdir -p $(TOP_BUILD)
 	flock $(TOP_BUILD)/release.lock $(MAKE) --no-print-directory $(TOP_BUILD)/release/top_tb
 
+# the traffic's random choices and the dies' output skew follow the seed; another can be given
+TOP_SEED ?= 1
+
 $(addprefix test-top-,$(TOP_SHORT_TESTS)): test-top-%: top-short-build
-	$(TOP_BUILD)/short/top_tb +test=$* +limit_us=30000 > $(TOP_BUILD)/short/$*.log 2>&1 || \
+	$(TOP_BUILD)/short/top_tb +test=$* +limit_us=30000 +verilator+seed+$(TOP_SEED) > $(TOP_BUILD)/short/$*.log 2>&1 || \
 	  { tail -40 $(TOP_BUILD)/short/$*.log; exit 1; }
 	tail -3 $(TOP_BUILD)/short/$*.log
 
 # CI's negative check: the smoke test with one RESPONSE status changed before the model sees it must fail
 test-top-planted: top-short-build
-	! $(TOP_BUILD)/short/top_tb +test=smoke +plant_status +limit_us=30000 > $(TOP_BUILD)/short/planted.log 2>&1
+	! $(TOP_BUILD)/short/top_tb +test=smoke +plant_status +limit_us=30000 +verilator+seed+$(TOP_SEED) \
+	  > $(TOP_BUILD)/short/planted.log 2>&1
 	grep -q "refmodel: error: RESPONSE" $(TOP_BUILD)/short/planted.log
 	grep -q "top_tb: test smoke FAILED" $(TOP_BUILD)/short/planted.log
 

@@ -60,6 +60,9 @@ module sdram_model #(
   // storage, four x16 parts side by side
   logic [63:0] mem [logic [23:0]];
 
+  // the time each word was last written, read by the testbench's reports
+  realtime written_at [logic [23:0]];
+
   // counters read by the testbench
   longint write_words;
   longint read_words;
@@ -358,6 +361,7 @@ module sdram_model #(
         if (!dqm[i]) word[8*i +: 8] = dq[8*i +: 8];
       if (dqm != '1) begin
         mem[key(beat.bank, beat.row, beat.col)] = word;
+        written_at[key(beat.bank, beat.row, beat.col)] = $realtime;
         write_words++;
       end
       wdata_time[beat.bank] = $realtime;

@@ -148,6 +148,7 @@ function automatic void take_response(link_frame frame);
   end else begin
     if (tag_opcode[tag] == OP_READ && frame.payload[1] == ST_SUCCESS && !tag_data_in_seen[tag])
       note($sformatf("READ tag %0d ended SUCCESS without its DATA IN, so its data went with the link", tag));
+    if (frame.payload[1] == ST_DATA_INTEGRITY) report_integrity(tag);
     end_tag(tag, frame.payload[1]);
   end
   ring(q);

@@ -57,4 +57,19 @@ module top_probe
   wire flash_clk     = top_tb.dut.u_regs.u_mclk.MCLK;
   wire sdram_drives  = top_tb.dut.u_sdram.u_phy.dq_oe;
 
+  // NAND buses taking a page from the controller (its strobe enabled) or sending one (RE_n low)
+  wire [NUM_CHANNELS-1:0] nand_data_input;
+  wire [NUM_CHANNELS-1:0] nand_data_output = ~top_tb.nand_re_n;
+
+  for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_nand
+    assign nand_data_input[channel] = top_tb.dut.u_backend.g_channel[channel].u_phy.dqs_drive_pin;
+  end
+
+  // buffer port requests, each in its port's clock
+  wire                              nand_clk            = top_tb.dut.nand_clk;
+  wire [SDRAM_PORTS-1:0]            sdram_request       = top_tb.dut.u_sdram.req_valid & top_tb.dut.u_sdram.req_ready;
+  wire [SDRAM_PORTS-1:0]            sdram_request_write = top_tb.dut.u_sdram.req_write;
+  wire [SDRAM_PORTS-1:0][7:0]       sdram_request_slot  = top_tb.dut.u_sdram.req_slot;
+  wire [SDRAM_PORTS-1:0][2:0]       sdram_request_burst = top_tb.dut.u_sdram.req_burst;
+
 endmodule

@@ -164,3 +164,25 @@ function automatic void give_module_frame(link_frame frame);
     if (ref_module_word(words[i], i == words.size() - 1) != 0)
       fail($sformatf("reference model refused module frame %s", frame.describe()));
 endfunction
+
+// the buffer requests of each slot, for the report of a page CRC error
+string slot_requests [int][$];
+
+function automatic void log_request(int port);
+  int slot = probe.sdram_request_slot[port];
+  slot_requests[slot].push_back($sformatf("%0t port %0d %s burst %0d", $realtime, port,
+                                          probe.sdram_request_write[port] ? "write" : "read",
+                                          probe.sdram_request_burst[port]));
+  if (slot_requests[slot].size() > 48) void'(slot_requests[slot].pop_front());
+endfunction
+
+always @(posedge probe.core_clk)
+  for (int port = 0; port < 2; port++) if (probe.sdram_request[port]) log_request(port);
+
+always @(posedge probe.nand_clk)
+  for (int port = 2; port < SDRAM_PORTS; port++) if (probe.sdram_request[port]) log_request(port);
+
+function automatic void report_requests(int slot);
+  if (!slot_requests.exists(slot)) return;
+  foreach (slot_requests[slot][i]) note($sformatf("slot %0d request: %s", slot, slot_requests[slot][i]));
+endfunction

@@ -161,12 +161,30 @@ function automatic void report_slot(int tag, page_t page);
     for (int k = 0; k < 8; k++) expected[8*k +: 8] = page[8*word + k];
     if (!sdram.mem.exists(key) || sdram.mem[key] !== expected) begin
       if (differing < 4)
-        note($sformatf("buffer slot %0d word %0d holds %016h, the page has %016h", tag, word,
-                       sdram.mem.exists(key) ? sdram.mem[key] : 64'hx, expected));
+        note($sformatf("buffer slot %0d word %0d holds %016h, written at %0t, the page has %016h", tag, word,
+                       sdram.mem.exists(key) ? sdram.mem[key] : 64'hx,
+                       sdram.written_at.exists(key) ? sdram.written_at[key] : -1.0, expected));
       differing++;
     end
   end
   note($sformatf("buffer slot %0d: %0d of %0d words differ from the page", tag, differing, PAGE_WORDS));
+endfunction
+
+// a RESPONSE with DATA INTEGRITY ERROR: the page against the buffer slot and the DATA IN, and the slot's requests
+function automatic void report_integrity(int tag);
+  longint key = page_key(tag_target[tag], tag_row[tag]);
+  note($sformatf("tag %0d (opcode %0d, channel %0d die %0d row %06h) ended with DATA INTEGRITY ERROR", tag,
+                 tag_opcode[tag], tag_target[tag] & 7, tag_target[tag] >> 3, tag_row[tag]));
+  if (tag_opcode[tag] == OP_PROGRAM) report_slot(tag, tag_page_out[tag]);
+  if (tag_opcode[tag] == OP_READ && known_pages.exists(key)) begin
+    int differing = 0;
+    report_slot(tag, known_pages[key]);
+    if (tag_data_in_seen[tag]) begin
+      for (int i = 0; i < PAGE_BYTES; i++) differing += tag_page_in[tag][i] != known_pages[key][i];
+      note($sformatf("DATA IN of tag %0d: %0d of %0d bytes differ from the page", tag, differing, PAGE_BYTES));
+    end
+  end
+  report_requests(tag);
 endfunction
 
 task automatic test_smoke();
@@ -400,6 +418,7 @@ task automatic test_reset();
 
   start_link();
   program_page(0, 1, target(4, 1), 0, page);
+  next_row[die_of(target(4, 1))] = 1;
   wait_tag(1);
   expect_status(1, ST_SUCCESS);
   if (tag_status[1] == ST_SUCCESS) know_page(target(4, 1), 0, page);
@@ -407,15 +426,27 @@ task automatic test_reset();
   traffic_disturbed = 1'b1;
   fork
     traffic(60, 40, 50, 8);
+  join_none
+
+  // the reset falls 3 us into a page's data input, 1.25 ns into a strobe half cycle
+  #(120000.0);
+  fork
     begin
-      #(120000.0);
-      note("board reset asserted");
-      board_rst_n = 1'b0;
-      #(2000.0);
-      board_rst_n = 1'b1;
-      note("board reset released");
+      fork
+        wait (probe.nand_data_input != 0);
+        #(200000.0);
+      join_any
+      disable fork;
     end
-  join_any
+  join
+  if (probe.nand_data_input == 0) fail("no data input to a die within 200 us to place the board reset in");
+  #(3001.25);
+  note($sformatf("board reset asserted, channels in data input %08b, in data output %08b", probe.nand_data_input,
+                 probe.nand_data_output));
+  board_rst_n = 1'b0;
+  #(2000.0);
+  board_rst_n = 1'b1;
+  note("board reset released");
   disable fork;
 
   // the first word after link up carries a REGISTER read, before QUEUE STATE is taken
