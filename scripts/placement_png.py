@@ -17,6 +17,7 @@ PALETTE = [
     (0, 128, 128), (220, 190, 255), (170, 110, 40), (128, 0, 0), (170, 255, 195),
     (128, 128, 0), (0, 0, 128), (128, 128, 128),
 ]
+OTHER = (150, 150, 150)
 SCALE = 4
 
 
@@ -55,7 +56,11 @@ def main():
     owners = collections.Counter()
     for counts in tiles.values():
         owners.update(counts)
-    colour = {name: PALETTE[i % len(PALETTE)] for i, (name, _) in enumerate(owners.most_common())}
+    # units with under 1% of the cells share one grey
+    total = sum(owners.values())
+    named = [name for name, count in owners.most_common(len(PALETTE)) if count * 100 >= total]
+    colour = collections.defaultdict(lambda: OTHER)
+    colour.update({name: PALETTE[i] for i, name in enumerate(named)})
     width = max(x for x, _ in tiles) + 1
     height = max(y for _, y in tiles) + 1
     pixels = [[(16, 16, 16)] * (width * SCALE) for _ in range(height * SCALE)]
@@ -65,8 +70,9 @@ def main():
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = c
     write_png(sys.argv[2], width * SCALE, height * SCALE, pixels)
-    for name, count in owners.most_common():
-        print(f"{name:32s} {count:7d} cells  rgb{colour[name]}")
+    for name in named:
+        print(f"{name:32s} {owners[name]:7d} cells  rgb{colour[name]}")
+    print(f"{'other':32s} {total - sum(owners[n] for n in named):7d} cells  rgb{OTHER}")
 
 
 if __name__ == "__main__":

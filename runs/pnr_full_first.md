@@ -28,9 +28,10 @@ same 82 block RAMs, by the back end's own pack-only run.
 
 ## Placement
 
-`placement_first.png` shows seed 1's placement (a `--no-route` run with the
-same options), one pixel block per tile coloured by the unit owning most of
-its cells: NAND back end red (72,039 cells), SDRAM controller green
+Seed 1's placement (a `--no-route` run with the
+same options) was drawn one pixel block per tile, coloured by the unit owning
+most of its cells (the picture is no longer kept; `placement.png` shows the
+first routed run of `pnr_full_routed.md`): NAND back end red (72,039 cells), SDRAM controller green
 (10,886), link yellow (8,870), arbiter blue (6,405), transport front orange
 (4,854), tag engine purple (4,262), registers cyan (2,134). The top of the
 picture is the top edge of the die. The back end fills most of the device,
