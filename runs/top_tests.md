@@ -53,7 +53,7 @@ receiver hunts through a refused frame, while the monitor's receiver never
 refuses. The test now reports the two counts and checks only that the
 module's counts cover the damaged frames.
 
-## Current state
+## State on the single-rate PHY
 
 The SDRAM controller now starts its command register as INHIBIT, and the back
 end has moved to the single-rate PHY. On that design (commit 531e391 and
@@ -118,8 +118,114 @@ After that fix, on a clean clone of 886333b, `smoke`, `planted`,
 `link-pins` and `link-loop` pass. `frames` passed on one build and failed
 on a clean clone of the same tree (READ tag 142 on channel 4 ended with
 DATA INTEGRITY ERROR), and `drift` failed on its first PROGRAM on channel 5.
-Both stay listed; the cause is not found. `reset` stays listed for the
-short strobe at the board reset.
+Both were listed with the cause not yet found, and `reset` for the short
+strobe at the board reset. The next two sections give the causes.
+
+## Misdirected mover bursts
+
+`frames` and `drift` failed on the same commands on every run of one binary
+and on other commands after a rebuild. The bench did not seed its random
+traffic, so each binary drew the same traffic from Verilator's default seed
+and a rebuild could change it. The short tests now pass
+`+verilator+seed+$(TOP_SEED)` (default 1), so a run repeats and another seed
+gives other traffic.
+
+The bench now reports each DATA INTEGRITY ERROR with the buffer slot's words
+against the page, the time each word reached the SDRAM model and the port
+requests of the slot. On commit c3137d2 every such error was a slot holding
+words of another page or the poison pattern. The first error of `drift`:
+
+```
+1286383771 top_tb: buffer slot 68 word 448 holds ffffffffffffffff, written at 1241828862, the page has 2dc80e530ff2ba82
+1286383771 top_tb: buffer slot 68: 64 of 512 words differ from the page
+1286383771 top_tb: slot 68 request: 1190230405 port 0 write burst 7
+1286383771 top_tb: slot 68 request: 1230225989 port 4 write burst 7
+1286383771 top_tb: slot 68 request: 1265933129 port 4  read burst 0
+```
+
+The DATA OUT of the PROGRAM filled all eight bursts of slot 68 through port
+0. Forty microseconds later mover port 4 wrote burst 7 of an erased page,
+read from another die of channel 5, into slot 68, the slot of the PROGRAM
+waiting on die 3. The mover then read that burst for the program, and its
+page check refused the confirm. The failed READs were the same fault seen
+from the other side: their DATA IN came from slots that their own bursts
+had partly or never reached (READ tag 60 of `drift` read a slot of 512
+words of `ff` written through port 2). The mover lane took its slot from the
+channel's current job instead of the job that started it, so once a page
+had left the bus and the channel moved on to another die, the lane's later
+bursts followed that die's tag. The lane now takes its slot at start
+(commit eaa045b, made with the back end's area work and covered by the
+back-end bench). The SDRAM read capture and the NAND read capture, both
+suspected, were not involved. The 112 words shown in the 28 reports of
+the `frames`, `drift` and `reset` runs on c3137d2 differed from their pages
+in 22 to 42 bits each, never in the few bits a capture error would give.
+
+## Board reset in a data input
+
+A board reset does not stop a die. A die taking a page goes on latching a
+byte on each DQS edge while CE_n is low, so the rules for tDQSH and tDQSL
+hold for every edge it sees, and the die model's check is right for this
+case. The PHY cleared its DQ and DQS pin enables with the asynchronous
+reset, so the strobe was released in the middle of a half cycle:
+
+```
+nand_die 12: tDQSH/tDQSL 1.250 ns, limit 4.000 ns at 1346204000
+```
+
+The pin enables now have no reset and follow registers that do. The strobe
+finishes its half cycle and stops low at the next nand_dqs_clk rising edge,
+and DQ is released at the next nand_clk edge, at least 2.5 ns after the last
+strobe edge, against a tDH of 1 ns. CE_n rises at the same nand_clk edge.
+The page register keeps its partial page, and the channel's start-up sends
+RESET to every die once the ready line is high, which ends the data input
+without a program. With that change the reset, which fell in a read this
+time, stopped on RE_n:
+
+```
+nand_die 17: tRP 3.675 ns, limit 4.000 ns at 1346205000
+```
+
+The reset also loaded tap 0 into every delay line, so an RE_n edge still
+inside the trained delay (1.325 ns) and the next edge without it came
+3.675 ns apart. The taps now stay through a reset. The trainer loads tap 0
+before its sweep, and no read runs before training (commit fbfcdf1).
+
+The reset test now waits for a die's data input, asserts the board reset
+3,001.25 ns into it (1.25 ns into a strobe half cycle) and fails if no die
+takes data within 200 us. With the PHY as it was at commit 8f4fc12 it
+stops on the strobe:
+
+```
+1349225000 top_tb: board reset asserted, channels in data input 01000000, in data output 00000000
+nand_die 25: tDQSH/tDQSL 2.500 ns, limit 4.000 ns at 1349225000
+```
+
+The test also programmed row 0 of die 1 on channel 4 itself and then let
+its traffic program the same row again. The die model ANDs a second program
+into the page, as a die does, so a later read of the row could fail its
+CRC. The traffic now starts that die at row 1.
+
+## Results after these fixes
+
+Seed 1 is the CI run: `make -j 5 test-top-smoke test-top-frames
+test-top-abort test-top-reset test-top-drift test-top-planted` on a fresh
+export of commit 5c99874, with its own build folder (build 314 s with five
+jobs). Seed 2 ran the same design, the design of commit 8f4fc12 with the PHY
+and bench of fbfcdf1 and 5c99874, from a build that differed only by one
+unused probe wire. Both use the short die timing.
+
+| Test | Seed 1 | Seed 2 |
+| --- | --- | --- |
+| `test-top-frames` | passes, 2,504.6 us simulated in 249 s | passes, 2,529.2 us in 163 s |
+| `test-top-drift` | passes, 2,608.4 us in 315 s | passes, 2,600.4 us in 220 s |
+| `test-top-reset` | passes, 2,876.3 us in 228 s, reset in channel 6's data input | passes, 2,956.7 us in 132 s, reset in channel 4's |
+| `test-top-smoke` | passes, 1,293.9 us in 98 s | not run |
+| `test-top-abort` | passes, 3,246.3 us in 171 s | not run |
+| `test-top-planted` | the smoke run fails on the planted status, as required | not run |
+
+The seed 1 runs gave the same simulated times on both builds. `make
+test-nand` passed on the seed 2 tree. `test-top-link-loop` and
+`test-top-link-pins` were not rerun, because nothing they build changed.
 
 ## Four-state run
 
@@ -173,4 +279,5 @@ per queue).
 
 The throughput runs (`release-top-long-throughput-read`, `-mix`,
 `-program`) and the coverage run are written but were not run, because no
-PROGRAM completes on the current design, so no page can be read back.
+PROGRAM completed on the design of the time. They have not been run since
+the fixes above, and neither has the relink run.
