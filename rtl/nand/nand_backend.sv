@@ -69,16 +69,30 @@ module nand_backend
   logic [NUM_CHANNELS-1:0] channel_cmd_valid, channel_cmd_ready;
   die_done_t   channel_done [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] channel_done_valid, channel_done_ready;
+  logic [NUM_CHANNELS-1:0] done_waiting, done_take;
+  die_done_t   done_waiting_event [NUM_CHANNELS];
 
-  logic [NUM_CHANNELS-1:0] lane_start, lane_program, lane_discard, lane_busy, lane_verdict;
-  logic [NUM_CHANNELS-1:0] lane_crc_ok, lane_result;
+  // lane signals as the channel drives and sees them
+  logic [NUM_CHANNELS-1:0] lane_start, lane_program, lane_discard;
   tag_t        lane_slot [NUM_CHANNELS];
   logic [31:0] lane_crc [NUM_CHANNELS];
-  die_status_e lane_status [NUM_CHANNELS];
-  logic [31:0] lane_result_crc [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] channel_busy, channel_verdict, channel_crc_ok, channel_result;
+  die_status_e channel_status [NUM_CHANNELS];
+  logic [31:0] channel_result_crc [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] wdata_valid, wdata_ready, rdata_valid, rdata_ready;
   logic [31:0] wdata [NUM_CHANNELS];
   logic [31:0] rdata [NUM_CHANNELS];
+
+  // the same as the mover drives and sees them
+  logic [NUM_CHANNELS-1:0] mover_start, mover_program, mover_discard;
+  tag_t        mover_slot [NUM_CHANNELS];
+  logic [31:0] mover_crc [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] lane_busy, lane_verdict, lane_crc_ok, lane_result;
+  die_status_e lane_status [NUM_CHANNELS];
+  logic [31:0] lane_result_crc [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] mover_wdata_valid, mover_wdata_ready, mover_rdata_valid, mover_rdata_ready;
+  logic [31:0] mover_wdata [NUM_CHANNELS];
+  logic [31:0] mover_rdata [NUM_CHANNELS];
 
   // read training results, which no register reports yet; the testbench reads them
   // verilator lint_off UNUSEDSIGNAL
@@ -98,9 +112,24 @@ module nand_backend
     logic [31:0] phy_signature;
     logic [63:0] phy_first_words;
 
+    logic        cmd_stage_ready;
+    logic        cmd_staged_valid, cmd_staged_ready;
+    die_cmd_t    cmd_staged;
+
+    // The command is registered on core_clk before it travels to the channel's crossing. The
+    // register empties while nand_clk is in reset, because the crossing loses what it holds
+    // then and the command's tag ends with DST_FAIL.
+    nand_skid #(.WIDTH($bits(die_cmd_t)), .ENTRIES(1)) u_cmd_stage (
+      .clk      (core_clk), .rst_n(core_rst_n), .flush(!nand_alive),
+      .in_valid (die_cmd_valid[c]), .in_ready(cmd_stage_ready), .in_data(die_cmd[c]),
+      .out_valid(cmd_staged_valid), .out_ready(cmd_staged_ready), .out_data(cmd_staged)
+    );
+
+    assign die_cmd_ready[c] = cmd_stage_ready && nand_alive;
+
     async_fifo #(.WIDTH($bits(die_cmd_t)), .DEPTH_LOG2(2)) u_cmd_fifo (
       .wr_clk  (core_clk), .wr_rst_n(core_rst_n),
-      .wr_valid(die_cmd_valid[c]), .wr_ready(die_cmd_ready[c]), .wr_data(die_cmd[c]),
+      .wr_valid(cmd_staged_valid), .wr_ready(cmd_staged_ready), .wr_data(cmd_staged),
       .wr_level(unused_cmd_level),
       .rd_clk  (nand_clk), .rd_rst_n(nand_rst_n),
       .rd_valid(channel_cmd_valid[c]), .rd_ready(channel_cmd_ready[c]), .rd_data(channel_cmd[c])
@@ -125,12 +154,12 @@ module nand_backend
       .lane_slot      (lane_slot[c]),
       .lane_crc       (lane_crc[c]),
       .lane_discard   (lane_discard[c]),
-      .lane_busy      (lane_busy[c]),
-      .lane_verdict   (lane_verdict[c]),
-      .lane_crc_ok    (lane_crc_ok[c]),
-      .lane_result    (lane_result[c]),
-      .lane_status    (lane_status[c]),
-      .lane_result_crc(lane_result_crc[c]),
+      .lane_busy      (channel_busy[c]),
+      .lane_verdict   (channel_verdict[c]),
+      .lane_crc_ok    (channel_crc_ok[c]),
+      .lane_result    (channel_result[c]),
+      .lane_status    (channel_status[c]),
+      .lane_result_crc(channel_result_crc[c]),
       .wdata_valid    (wdata_valid[c]),
       .wdata_ready    (wdata_ready[c]),
       .wdata          (wdata[c]),
@@ -188,6 +217,52 @@ module nand_backend
       .pin_ale    (nand_ale[c]),
       .pin_ce_n   (nand_ce_n[c])
     );
+
+    // done events wait here, beside the channel, for the round robin
+    nand_skid #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_done_stage (
+      .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+      .in_valid (channel_done_valid[c]), .in_ready(channel_done_ready[c]), .in_data(channel_done[c]),
+      .out_valid(done_waiting[c]), .out_ready(done_take[c]), .out_data(done_waiting_event[c])
+    );
+
+    // Lane signals take one register each way. The channel must see the lane busy from the
+    // cycle after its start, so its start and the registered start stand in until the
+    // mover's busy comes back through its register.
+    always_ff @(posedge nand_clk or negedge nand_rst_n)
+      if (!nand_rst_n) begin
+        mover_start[c]     <= 1'b0;
+        mover_discard[c]   <= 1'b0;
+        channel_busy[c]    <= 1'b0;
+        channel_verdict[c] <= 1'b0;
+        channel_result[c]  <= 1'b0;
+      end else begin
+        mover_start[c]     <= lane_start[c];
+        mover_discard[c]   <= lane_discard[c];
+        channel_busy[c]    <= lane_busy[c] || lane_start[c] || mover_start[c];
+        channel_verdict[c] <= lane_verdict[c];
+        channel_result[c]  <= lane_result[c];
+      end
+
+    always_ff @(posedge nand_clk) begin
+      mover_program[c]      <= lane_program[c];
+      mover_slot[c]         <= lane_slot[c];
+      mover_crc[c]          <= lane_crc[c];
+      channel_crc_ok[c]     <= lane_crc_ok[c];
+      channel_status[c]     <= lane_status[c];
+      channel_result_crc[c] <= lane_result_crc[c];
+    end
+
+    nand_skid #(.WIDTH(32)) u_wdata_stage (
+      .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+      .in_valid (mover_wdata_valid[c]), .in_ready(mover_wdata_ready[c]), .in_data(mover_wdata[c]),
+      .out_valid(wdata_valid[c]), .out_ready(wdata_ready[c]), .out_data(wdata[c])
+    );
+
+    nand_skid #(.WIDTH(32)) u_rdata_stage (
+      .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+      .in_valid (rdata_valid[c]), .in_ready(rdata_ready[c]), .in_data(rdata[c]),
+      .out_valid(mover_rdata_valid[c]), .out_ready(mover_rdata_ready[c]), .out_data(mover_rdata[c])
+    );
   end
 
   // movers, one per channel pair
@@ -195,23 +270,23 @@ module nand_backend
     nand_mover u_mover (
       .clk            (nand_clk),
       .rst_n          (nand_rst_n),
-      .lane_start     (lane_start[2*m +: 2]),
-      .lane_program   (lane_program[2*m +: 2]),
-      .lane_slot      (lane_slot[2*m +: 2]),
-      .lane_crc       (lane_crc[2*m +: 2]),
-      .lane_discard   (lane_discard[2*m +: 2]),
+      .lane_start     (mover_start[2*m +: 2]),
+      .lane_program   (mover_program[2*m +: 2]),
+      .lane_slot      (mover_slot[2*m +: 2]),
+      .lane_crc       (mover_crc[2*m +: 2]),
+      .lane_discard   (mover_discard[2*m +: 2]),
       .lane_busy      (lane_busy[2*m +: 2]),
       .lane_verdict   (lane_verdict[2*m +: 2]),
       .lane_crc_ok    (lane_crc_ok[2*m +: 2]),
       .lane_result    (lane_result[2*m +: 2]),
       .lane_status    (lane_status[2*m +: 2]),
       .lane_result_crc(lane_result_crc[2*m +: 2]),
-      .fifo_wvalid    (wdata_valid[2*m +: 2]),
-      .fifo_wready    (wdata_ready[2*m +: 2]),
-      .fifo_wdata     (wdata[2*m +: 2]),
-      .fifo_rvalid    (rdata_valid[2*m +: 2]),
-      .fifo_rready    (rdata_ready[2*m +: 2]),
-      .fifo_rdata     (rdata[2*m +: 2]),
+      .fifo_wvalid    (mover_wdata_valid[2*m +: 2]),
+      .fifo_wready    (mover_wdata_ready[2*m +: 2]),
+      .fifo_wdata     (mover_wdata[2*m +: 2]),
+      .fifo_rvalid    (mover_rdata_valid[2*m +: 2]),
+      .fifo_rready    (mover_rdata_ready[2*m +: 2]),
+      .fifo_rdata     (mover_rdata[2*m +: 2]),
       .req_valid      (sdram_req_valid[m]),
       .req_ready      (sdram_req_ready[m]),
       .req_write      (sdram_req_write[m]),
@@ -227,11 +302,19 @@ module nand_backend
     );
   end
 
-  // done events of the eight channels, round robin, into one crossing
+  // Done events of the eight channels, round robin, into one crossing. The choice is
+  // registered and taken from its channel's stage in the next cycle, so the channel chosen
+  // last is left out of the next choice. A choice is made only while the queue before the
+  // crossing will have room for it.
   logic [2:0]  done_rr;
-  logic [2:0]  done_pick;
+  logic [2:0]  done_pick, done_index;
   logic        done_any;
+  logic        done_landing;
+  logic [1:0]  done_count, done_count_next;
+  logic        done_push;
+  logic        done_slot;
   logic        done_fifo_ready;
+  die_done_t   done_queue [2];
   die_done_t   fifo_done;
   logic        fifo_done_valid, fifo_done_ready;
   logic [4:0]  unused_done_level;
@@ -240,21 +323,43 @@ module nand_backend
     done_any  = 1'b0;
     done_pick = '0;
     for (int k = NUM_CHANNELS - 1; k >= 0; k--)
-      if (channel_done_valid[3'(done_rr + 3'(k))]) begin
+      if (done_waiting[3'(done_rr + 3'(k))] && !done_take[3'(done_rr + 3'(k))]) begin
         done_any  = 1'b1;
         done_pick = 3'(done_rr + 3'(k));
       end
-    channel_done_ready            = '0;
-    channel_done_ready[done_pick] = done_any && done_fifo_ready;
   end
 
+  assign done_push       = done_count != 2'd0 && done_fifo_ready;
+  assign done_count_next = done_count + 2'(done_landing) - 2'(done_push);
+  assign done_slot       = done_count == 2'd2 || (done_count == 2'd1 && !done_push);
+
   always_ff @(posedge nand_clk or negedge nand_rst_n)
-    if (!nand_rst_n)                     done_rr <= '0;
-    else if (done_any && done_fifo_ready) done_rr <= done_pick + 1'b1;
+    if (!nand_rst_n) begin
+      done_take    <= '0;
+      done_landing <= 1'b0;
+      done_index   <= '0;
+      done_rr      <= '0;
+      done_count   <= '0;
+    end else begin
+      done_take    <= '0;
+      done_landing <= 1'b0;
+      done_count   <= done_count_next;
+      if (done_any && done_count_next != 2'd2) begin
+        done_take[done_pick] <= 1'b1;
+        done_landing         <= 1'b1;
+        done_index           <= done_pick;
+        done_rr              <= done_pick + 1'b1;
+      end
+    end
+
+  always_ff @(posedge nand_clk) begin
+    if (done_push) done_queue[0] <= done_queue[1];
+    if (done_landing) done_queue[done_slot] <= done_waiting_event[done_index];
+  end
 
   async_fifo #(.WIDTH($bits(die_done_t)), .DEPTH_LOG2(4)) u_done_fifo (
     .wr_clk  (nand_clk), .wr_rst_n(nand_rst_n),
-    .wr_valid(done_any), .wr_ready(done_fifo_ready), .wr_data(channel_done[done_pick]),
+    .wr_valid(done_count != 2'd0), .wr_ready(done_fifo_ready), .wr_data(done_queue[0]),
     .wr_level(unused_done_level),
     .rd_clk  (core_clk), .rd_rst_n(core_rst_n),
     .rd_valid(fifo_done_valid), .rd_ready(fifo_done_ready), .rd_data(fifo_done)
@@ -264,11 +369,13 @@ module nand_backend
   // nand_clk reset those tags are marked, and once the channel has restarted each ends with
   // DST_FAIL.
   logic [NUM_CHANNELS-1:0] channel_up;
-  logic [NUM_CHANNELS-1:0][DIES_PER_CHANNEL-1:0] held, failing;
+  logic [NUM_CHANNELS-1:0][DIES_PER_CHANNEL-1:0] held, failing, held_set, held_clear;
   tag_t        held_tag [NUM_CHANNELS][DIES_PER_CHANNEL];
   logic        fail_any;
   logic [2:0]  fail_channel;
   logic [1:0]  fail_die;
+  die_done_t   report;
+  logic        report_valid, report_ready, report_take;
 
   sync_level #(.WIDTH(NUM_CHANNELS)) u_channel_up (
     .clk(core_clk), .rst_n(core_rst_n), .d(started), .q(channel_up)
@@ -287,30 +394,43 @@ module nand_backend
         end
   end
 
-  assign die_done_valid  = fifo_done_valid || fail_any;
-  assign fifo_done_ready = die_done_ready;
+  // crossed events first, then the failures
+  assign report_valid    = fifo_done_valid || fail_any;
+  assign report_take     = report_valid && report_ready;
+  assign fifo_done_ready = report_ready;
   always_comb
-    if (fifo_done_valid) die_done = fifo_done;
+    if (fifo_done_valid) report = fifo_done;
     else begin
-      die_done.tag     = held_tag[fail_channel][fail_die];
-      die_done.channel = fail_channel;
-      die_done.die     = fail_die;
-      die_done.status  = DST_FAIL;
-      die_done.crc     = '0;
+      report.tag     = held_tag[fail_channel][fail_die];
+      report.channel = fail_channel;
+      report.die     = fail_die;
+      report.status  = DST_FAIL;
+      report.crc     = '0;
     end
+
+  // A report counts as answered once it is in the output register, which no nand_clk reset
+  // clears. A report taken while the reset is first seen is not marked again.
+  nand_skid #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_report_stage (
+    .clk      (core_clk), .rst_n(core_rst_n), .flush(1'b0),
+    .in_valid (report_valid), .in_ready(report_ready), .in_data(report),
+    .out_valid(die_done_valid), .out_ready(die_done_ready), .out_data(die_done)
+  );
+
+  always_comb begin
+    held_set   = '0;
+    held_clear = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (die_cmd_valid[c] && die_cmd_ready[c]) held_set[c][die_cmd[c].die] = 1'b1;
+    if (report_take) held_clear[report.channel][report.die] = 1'b1;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       held    <= '0;
       failing <= '0;
     end else begin
-      for (int c = 0; c < NUM_CHANNELS; c++)
-        if (die_cmd_valid[c] && die_cmd_ready[c]) held[c][die_cmd[c].die] <= 1'b1;
-      if (die_done_valid && die_done_ready) begin
-        held[die_done.channel][die_done.die]    <= 1'b0;
-        failing[die_done.channel][die_done.die] <= 1'b0;
-      end
-      if (!nand_alive) failing <= failing | held;
+      held    <= (held | held_set) & ~held_clear;
+      failing <= (nand_alive ? failing : failing | held) & ~held_clear;
     end
 
   always_ff @(posedge core_clk)
