@@ -8,10 +8,11 @@ TAG_ENGINE_RTL = rtl/common/timaru_pkg.sv rtl/core/tag_engine_pkg.sv rtl/core/ta
 
 TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 4
 
-TEST_TARGETS += test-arbiter test-tag-engine
-RELEASE_TARGETS += ooc-arbiter ooc-tag-engine
+TEST_TARGETS += test-arbiter test-tag-engine test-ooc-ports
+RELEASE_TARGETS += ooc-arbiter ooc-tag-engine ooc-arbiter-ports ooc-tag-engine-ports
 
-.PHONY: test-arbiter test-tag-engine ooc-arbiter ooc-tag-engine
+.PHONY: test-arbiter test-tag-engine test-ooc-ports ooc-arbiter ooc-tag-engine ooc-arbiter-ports \
+  ooc-tag-engine-ports
 
 test-arbiter:
 	mkdir -p $(CORE_TAG_DIR)
@@ -28,14 +29,30 @@ test-tag-engine:
 	$(CORE_TAG_DIR)/tag_engine_tb/tag_engine_tb
 
 # out-of-context place and route, seeds side by side
-ooc-arbiter:
-	printf '%s\n' $(CORE_TAG_SEEDS) | xargs -P 4 -I{} flow/ooc.sh arbiter $(CORE_TAG_FREQ) \
-	  $(CORE_TAG_DIR)/ooc_arbiter/seed{} {} $(ARBITER_RTL)
+# $(call ooc_seeds,FLOW,TOP,OUTDIR,FILES)
+define ooc_seeds
+	printf '%s\n' $(CORE_TAG_SEEDS) | xargs -P 4 -I{} $(1) $(2) $(CORE_TAG_FREQ) $(3)/seed{} {} $(4)
 	status=0; for seed in $(CORE_TAG_SEEDS); do echo seed $$seed; \
-	  scripts/check_timing.py $(CORE_TAG_DIR)/ooc_arbiter/seed$$seed/report.json || status=1; done; exit $$status
+	  scripts/check_timing.py $(3)/seed$$seed/report.json || status=1; done; exit $$status
+endef
+
+ooc-arbiter:
+	$(call ooc_seeds,flow/ooc.sh,arbiter,$(CORE_TAG_DIR)/ooc_arbiter,$(ARBITER_RTL))
 
 ooc-tag-engine:
-	printf '%s\n' $(CORE_TAG_SEEDS) | xargs -P 4 -I{} flow/ooc.sh tag_engine $(CORE_TAG_FREQ) \
-	  $(CORE_TAG_DIR)/ooc_tag_engine/seed{} {} $(TAG_ENGINE_RTL)
-	status=0; for seed in $(CORE_TAG_SEEDS); do echo seed $$seed; \
-	  scripts/check_timing.py $(CORE_TAG_DIR)/ooc_tag_engine/seed$$seed/report.json || status=1; done; exit $$status
+	$(call ooc_seeds,flow/ooc.sh,tag_engine,$(CORE_TAG_DIR)/ooc_tag_engine,$(TAG_ENGINE_RTL))
+
+# the same with a register on every port, placed at the die's edges
+ooc-arbiter-ports:
+	$(call ooc_seeds,flow/ooc_ports.sh,arbiter,$(CORE_TAG_DIR)/ooc_arbiter_ports,$(ARBITER_RTL))
+
+ooc-tag-engine-ports:
+	$(call ooc_seeds,flow/ooc_ports.sh,tag_engine,$(CORE_TAG_DIR)/ooc_tag_engine_ports,$(TAG_ENGINE_RTL))
+
+# A unit with a deep input path must meet the target alone and miss it with
+# its ports registered.
+test-ooc-ports:
+	printf '%s\n' ooc ooc_ports | xargs -P 2 -I{} sh -c 'flow/{}.sh ooc_ports_deep_input $(CORE_TAG_FREQ) \
+	  $(CORE_TAG_DIR)/ooc_ports_probe/{} 1 tests/cases/ooc_ports_deep_input.sv'
+	scripts/check_port_probe.py $(CORE_TAG_DIR)/ooc_ports_probe/ooc/report.json \
+	  $(CORE_TAG_DIR)/ooc_ports_probe/ooc_ports/report.json
