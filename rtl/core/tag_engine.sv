@@ -100,7 +100,63 @@ module tag_engine
   logic           s4_release;
   logic [7:0]     s4_code;
   logic           s4_open;
-  logic           s4_stale;
+
+  // port registers
+  // Every input is copied into a register before it reaches the selector or
+  // the rules, because each comes from another unit across the die. A port
+  // keeps its fields still until the write stage answers it with ready, so
+  // the copy holds the event through S3. The copy drops valid in the cycle
+  // after the ready.
+  logic         submit_held_valid;
+  submit_t      submit_held;
+  logic         grant_held_valid;
+  grant_t       grant_held;
+  logic         data_rx_held_valid;
+  data_rx_t     data_rx_held;
+  logic         tm_req_held_valid;
+  tm_req_t      tm_req_held;
+  logic         egress_done_held_valid;
+  egress_done_t egress_done_held;
+  logic         die_done_held_valid;
+  die_done_t    die_done_held;
+  logic         post_done_held;
+  logic         link_up_held;
+  logic         link_down_held;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      submit_held_valid      <= 1'b0;
+      submit_held            <= '0;
+      grant_held_valid       <= 1'b0;
+      grant_held             <= '0;
+      data_rx_held_valid     <= 1'b0;
+      data_rx_held           <= '0;
+      tm_req_held_valid      <= 1'b0;
+      tm_req_held            <= '0;
+      egress_done_held_valid <= 1'b0;
+      egress_done_held       <= '0;
+      die_done_held_valid    <= 1'b0;
+      die_done_held          <= '0;
+      post_done_held         <= 1'b0;
+      link_up_held           <= 1'b0;
+      link_down_held         <= 1'b0;
+    end else begin
+      submit_held_valid      <= submit_valid && !submit_ready;
+      submit_held            <= submit;
+      grant_held_valid       <= grant_valid && !grant_ready;
+      grant_held             <= grant;
+      data_rx_held_valid     <= data_rx_valid && !data_rx_ready;
+      data_rx_held           <= data_rx;
+      tm_req_held_valid      <= tm_req_valid && !tm_req_ready;
+      tm_req_held            <= tm_req;
+      egress_done_held_valid <= egress_done_valid && !egress_done_ready;
+      egress_done_held       <= egress_done;
+      die_done_held_valid    <= die_done_valid && !die_done_ready;
+      die_done_held          <= die_done;
+      post_done_held         <= post_done;
+      link_up_held           <= link_up;
+      link_down_held         <= link_down;
+    end
 
   // link loss
   // The rules for a lost link hold from link_down until the link is up again
@@ -111,7 +167,7 @@ module tag_engine
   logic walk_active;
   logic walk_link;
 
-  assign lost = link_lost || link_down || !link_up;
+  assign lost = link_lost || link_down_held || !link_up_held;
 
   // post FIFO and post_done count
   // A completion post leaves the FIFO the cycle after the selector takes it,
@@ -157,7 +213,7 @@ module tag_engine
     .done          (s4_valid && s4_free_die),
     .done_die      (s4_die),
     .hold          (clearing || lost),
-    .clear         (link_down),
+    .clear         (link_down_held),
     .die_cmd_valid,
     .die_cmd_ready,
     .die_cmd
@@ -190,29 +246,29 @@ module tag_engine
 
   // The request stays valid in the cycle its ready is shown, so that cycle
   // never starts another.
-  assign tm_idle_ready = tm_state == TM_IDLE && tm_req_valid && !tm_req_ready && !walk_active &&
+  assign tm_idle_ready = tm_state == TM_IDLE && tm_req_held_valid && !tm_req_ready && !walk_active &&
                          !link_walk_pending && !clearing;
 
   always_comb begin
-    source_valid[EV_POST_DONE]   = (post_pending || post_done) && posted_any && !post_taken;
-    source_valid[EV_DIE_DONE]    = die_done_valid;
-    source_valid[EV_EGRESS_DONE] = egress_done_valid;
+    source_valid[EV_POST_DONE]   = (post_pending || post_done_held) && posted_any && !post_taken;
+    source_valid[EV_DIE_DONE]    = die_done_held_valid;
+    source_valid[EV_EGRESS_DONE] = egress_done_held_valid;
     source_valid[EV_ISSUE]       = offer_valid && !lost;
-    source_valid[EV_DATA]        = data_rx_valid;
-    source_valid[EV_GRANT]       = grant_valid;
+    source_valid[EV_DATA]        = data_rx_held_valid;
+    source_valid[EV_GRANT]       = grant_held_valid;
     source_valid[EV_PURGE]       = walk_issuing;
-    source_valid[EV_SUBMIT]      = submit_valid;
-    source_valid[EV_ABORT]       = tm_idle_ready && tm_req.function_code == TMF_ABORT_TASK;
+    source_valid[EV_SUBMIT]      = submit_held_valid;
+    source_valid[EV_ABORT]       = tm_idle_ready && tm_req_held.function_code == TMF_ABORT_TASK;
 
     source_tag[EV_POST_DONE]   = posted_head.tag;
-    source_tag[EV_DIE_DONE]    = die_done.tag;
-    source_tag[EV_EGRESS_DONE] = egress_done.tag;
+    source_tag[EV_DIE_DONE]    = die_done_held.tag;
+    source_tag[EV_EGRESS_DONE] = egress_done_held.tag;
     source_tag[EV_ISSUE]       = offer_tag;
-    source_tag[EV_DATA]        = data_rx.tag;
-    source_tag[EV_GRANT]       = grant.tag;
+    source_tag[EV_DATA]        = data_rx_held.tag;
+    source_tag[EV_GRANT]       = grant_held.tag;
     source_tag[EV_PURGE]       = walk_index;
-    source_tag[EV_SUBMIT]      = submit.tag;
-    source_tag[EV_ABORT]       = tm_req.tag;
+    source_tag[EV_SUBMIT]      = submit_held.tag;
+    source_tag[EV_ABORT]       = tm_req_held.tag;
 
     for (int s = 0; s < NUM_SOURCES; s++)
       source_free[s] = source_valid[s] && !source_busy[s] && !clearing &&
@@ -257,7 +313,7 @@ module tag_engine
 
   logic [8:0] post_done_next;
 
-  assign post_done_next = post_done_count + 9'(post_done) - 9'(source_pick[EV_POST_DONE]);
+  assign post_done_next = post_done_count + 9'(post_done_held) - 9'(source_pick[EV_POST_DONE]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -376,7 +432,7 @@ module tag_engine
   assign now        = context_now;
   assign is_read    = now.opcode == OP_READ;
   assign is_program = now.opcode == OP_PROGRAM;
-  assign egress_good = egress_done.crc_ok && now.status == ST_SUCCESS;
+  assign egress_good = egress_done_held.crc_ok && now.status == ST_SUCCESS;
 
   // ABORT TASK, and ABORT TASK SET for each tag of its queue
   always_comb begin
@@ -384,8 +440,8 @@ module tag_engine
     abort_code_only = 1'b1;
     abort_code      = TMR_NOT_FOUND;
     if (now.state == CS_FREE) begin
-      if (now.ended && now.qid == tm_req.qid) abort_code = TMR_ALREADY_COMPLETE;
-    end else if (now.qid == tm_req.qid) begin
+      if (now.ended && now.qid == tm_req_held.qid) abort_code = TMR_ALREADY_COMPLETE;
+    end else if (now.qid == tm_req_held.qid) begin
       abort_code = TMR_FUNCTION_COMPLETE;
       if (!now.aborted) begin
         abort_here      = 1'b1;
@@ -459,33 +515,33 @@ module tag_engine
       end
 
       EV_DIE_DONE: begin
-        next_die = {die_done.die, die_done.channel};
+        next_die = {die_done_held.die, die_done_held.channel};
         if (now.state != CS_ACTIVE) begin
           next_stale = 1'b1;
         end else begin
           next_free_die = 1'b1;
           if (now.aborted || lost) post_aborted();
           else if (is_read) begin
-            next_context.crc = die_done.crc;
-            case (die_done.status)
+            next_context.crc = die_done_held.crc;
+            case (die_done_held.status)
               DST_OK, DST_CRC_ERROR: begin
                 next_context.state  = CS_EGRESS;
-                next_context.status = die_done.status == DST_OK ? ST_SUCCESS : ST_DATA_INTEGRITY;
+                next_context.status = die_done_held.status == DST_OK ? ST_SUCCESS : ST_DATA_INTEGRITY;
                 next_out      = 1'b1;
                 next_out_kind = TO_DATA_IN;
-                next_out_crc  = die_done.crc;
+                next_out_crc  = die_done_held.crc;
               end
-              DST_ERASED: post(ST_ERASED, die_done.crc);
+              DST_ERASED: post(ST_ERASED, die_done_held.crc);
               default:    post(ST_READ_FAIL, '0);
             endcase
           end else if (is_program) begin
-            case (die_done.status)
+            case (die_done_held.status)
               DST_OK:        post(ST_SUCCESS, now.crc);
               DST_CRC_ERROR: post(ST_DATA_INTEGRITY, now.crc);
               default:       post(ST_PROGRAM_FAIL, now.crc);
             endcase
           end else begin
-            if (die_done.status == DST_OK) post(ST_SUCCESS, '0);
+            if (die_done_held.status == DST_OK) post(ST_SUCCESS, '0);
             else                           post(ST_ERASE_FAIL, '0);
           end
         end
@@ -509,15 +565,15 @@ module tag_engine
       end
 
       EV_DATA:
-        if (now.state == CS_WAIT_DATA && now.qid == data_rx.qid && data_rx.good && !lost) begin
+        if (now.state == CS_WAIT_DATA && now.qid == data_rx_held.qid && data_rx_held.good && !lost) begin
           next_context.state = CS_QUEUED;
-          next_context.crc   = data_rx.crc;
+          next_context.crc   = data_rx_held.crc;
           next_expect_clear  = 1'b1;
           next_append        = 1'b1;
         end
 
       EV_GRANT:
-        if (now.state == CS_SUBMITTED && now.qid == grant.qid && now.slot == grant.slot && !lost) begin
+        if (now.state == CS_SUBMITTED && now.qid == grant_held.qid && now.slot == grant_held.slot && !lost) begin
           next_count_grant = 1'b1;
           if (!(now.opcode inside {OP_READ, OP_PROGRAM, OP_ERASE}) || now.target[7:5] != 3'b000) begin
             post(ST_INVALID, '0);
@@ -550,11 +606,11 @@ module tag_engine
           next_context.state          = CS_SUBMITTED;
           next_context.aborted        = 1'b0;
           next_context.answer_pending = 1'b0;
-          next_context.qid            = submit.qid;
-          next_context.slot           = submit.slot;
-          next_context.opcode         = submit.opcode;
-          next_context.target         = submit.target;
-          next_context.row            = submit.row;
+          next_context.qid            = submit_held.qid;
+          next_context.slot           = submit_held.slot;
+          next_context.opcode         = submit_held.opcode;
+          next_context.target         = submit_held.target;
+          next_context.row            = submit_held.row;
           next_context.status         = '0;
           next_context.crc            = '0;
           if (lost) begin
@@ -599,7 +655,6 @@ module tag_engine
       s4_release      <= 1'b0;
       s4_code         <= '0;
       s4_open         <= 1'b0;
-      s4_stale        <= 1'b0;
     end else begin
       s4_valid        <= s3_valid;
       s4_kind         <= s3_kind;
@@ -625,7 +680,6 @@ module tag_engine
       s4_release      <= next_release;
       s4_code         <= next_code;
       s4_open         <= next_open;
-      s4_stale        <= next_stale;
     end
 
   // write stage
@@ -662,15 +716,26 @@ module tag_engine
     .head      (tag_out)
   );
 
-  // port answers
-  assign submit_ready      = s4_valid && s4_kind == EV_SUBMIT;
+  // port answers, registered beside S4
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      submit_ready      <= 1'b0;
+      grant_ready       <= 1'b0;
+      data_rx_ready     <= 1'b0;
+      die_done_ready    <= 1'b0;
+      egress_done_ready <= 1'b0;
+      stale_event       <= 1'b0;
+    end else begin
+      submit_ready      <= s3_valid && s3_kind == EV_SUBMIT;
+      grant_ready       <= s3_valid && s3_kind == EV_GRANT;
+      data_rx_ready     <= s3_valid && s3_kind == EV_DATA;
+      die_done_ready    <= s3_valid && s3_kind == EV_DIE_DONE;
+      egress_done_ready <= s3_valid && s3_kind == EV_EGRESS_DONE;
+      stale_event       <= s3_valid && next_stale;
+    end
+
   assign submit_resp_valid = submit_ready;
   assign submit_resp_open  = s4_open;
-  assign grant_ready       = s4_valid && s4_kind == EV_GRANT;
-  assign data_rx_ready     = s4_valid && s4_kind == EV_DATA;
-  assign die_done_ready    = s4_valid && s4_kind == EV_DIE_DONE;
-  assign egress_done_ready = s4_valid && s4_kind == EV_EGRESS_DONE;
-  assign stale_event       = s4_valid && s4_stale;
 
   // task management
   // ABORT TASK is one event. ABORT TASK SET is a walk, answered once the walk
@@ -680,9 +745,9 @@ module tag_engine
   logic       set_request;
   logic       other_request;
 
-  assign set_request   = tm_idle_ready && tm_req.function_code == TMF_ABORT_TASK_SET;
-  assign other_request = tm_idle_ready && tm_req.function_code != TMF_ABORT_TASK &&
-                         tm_req.function_code != TMF_ABORT_TASK_SET;
+  assign set_request   = tm_idle_ready && tm_req_held.function_code == TMF_ABORT_TASK_SET;
+  assign other_request = tm_idle_ready && tm_req_held.function_code != TMF_ABORT_TASK &&
+                         tm_req_held.function_code != TMF_ABORT_TASK_SET;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -762,7 +827,7 @@ module tag_engine
       end
       if (walk_active && !walk_issuing && !purge_in_flight) walk_active <= 1'b0;
 
-      if (link_down) begin
+      if (link_down_held) begin
         link_lost <= 1'b1;
         if (walk_active && !walk_link) link_walk_pending <= 1'b1;
         else begin
@@ -781,11 +846,11 @@ module tag_engine
         walk_active  <= 1'b1;
         walk_issuing <= 1'b1;
         walk_link    <= 1'b0;
-        walk_qid     <= tm_req.qid;
+        walk_qid     <= tm_req_held.qid;
         walk_index   <= '0;
       end
 
-      if (link_lost && link_up && !walk_active && !link_walk_pending) link_lost <= 1'b0;
+      if (link_lost && link_up_held && !walk_active && !link_walk_pending) link_lost <= 1'b0;
     end
 
 endmodule

@@ -276,6 +276,12 @@ module tag_engine_tb;
     if (stale_event) stale_count <= stale_count + 1;
     while (granted_closed.size() > 0 && granted_closed[0] < cycle - 16) void'(granted_closed.pop_front());
     if (rst_n) begin
+      if (submit_ready && !submit_valid) fail("submit_ready without submit_valid");
+      if (grant_ready && !grant_valid) fail("grant_ready without grant_valid");
+      if (data_rx_ready && !data_rx_valid) fail("data_rx_ready without data_rx_valid");
+      if (tm_req_ready && !tm_req_valid) fail("tm_req_ready without tm_req_valid");
+      if (egress_done_ready && !egress_done_valid) fail("egress_done_ready without egress_done_valid");
+      if (die_done_ready && !die_done_valid) fail("die_done_ready without die_done_valid");
       for (int t = 0; t < NUM_TAGS; t++) begin
         if (expect_data[t] && !(open[t] && rec_opcode[t] == OP_PROGRAM && rec_granted[t] && !rec_posted[t]))
           fail($sformatf("expect_data set for tag %0d", t));

@@ -719,6 +719,28 @@
     settle(10);
   endtask
 
+  // grants offered back to back, each in the cycle after the last one's ready
+  task automatic test_back_to_back();
+    $display("grants back to back");
+    for (int i = 0; i < 4; i++)
+      open_tag(8'(200 + i), 5'd21, 5'(i), OP_READ, 8'(16 + i));
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      grant_valid = 1'b1;
+      grant.qid   = 5'd21;
+      grant.slot  = 5'(i);
+      grant.tag   = 8'(200 + i);
+      while (!grant_ready) @(negedge clk);
+      rec_granted[200 + i] = 1'b1;
+      @(negedge clk);
+    end
+    grant_valid = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      wait_end(8'(200 + i));
+      check(rec_started[200 + i], $sformatf("tag %0d ended without its die command", 200 + i));
+    end
+  endtask
+
   task automatic run_tests();
     test_status_mapping();
     test_invalid_command();
@@ -737,5 +759,6 @@
     test_stale_die_done();
     test_core_reset();
     wait_quiet();
+    test_back_to_back();
     test_random(20000);
   endtask

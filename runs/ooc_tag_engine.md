@@ -100,4 +100,99 @@ flip-flops.
 The extra pipeline stage adds one cycle to every event and widens the tag
 stall to four stages. An issue event reserves its die and channel port when
 the die-queue logic offers it, which takes the place of the die-queue stall.
-Input and output port timing is not covered by an out-of-context run.
+The runs above time no port path, because nextpnr does not time paths from
+or to the ports of an out-of-context design.
+
+## Port paths
+
+When the whole design was placed and routed, its worst core_clk path
+(18.8 ns against 12.5 ns) started in another unit, entered the tag engine at
+`die_done_valid` and ran through about twenty LUT levels of the selector
+(`source_valid`, the tag stall compares, `source_pick`, `pick_tag`,
+`pick_any` and the die-queue `offer_taken`) into a register. Every input of
+the tag engine comes from a unit placed elsewhere on the die, so each such
+path also carries several ns of routing.
+
+`make ooc-tag-engine-ports` runs `flow/ooc_ports.sh`, which reads the
+unit's port list from yosys `write_json` after `read_slang` and
+`hierarchy`. `scripts/ooc_ports.py` writes a wrapper in which a flip-flop
+drives every input except the clock and every output feeds a flip-flop, all
+on the unit's clock. The pre-place script `scripts/ooc_ports_place.py` keeps
+the input registers in columns 2 to 8 and the output registers in columns
+116 to 122, so the unit lies between them and every port path crosses part
+of the die. With the wrapper alone (no regions) the registers were placed
+beside the logic, and the old RTL met 106 MHz on every seed (117.8 to
+123.7 MHz), so the regions are needed to see the problem.
+
+`make test-ooc-ports` checks the wrapper itself on seed 1 with a probe that
+has six dependent 32-bit adds between its input and a register
+(`tests/cases/ooc_ports_deep_input.sv`). It fails unless the plain run meets
+106 MHz and the wrapped run misses it:
+
+```
+plain     485.44 MHz  target   106.00 MHz
+wrapped    62.55 MHz  target   106.00 MHz
+```
+
+Every event input (`submit`, `grant`, `data_rx`, `tm_req`, `egress_done`,
+`die_done`, each with its valid) and `post_done`, `link_up` and
+`link_down` are now copied into registers, and the selector, the rules, the
+task management state machine and the link-loss walk read only the copies.
+A port is still answered with ready from the write stage, so each handshake
+and the event order rules are unchanged. The copy of a valid drops in the
+cycle after its ready, so an event presented right after the last one's
+ready is never taken twice. Each event reaches the selector one cycle later
+than before. The ready answers and `stale_event` are registered beside S4
+instead of being decoded from it. Every other output already left from a
+register except `link_walk_busy`, which is one LUT from three registers.
+The deepest input paths left are `die_cmd_ready` into the channel port flags
+(one LUT) and `tag_out_ready` into the refill of the `tag_out` FIFO's head
+(a LUT, the 9-bit address carry and the block RAM address).
+
+The testbench now checks that no ready is shown without its valid on any
+event port, and a new test offers four grants back to back, each in the
+cycle after the last one's ready. With the grant copy's valid left on in
+that cycle, the bench reported `grant_ready without grant_valid` and two of
+the four tags never got a die command.
+
+The wrapped runs of the old RTL missed on seeds 1 and 4, but their worst
+paths were inside the unit as well (seed 4 ran from the post FIFO head
+through the selector, 2.54 ns logic and 7.78 ns routing), so the wrapper did
+not single out the full design's input path. The wrapped runs on seeds 1 to
+4 now meet 106 MHz, and their worst paths
+are inside the unit (the post FIFO head through the tag stall and priority,
+and the die-queue pick into the next-tag RAM write enable):
+
+```
+Info:   clk-to-q  0.40  0.40 Source unit.s4_context_TRELLIS_FF_Q_21.Q
+Info:      setup  0.27  9.27 Source unit.die_queues.next_tag.0.7$DPRAM_COMB3.WRE
+Info: 2.10 ns logic, 7.16 ns routing
+seed 3
+clk                                        107.92 MHz  target   106.00 MHz  met
+```
+
+| Seed | Wrapped, before (MHz) | Wrapped, after (MHz) | Plain, after (MHz) |
+|---|---|---|---|
+| 1 | 104.10 | 111.92 | 111.74 |
+| 2 | 108.65 | 110.02 | 113.15 |
+| 3 | 107.03 | 107.92 | 111.40 |
+| 4 | 96.95 | 110.38 | 117.37 |
+
+The wrapper was also run once (seed 1) on two other core_clk units:
+
+| Unit | Wrapped (MHz) | Worst path |
+|---|---|---|
+| `arbiter` | 118.13 | the registered `rst_n` across the die and back into the find stage |
+| `transport_front` (`OOC_CLOCK=core_clk`) | 73.34 | the registered `link_walk_busy` through the egress into `tag_out_ready` and on into the egress skid buffer |
+
+The front's path is combinational from an input to an output and also
+feeds the unit's own logic, so in the wrapper it crossed the die to the
+output registers and back (2.19 ns logic, 11.44 ns routing). In the full
+design it runs from the tag engine's `link_walk_busy` through the front and
+back into the tag engine's `tag_out` FIFO.
+
+The wrapper's distance is a model. The regions fix how far the port
+registers are from each other, not where the other units will sit, and
+nextpnr reports only the worst path, so a port path shorter than the
+unit's worst internal path is not measured. The wrapper is not a check of
+hold or of paths between clocks.
