@@ -178,7 +178,8 @@ clk                                        107.92 MHz  target   106.00 MHz  met
 | 3 | 107.03 | 107.92 | 111.40 |
 | 4 | 96.95 | 110.38 | 117.37 |
 
-The wrapper was also run once (seed 1) on two other core_clk units:
+The wrapper was also run once (seed 1) on two other core_clk units, as they
+stood at commit 430ca05:
 
 | Unit | Wrapped (MHz) | Worst path |
 |---|---|---|
