@@ -3,7 +3,7 @@ FRONT_SEEDS ?= 1 2 3 4
 FRONT_FREQ = 106
 FRONT_RTL = rtl/common/timaru_pkg.sv \
             rtl/core/transport_front_pkg.sv \
-            rtl/core/transport_front_skid.sv \
+            rtl/common/skid_buffer.sv \
             rtl/core/transport_front_crc32c.sv \
             rtl/core/egress_queue.sv \
             rtl/core/queue_manager.sv \

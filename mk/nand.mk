@@ -1,6 +1,6 @@
 NAND_DIR   = $(BUILD)/nand
 NAND_RTL   = rtl/common/timaru_pkg.sv rtl/nand/nand_pkg.sv rtl/common/async_fifo.sv \
-             rtl/common/sync_level.sv rtl/common/reset_sync.sv \
+             rtl/common/sync_level.sv rtl/common/reset_sync.sv rtl/common/skid_buffer.sv \
              $(filter-out rtl/nand/nand_pkg.sv,$(sort $(wildcard rtl/nand/*.sv)))
 NAND_CELLS = $(wildcard sim/cells/*.v sim/cells/*.sv)
 NAND_SIM   = sim/models/nand_die.sv tb/nand/sdram_ports_model.sv tb/nand/tb_nand.sv

@@ -94,7 +94,7 @@ module egress
   logic        emit;
   logic        emit_ready;
 
-  transport_front_skid #(.WIDTH(66)) u_tx_skid (
+  skid_buffer #(.WIDTH(66)) u_tx_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (link_down || !link_up),

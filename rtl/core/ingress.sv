@@ -121,7 +121,7 @@ module ingress
 
   assign rx_ready = skid_ready && running;
 
-  transport_front_skid #(.WIDTH(67)) u_rx_skid (
+  skid_buffer #(.WIDTH(67)) u_rx_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (link_down),

@@ -119,7 +119,7 @@ module nand_backend
     // The command is registered on core_clk before it travels to the channel's crossing. The
     // register empties while nand_clk is in reset, because the crossing loses what it holds
     // then and the command's tag ends with DST_FAIL.
-    nand_skid #(.WIDTH($bits(die_cmd_t)), .ENTRIES(1)) u_cmd_stage (
+    skid_buffer #(.WIDTH($bits(die_cmd_t)), .ENTRIES(1)) u_cmd_stage (
       .clk      (core_clk), .rst_n(core_rst_n), .flush(!nand_alive),
       .in_valid (die_cmd_valid[c]), .in_ready(cmd_stage_ready), .in_data(die_cmd[c]),
       .out_valid(cmd_staged_valid), .out_ready(cmd_staged_ready), .out_data(cmd_staged)
@@ -219,7 +219,7 @@ module nand_backend
     );
 
     // done events wait here, beside the channel, for the round robin
-    nand_skid #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_done_stage (
+    skid_buffer #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_done_stage (
       .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
       .in_valid (channel_done_valid[c]), .in_ready(channel_done_ready[c]), .in_data(channel_done[c]),
       .out_valid(done_waiting[c]), .out_ready(done_take[c]), .out_data(done_waiting_event[c])
@@ -252,13 +252,13 @@ module nand_backend
       channel_result_crc[c] <= lane_result_crc[c];
     end
 
-    nand_skid #(.WIDTH(32)) u_wdata_stage (
+    skid_buffer #(.WIDTH(32)) u_wdata_stage (
       .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
       .in_valid (mover_wdata_valid[c]), .in_ready(mover_wdata_ready[c]), .in_data(mover_wdata[c]),
       .out_valid(wdata_valid[c]), .out_ready(wdata_ready[c]), .out_data(wdata[c])
     );
 
-    nand_skid #(.WIDTH(32)) u_rdata_stage (
+    skid_buffer #(.WIDTH(32)) u_rdata_stage (
       .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
       .in_valid (rdata_valid[c]), .in_ready(rdata_ready[c]), .in_data(rdata[c]),
       .out_valid(mover_rdata_valid[c]), .out_ready(mover_rdata_ready[c]), .out_data(mover_rdata[c])
@@ -410,7 +410,7 @@ module nand_backend
 
   // A report counts as answered once it is in the output register, which no nand_clk reset
   // clears. A report taken while the reset is first seen is not marked again.
-  nand_skid #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_report_stage (
+  skid_buffer #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_report_stage (
     .clk      (core_clk), .rst_n(core_rst_n), .flush(1'b0),
     .in_valid (report_valid), .in_ready(report_ready), .in_data(report),
     .out_valid(die_done_valid), .out_ready(die_done_ready), .out_data(die_done)

@@ -1,4 +1,4 @@
-module nand_skid #(
+module skid_buffer #(
   parameter int WIDTH   = 32,
   parameter int ENTRIES = 2
 ) (
