@@ -63,15 +63,15 @@ The figures below name the commit and the run record they come from.
 | relink after clock loss | 81 to 82 us from the clock's return to the first accepted frame (2 ms limit), link layer at the pins against the far-end model | `make test-top-link-pins`, `runs/top_link_model.md` |
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
 | planted faults | 6 of 6 active faults caught, two of them pin moves in the constraints; fault 4 retired when its line changed and fault 7 drawn in its place | `make test-mutants`, `tests/mutants.tsv` |
-| NAND channel and mover out of context | channel 143.1 to 150.2 MHz, mover 155.1 to 166.5 MHz on seeds 1 to 4 (target 133) | `runs/ooc_nand.md` |
+| NAND channel and mover out of context | channel 143.8 to 151.4 MHz, mover 174.4 to 181.8 MHz on seeds 1 to 4 (target 133), at 8f4fc12 | `runs/ooc_nand.md` |
+| top-level testbench against the reference model | `smoke`, `frames`, `abort`, `reset`, `drift` at the pins pass and the planted wrong expectation fails as it must, in a clean-checkout CI run of 7e4283f (26 targets passed, 15 min 19 s) | `make test`, `runs/top_tests.md` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| full place and route | placed on four seeds, routing unfinished after 30 to 60 minutes; placement estimates core_clk 50.7 to 65.1 MHz (80), nand_clk 62.0 to 66.8 (100), sdram_clk 85.7 to 97.8 (133.33), the link clocks met (`runs/pnr_full_first.md`, `runs/placement_first.png`, on the tree of 17:48 between 5574759 and 531e391) |
-| whole-design LUTs | 70,975 LUT4 before packing (55,627 logic, 13,068 carry, 2,280 RAM), 84% of the device, against the estimate of 49,500; 82 EBRs against 114 (pack of the tree of 17:48, `runs/pnr_full_first.md`); 69,129 TRELLIS_COMB (83%) after packing at 531e391 |
-| top-level testbench against the reference model | `smoke` (one program and read back end to end), `abort` and the planted check pass; `frames`, `drift` and `reset` fail (known issue 1) |
+| full place and route | routed with bitstream on four seeds at 5c99874 (`make pnr`, heap placer and router2, about 21 minutes each): core_clk 54.3 to 58.7 MHz (80), nand_clk 67.1 to 71.4 (100), sdram_clk 99.1 to 103.5 (133.33); rx_clk, tx_clk and nand_dqs_clk met; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
+| whole-design LUTs | 50,738 LUT4 (37,996 logic, 7,942 carry, 3,200 RAM, 1,600 RAMW), 60% of the device, against the estimate of 49,500; TRELLIS_COMB 64% after packing; 82 EBRs against 114 (5c99874, `runs/pnr_full_routed.md`) |
 | 340 MB/s with 128 outstanding, share within 5% of weight | long runs written, not yet run |
 | line coverage, netlist smoke test | targets written, not yet run |
 | four-state run after reset | `test-top-xcheck` written and moved to the release, because Icarus needs over 25 minutes to elaborate the whole netlist; not yet run |
@@ -79,36 +79,35 @@ The figures below name the commit and the run record they come from.
 
 ## Known issues
 
-1. Top-level tests: `smoke`, `abort` and the planted-expectation check
-   pass. `frames` and `drift` end some commands with DATA INTEGRITY ERROR
-   (a READ on channel 4, a PROGRAM on channel 5) and have passed and failed
-   on different builds of the same tree, so a capture margin in the SDRAM
-   or NAND read path is suspected and not found. `reset` fails because a
-   board reset in the middle of a NAND write cuts the strobe short (a
-   1.25 ns DQS pulse against the die model's 4 ns tDQSH).
-2. Timing of the whole device is far from met (see Open), and no routed
-   result, hold figure or bitstream exists yet.
+No CI target is a listed known miss at present (`tests/known_misses.txt`
+holds only its header).
 
-Every target that CI lets fail is listed with its reason in
-`tests/known_misses.txt`. Beyond those:
-
+1. Timing of the whole device is not met: core_clk reaches 54 to 59 MHz
+   of 80, nand_clk 67 to 71 of 100 and sdram_clk 99 to 104 of 133.33
+   after routing (5c99874). The worst paths run between units placed far
+   apart (back end to tag engine, the back end's shared done logic to its
+   channels and movers, the SDRAM ports' FIFO flags), which the
+   out-of-context runs never timed, since nextpnr leaves an out-of-context
+   design's ports untimed. The back end's crossings and the tag engine's
+   inputs are now registered; no full run has measured that yet.
+2. nextpnr reports one path per clock pair, and for some seeds the path of
+   core_clk to nand_clk, sdram_clk or tx_clk ends at a reset synchronizer,
+   which hides that pair's data crossings. nextpnr lists hold violations
+   only when it finds some; none were listed.
 3. All-program traffic cannot reach 340 MB/s at the die model's assumed
    tPROG of 350 us (Micron MT29F16G08ABACA, Features): 32 dies give at most
    352.8 MB/s with no die ever idle, and the budget estimates 284 MB/s at the
    default window of 128. Reads and a 70/30 mix hold with margin
    (`doc/budgets.rst`).
-4. The whole design uses 84% of the LUTs before packing and 91% of the
-   slices after it, against the estimate's 59%. The NAND back end is the
-   main excess (about 37,000 LUT4 against 26,000): each mover carries two
-   lanes with their own CRC and staging RAM, and the channels' crossing
-   FIFOs and trainers add more. The first full placement estimated core_clk
-   at 60 MHz and nand_clk at 64 MHz before routing.
+4. The whole design uses 60% of the LUTs (64% of the slices after
+   packing) against the estimate's 59% (5c99874). The NAND back end is
+   still the largest part; its mover is 31% over its estimate (1,700 LUT4
+   against 1,300).
 5. The SQ rings keep only the tag of each 64-byte entry, because nothing
    else is read back, so the queue manager uses 9 EBRs where the estimate
    has 40.
-6. Units over their LUT estimates: link 5,805 (4,000), channel sequencer
-   3,136 (2,600), mover 2,466 (1,300), SDRAM controller 4,289 (2,500),
-   registers 2,752 (2,500).
+6. Units over their LUT estimates: link 5,805 (4,000), mover 1,700
+   (1,300), SDRAM controller 4,289 (2,500), registers 2,752 (2,500).
 7. The NAND read capture uses single-rate I/O registers with trained delays
    instead of the DQS group hardware, because nextpnr cannot route a second
    edge-clock divider on a side the link uses and the DDRDLLA lock range at
@@ -133,9 +132,11 @@ Every target that CI lets fail is listed with its reason in
     ABORTED entries from walks), listed in `doc/verification.rst`.
 14. `sync_pulse` can give a spurious pulse when only its source side is
     reset, so acknowledgements cross through `async_fifo` instead.
-15. CI's synthesis and pack of the whole design took 1,419 s in a clean
-    CI run with the other targets beside it, so CI takes about 25 minutes
-    against the aim of 20.
+15. The top-level short tests draw their traffic from Verilator's random
+    seed (`TOP_SEED`, default 1), so a given seed fixes the traffic for one
+    build only; a change of the bench or design can change it. Only a board
+    reset in the middle of a data input is tested at the pins; a reset in a
+    read and a nand_clk reset alone are not.
 16. The tests `reset_rx_alone`, `reset_tx_alone`, `clock_glitch_short`,
     `relink_old_completion`, `relink_ignore_queue_state`, `share_bound` and
     `long_soak` of the test plan are not written (`doc/test_plan.rst`).

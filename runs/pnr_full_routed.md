@@ -1,13 +1,60 @@
-# First routed full-size place and route
+# Routed full-size place and route
 
-Commit c3137d2, synthesized with yosys 0.69 (`read_slang`, `synth_ecp5
+## Commit 5c99874, four seeds
+
+After the back end's area work (eaa045b to 8f4fc12) and the PHY's reset fix
+(fbfcdf1), commit 5c99874 was synthesized in 826 s and placed and routed by
+`make pnr` (heap placer, router2 with two threads, `--timing-allow-fail`,
+then `ecppack --compress`) on seeds 1 to 4 side by side, about 21 minutes
+each. Every seed routed and gave a bitstream (1,306,258 to 1,311,548 bytes,
+not kept).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 56.32 | 58.74 | 55.36 | 54.26 |
+| nand_clk | 100 | 71.40 | 68.62 | 71.29 | 67.12 |
+| sdram_clk | 133.33 | 103.53 | 100.50 | 101.47 | 99.10 |
+| nand_dqs_clk | 100 | 171.20 | 164.45 | 146.43 | 156.40 |
+| rx_clk | 100 | 108.27 | 110.30 | 116.58 | 105.65 |
+| tx_clk | 100 | 160.26 | 156.59 | 136.04 | 140.63 |
+
+Utilisation on seed 1, nextpnr's counts:
+
+| Resource | Used | Device | Estimate |
+|---|---|---|---|
+| LUT4 (logic 37,996, carry 7,942, RAM 3,200, RAMW 1,600) | 50,738 (60%) | 83,640 | 49,500 |
+| TRELLIS_COMB after packing | 53,816 (64%) | 83,640 | |
+| TRELLIS_FF | 28,868 (34%) | 83,640 | |
+| DP16KD | 82 (39%) | 208 | 114 |
+| TRELLIS_IO | 266 (72%) | 365 | about 330 |
+
+Every measured crossing met its bound (worst: nand_clk to sdram_clk 4.53 ns
+of 7.5, nand_clk to nand_dqs_clk 1.13 ns of 1.5). The reported path of
+core_clk to nand_clk, to sdram_clk and to tx_clk ended at a reset
+synchronizer on some seeds, so those pairs' data paths were not seen there.
+nextpnr listed no hold violation.
+
+The worst paths are those of the first routed run below: the back end's
+`nand_alive` and `fail_any` into the tag engine's event choice (core_clk,
+17.8 ns on seed 1), the back end's shared done logic against channels and
+movers on three sides of the die (nand_clk, 14.0 ns), and the SDRAM ports'
+FIFO flags (sdram_clk, 9.7 ns).
+
+`placement.png` is seed 1 of this run: NAND back end red, link green, arbiter
+yellow, SDRAM controller blue, front orange, tag engine purple, registers
+cyan, grey for cells whose names lost their unit. The SDRAM controller's
+port logic still spreads down towards the movers.
+
+## First routed run, commit c3137d2
+
+Commit c3137d2 was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5
 -nowidelut`, 1,499 s) and placed and routed with nextpnr-ecp5 0.11.1
 (`--85k --package CABGA756 --speed 8`, the LPF as the only source of pins and
 frequencies, `--timing-allow-fail`). The bitstream was written with
 `ecppack --compress` (1,489,012 bytes, not kept). `make pnr` now runs these
 options on four seeds.
 
-## Which placer and router finish
+### Which placer and router finish
 
 Four runs of the same netlist went side by side:
 
@@ -22,7 +69,7 @@ The static placer packs the design tighter (less wire, as for the single
 units) but leaves regions that no router clears at 82% of the slices. The
 heap placer spreads the cells enough for router2 to converge.
 
-## Utilisation
+### Utilisation
 
 From the routed run (nextpnr's counts):
 
@@ -36,7 +83,7 @@ From the routed run (nextpnr's counts):
 | IOLOGIC, SIOLOGIC | 143, 99 | 224, 141 | |
 | EHXPLLL | 2 | 4 | |
 
-## Timing after routing
+### Timing after routing
 
 ```
 Info: Max frequency for clock '$glbnet$u_link.rx_clk': 107.31 MHz (PASS at 100.00 MHz)
@@ -71,7 +118,7 @@ which the clock plan does not time, so the data crossings of those two pairs
 are not seen in this run. The summary script was seen to report NOT MET on a
 copy of this report with the nand_clk to nand_dqs_clk path made 0.5 ns longer.
 
-## Worst paths
+### Worst paths
 
 Each worst path runs between units placed far apart, which the out-of-context
 runs never timed, because nextpnr leaves the ports of an out-of-context
@@ -89,12 +136,6 @@ design untimed:
   SDRAM controller, from its write FIFO's flag to its load logic; the port's
   FIFO sits near its mover, far from the scheduler at the top edge.
 
-## Placement
-
-`placement.png` (seed 1, routed) shows one pixel block per tile, coloured by
-the unit owning most of its cells: NAND back end red (63,925 cells), SDRAM
-controller green (10,842), link yellow (8,714), arbiter blue (7,184),
-transport front orange (5,027), tag engine purple (4,272), registers cyan
-(1,332), grey for cells whose names lost their unit in flattening (5,009).
-The top of the picture is the top edge of the die. The SDRAM controller's
-cells spread into the back end's area, next to the movers its ports serve.
+Its placement (seed 1) had the NAND back end's 63,925 cells over most of
+the die and the SDRAM controller's cells spread into the back end's area,
+next to the movers its ports serve.
