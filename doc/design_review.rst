@@ -6,9 +6,9 @@ and worked concrete cases through it. Each row holds one failing case they
 showed, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The tests are those of the `test plan
 <test_plan.rst>`_, and its status section gives the target, the bench test
-and the result of each on commit b33fda8. At that commit the top-level
-testbench does not build, so no case has yet been shown on the whole design.
-Where a unit bench carries part of a case, the column says which part.
+and the result of each in a CI run of commit 7e4283f from a clean checkout,
+in which every CI target passed, the top-level short tests included. Where a
+unit bench carries part of a case, the column says which part.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,9 @@ Where a unit bench carries part of a case, the column says which part.
      - DQ[63:48] and DQM[7:6] move to bank 1, which then uses 41 pins and
        bank 0 54.
      - The pin and bank check against the package database and the frozen
-       pin list passes in ``test-pins``.
+       pin list passes in ``test-pins``. The whole design was placed and
+       routed on these pins on four seeds of commit 5c99874 (run record
+       *Routed full-size place and route*).
    * - DR2
      - The clock watcher sat inside the reset it drove. Once the link went
        down, no edge reached core_clk after the clock returned, so the link
@@ -38,7 +40,10 @@ Where a unit bench carries part of a case, the column says which part.
        stops inside a DATA OUT and returns, the link goes down 1.08 us after
        the stop, the module's clock stops for 4.01 us and the first frame is
        taken 82.2 us after the return. ``clock_stop_mid_frame`` at the pins
-       is written as ``relink`` and not yet run.
+       is written as ``relink``, which has not run on 7e4283f. Its one run,
+       on an earlier design, relinked within the limit but failed on its
+       PROGRAM statuses (run record *Top-level tests against the connected
+       design*, section "Relink").
    * - DR3
      - With only rx_clk reset on link loss, a clock stop in the middle of a
        DATA OUT left the framer inside the old payload, old sequence
@@ -51,8 +56,8 @@ Where a unit bench carries part of a case, the column says which part.
        pass in ``test-link``, QUEUE STATE and the resend pass in
        ``test-front``, and the purge passes in ``test-tag-engine``.
        ``clock_stop_mid_frame``, which checks the whole case against the
-       model, is not yet run. ``reset_rx_alone`` and ``reset_tx_alone`` are
-       not written.
+       model, has no passing run (see DR2). ``reset_rx_alone`` and
+       ``reset_tx_alone`` are not written.
    * - DR4
      - A READ aborted in tR had its tag reused, and the first page reached
        the new command as its DATA IN with a good CRC. The tag also ended
@@ -66,8 +71,11 @@ Where a unit bench carries part of a case, the column says which part.
        and its tag reused at once completes (``abort_read_reuse`` and
        ``abort_sweep`` at the tag engine, passing). The message model passes
        with an abort and tag reuse (``link_abort``, ``link_reuse_abort``).
-       The check of the new READ's page at the pins is in the top-level
-       ``abort`` test, which does not build.
+       At the pins the top-level ``abort`` test passes. It aborts a READ
+       shortly after its COMMAND, meant to fall in tR, and reuses the tag at
+       once for a READ of another page, whose DATA IN is compared with that
+       page. Its log does not show the stage the abort met, and no abort is
+       placed in a mover transfer.
    * - DR5
      - A COMMAND refused for lack of a CQ slot, then a DOORBELL over its
        slot, granted the previous lap's command whose tag was open
@@ -97,8 +105,9 @@ Where a unit bench carries part of a case, the column says which part.
      - major
      - The bound and its arithmetic are in the arbiter part. The share run
        keeps each weight share times the window below 31.
-     - Not shown. ``share_bound`` is not written and ``long_share`` is
-       written and not yet run. The arbiter's own share run passes in
+     - Not shown. ``share_bound`` is not written. ``long_share`` is written
+       and has no result, because its one start, on an earlier design, ran
+       too slowly to finish. The arbiter's own share run passes in
        ``test-arbiter`` with the same weights, but without tags it cannot
        show the bound.
    * - DR8
@@ -110,9 +119,12 @@ Where a unit bench carries part of a case, the column says which part.
        takes them, frames are compared per tag in order, the order between
        tags is free, and a link monitor checks sequence numbers and CRCs.
        The ordering section states each outcome.
-     - Not yet run, because the top-level testbench does not build. The
-       model's own checks, which accept a correct trace and refuse wrong
-       frames and die commands, pass in ``test-refmodel``,
+     - The scoreboard runs in every top-level test, and ``smoke``,
+       ``frames``, ``abort``, ``reset`` and ``drift`` pass with every frame
+       and die command agreeing with the model. The planted run, ``smoke``
+       with one RESPONSE status changed, fails on the model's error as it
+       must. The model's own checks, which accept a correct trace and refuse
+       wrong frames and die commands, pass in ``test-refmodel``,
        ``test-refmodel-smoke`` and ``test-refmodel-dpi``.
    * - DR9
      - A weight of 0 as the only backlogged queue reloaded the credits at
@@ -131,6 +143,8 @@ Where a unit bench carries part of a case, the column says which part.
      - In part. The PDPW16KD model agrees with DP16KD over random traffic in
        five configurations of width and register mode, and a planted fault is
        caught, in ``test-sdram``. The netlist smoke test is not written.
+       The whole design synthesized in ``test-synth-pack`` maps its block
+       RAMs to 82 DP16KD and none to PDPW16KD.
    * - DR11
      - A planted fault in the constraints (a frequency of 8 MHz instead of
        80, or a pin moved within its bank) passed all CI steps.
@@ -139,8 +153,11 @@ Where a unit bench carries part of a case, the column says which part.
        frequency against the PLL and divider settings.
      - Passes in ``test-pins``. Among its 21 planted constraint cases,
        core_clk at 8 MHz is caught by the frequency check and a LOCATE moved
-       within its bank by the frozen pin list. The planted-bug table of
-       ``test-mutants`` was not run for this status.
+       within its bank by the frozen pin list. ``test-mutants`` passes with
+       six planted faults caught and none surviving. The two in the
+       constraints, both LOCATE lines, are caught by ``test-pins`` and the
+       four in the RTL by their unit benches. A seventh was retired when its
+       line changed.
    * - DR12
      - An aborted tag still linked on its die queue posts ABORTED, the host
        reuses the tag, and the new command links the same tag a second time,
@@ -190,10 +207,12 @@ Where a unit bench carries part of a case, the column says which part.
      - Handled. The mover reports ERASED only when the data and the stored
        CRC are all ``0xFF``, and the tag engine then ends the READ with
        ERASED and no DATA IN. The tag engine's part passes in
-       ``test-tag-engine``. The mover's part fails in ``test-nand``, whose
-       bench does not build. ``erased_page_read`` at the pins is not
-       written, and its programmed ``0xFF`` page and damaged CRC are shown
-       only in the model's unit tests.
+       ``test-tag-engine`` and the mover's part in ``test-nand``. At the
+       pins the traffic of ``frames``, ``reset`` and ``drift`` requires
+       ERASED for each READ of a row never programmed, and passes.
+       ``erased_page_read`` at the pins is not written, and its programmed
+       ``0xFF`` page and damaged CRC are shown only in the model's unit
+       tests.
 
 Open points left by the review
 ------------------------------

@@ -315,24 +315,83 @@ Each counterexample a model finds becomes a directed test named after it.
 Status
 ------
 
-The results below are from the CI targets run on commit b33fda8, each in a
-build folder of its own. At that commit the top-level testbench does not
-build. The back end no longer has the ``nand_dqs_clk`` and
-``nand_dqs_rst_n`` ports that the top level connects, and it still
-instantiates ``nand_phy_start``, which is no longer in the tree. The
-top-level targets ``test-top-smoke``, ``test-top-frames``, ``test-top-abort``,
-``test-top-reset``, ``test-top-drift`` and ``test-top-planted`` therefore
-fail in the build. The known misses list them for an earlier cause, the
-SDRAM command sent inside the power-up wait, which the SDRAM controller's
-change in that commit addresses. ``test-nand`` builds the same back end in
-its own bench and fails in the same way, and it is not a listed known miss.
-It also needs its build folder to exist beforehand.
+The results below are from one run of every CI target with
+``scripts/run_tests.py`` on a clean checkout of commit 7e4283f, in a build
+folder of its own. All 26 targets passed, none failed, and the run took
+15 min 19 s. The list of known misses is empty at that commit. The top-level
+short tests ran with ``TOP_SEED`` 1 and with the die model's tR, tPROG and
+tBERS shortened to 5, 20 and 40 us. Their bench took 543 s to build, once
+for all six. How their earlier failures were found and fixed is kept in the
+run record *Top-level tests against the connected design*.
 
-No test has therefore run on the whole design. Where a unit bench carries a
-case, the table below names the bench test by its title in the bench or by
-its ``+test`` name. A unit bench checks its unit against its own stand-ins for
-the neighbouring units instead of the common checks, so it covers the
-unit's part of the case only.
+Each top-level test runs in the target of its name, ``test-top-smoke`` for
+``smoke`` and so on, and ``test-top-planted`` runs ``smoke`` with one RESPONSE
+status changed before the reference model sees it.
+
+.. list-table:: Top-level short tests on commit 7e4283f
+   :header-rows: 1
+
+   * - Test
+     - Contents
+     - Simulated
+     - Run time
+     - Result
+   * - ``smoke``
+     - an ID read, one PROGRAM and the READ of its page
+     - 1,293.9 us
+     - 68 s
+     - passes
+   * - ``frames``
+     - short frames back to back, traffic while the host pauses and then
+       withholds its ACKs, injected CRC errors and dropped ACKs, and a false
+       frame start
+     - 2,504.6 us
+     - 169 s
+     - passes
+   * - ``abort``
+     - ABORT TASK at several stages and swept over eight delays, ABORT TASK
+       SET, each aborted tag reused at once
+     - 3,246.3 us
+     - 114 s
+     - passes
+   * - ``reset``
+     - a board reset in mid-traffic, 3 us into a die's data input, then the
+       relink and reused tags
+     - 2,876.3 us
+     - 158 s
+     - passes, with the reset in channel 6's data input
+   * - ``drift``
+     - the reference clock 150 ppm slow and the host's clock starting
+       250 ppm fast and drifting, under 180 commands of traffic
+     - 2,608.4 us
+     - 228 s
+     - passes, with the host's clock at 55.6 ppm at the end
+   * - ``smoke``, planted
+     - as ``smoke``, with the changed status
+     - as ``smoke``
+     - not printed
+     - fails on the model's STATUS error, as it must
+
+In ``frames`` the host sent 519 frames, 128 of them replays, and received 69
+NAKs, with no replay time-out of its own. The module counted 109 header and
+one payload CRC errors where the link monitor saw 58 and one. The test
+allows the higher count, because the module also hunts through frames it
+refused for room. The RTL and the bench are unchanged from commit 5c99874
+to 7e4283f. The same run record, section "Results after these fixes", has
+``frames``, ``reset`` and ``drift`` passing on that design with ``TOP_SEED``
+2 as well, from a build that differed by one unused probe wire.
+
+Every top-level test applies the scoreboard, the link monitor, the window
+check, the die model's checks and the final check. A second end of a tag
+shows as a RESPONSE for a tag that the host model does not hold open, and a
+tag that has not ended 5 ms after the test starts waiting for it fails the
+test. The reset port rule has no assertion in the top-level bench.
+
+Where a unit bench carries a case, the table below names the bench test by
+its title in the bench or by its ``+test`` name. A unit bench checks its
+unit against its own stand-ins for the neighbouring units instead of the
+common checks, so it covers the unit's part of the case only. Every target
+named in the table passed in the run above.
 
 .. list-table:: Directed tests
    :header-rows: 1
@@ -347,15 +406,24 @@ unit's part of the case only.
      - "core reset in mid-traffic" of the tag engine bench, "core_clk reset
        in mid-traffic" of the front bench, ``reset_core`` of the SDRAM bench,
        ``core_reset_program``, ``core_reset_erase`` and ``core_reset_read``
-       of the register bench
+       of the register bench, the three core_clk resets of the back-end
+       bench, and the top-level ``reset`` test
      - passes for each unit alone in ``test-tag-engine``, ``test-front``,
-       ``test-sdram`` and ``test-registers``. The top-level ``reset`` test,
-       a board reset in mid-traffic, fails in ``test-top-reset`` (build)
+       ``test-sdram``, ``test-registers`` and ``test-nand``. The back-end
+       bench shows a confirmed program finishing on its die and no done
+       event for the commands cut by the reset. ``reset`` passes in
+       ``test-top-reset``, but its board reset resets every domain at once.
+       After it QUEUE STATE is all zeros, RESET EVENTS bit 0 is set, a
+       REGISTER read sent as soon as the link is up is answered, a page
+       programmed before the reset reads back and the reused tags complete.
+       A core_clk reset alone is not run at the pins
    * - ``reset_nand_alone``
-     - ``reset_nand`` of the SDRAM bench, and the nand_clk reset during a
-       program in the back-end bench
+     - ``reset_nand`` of the SDRAM bench, "nand reset" of the back-end bench
      - the SDRAM ports' part passes in ``test-sdram``. The back end's part
-       fails in ``test-nand`` (build). Not written at the pins
+       passes in ``test-nand``, where the program on the die at the reset
+       finishes and reads back, and its tag's done reports a failure.
+       Queued commands and ``die_cmd`` during the reset are not checked
+       there. Not written at the pins
    * - ``reset_sdram_alone``
      - ``reset_sdram`` of the SDRAM bench
      - passes in ``test-sdram`` for the controller, whose ports stay quiet
@@ -364,18 +432,26 @@ unit's part of the case only.
    * - ``reset_first_cycle``
      - the first-cycle accesses of the front, tag engine and SDRAM benches,
        ``first_cycle_after_reset``, ``boot_first_cycle`` and
-       ``offered_through_reset`` of the register bench
+       ``offered_through_reset`` of the register bench, the READ offered
+       after the nand_clk reset of the back-end bench
      - the core domain passes in ``test-front``, ``test-tag-engine``,
        ``test-sdram`` and ``test-registers``, and the sdram domain and the
-       nand side of the SDRAM ports pass in ``test-sdram``. The back end's
-       first-cycle command fails in ``test-nand`` (build). The rx and tx
-       domains are not written
+       nand side of the SDRAM ports pass in ``test-sdram``. In ``test-nand``
+       the back end holds the READ offered from the first cycle after its
+       reset until training ends, then carries it out. The rx and tx domains
+       are not written
    * - ``clock_stop_mid_frame``
-     - "clock loss in the middle of a DATA OUT" of the link bench, and
-       ``relink`` of the top-level bench
+     - "clock loss in the middle of a DATA OUT" of the link bench, the
+       3 us clock stop of ``link_pins_tb``, and ``relink`` of the top-level
+       bench
      - passes in ``test-link`` for the link layer alone (link down after
        1.08 us, module clock stopped 4.01 us, first frame 82.2 us after the
-       return). ``relink`` belongs to ``release-top-relink``, not yet run
+       return), and in ``test-top-link-pins`` with the I/O cell models
+       (relink 81.2 us after the return). ``relink`` belongs to
+       ``release-top-relink`` and has not run on 7e4283f. Its one run, on an
+       earlier design, took the first frame 84.8 us after the return and
+       failed on its PROGRAM statuses (the run record named above, section
+       "Relink")
    * - ``clock_glitch_short``
      - nowhere
      - not written
@@ -397,12 +473,14 @@ unit's part of the case only.
        start steps of the link bench, the host model against the link layer
        in ``link_host_tb`` and ``link_pins_tb``, and the top-level
        ``frames`` test
-     - passes in ``test-link`` and ``test-top-link-pins``. ``frames`` fails
-       in ``test-top-frames`` (build)
+     - passes in ``test-link`` and ``test-top-link-pins``, and ``frames``
+       passes in ``test-top-frames``. In ``frames`` the page of the DATA OUT
+       with the damaged header and the false frame starts reads back
+       intact. Of the logs, only the link bench's dropped ACK step shows a
+       replay after the 50 us timer
    * - ``retry_buffer_full``
      - the top-level ``frames`` test, which withholds ACKs for 60 us
-     - fails in ``test-top-frames`` (build). No bench checks the 16 KiB
-       limit
+     - passes in ``test-top-frames``. No bench checks the 16 KiB limit
    * - ``receive_full_nak``
      - "full receive buffer" of the link bench
      - passes in ``test-link``
@@ -412,28 +490,41 @@ unit's part of the case only.
        bench, and the top-level ``abort`` test
      - passes in ``test-tag-engine`` for ABORT TASK at every stage and swept
        over 11 cycle offsets around a die done (abort won 15 times, the
-       completion 18). ABORT TASK SET and link loss are not swept, and
-       ``abort`` fails in ``test-top-abort`` (build)
+       completion 18). ``abort`` passes in ``test-top-abort``, with every
+       frame checked by the model. It places ABORT TASK in the SQ, while
+       waiting for DATA OUT, at delays meant to fall in tR and in tBERS,
+       after the end, and at eight delays over a READ, a PROGRAM and an
+       ERASE. ABORT TASK SET and link loss are not swept
    * - ``abort_same_cycle``
      - "abort and die done together" of the tag engine bench
      - passes in ``test-tag-engine``
    * - ``abort_queued_reuse``
      - "aborted queued tag reused" and ``murphi_queued_abort`` of the tag
-       engine bench
+       engine bench, and the top-level ``abort`` test
      - passes in ``test-tag-engine``. The bench checks each die's command
-       order, and no assertion watches the next-tag RAM
+       order, and no assertion watches the next-tag RAM. ``abort`` aborts a
+       READ sent behind a PROGRAM to the same die and reuses its tag at once
+       on that die and on another, and passes in ``test-top-abort``. Its log
+       does not show whether the READ was still queued when the abort came
    * - ``abort_read_reuse``
      - "abort at every stage" of the tag engine bench, and the top-level
        ``abort`` test
      - passes in ``test-tag-engine``, which checks the reused tag's status
-       and CRC but not its page. ``abort`` fails in ``test-top-abort``
-       (build)
+       and CRC but not its page. ``abort`` passes in ``test-top-abort``. It
+       aborts a READ 1.5 us after its COMMAND, meant to fall in tR, and
+       reuses the tag at once for a READ of another page, whose DATA IN is
+       compared with that page. No abort is placed in a mover transfer at the
+       pins, and the log does not show the stage each abort met
    * - ``abort_egress``
      - "abort at every stage" of the tag engine bench
      - passes in ``test-tag-engine``
    * - ``abort_task_set_walk``
-     - "abort task set" of the tag engine bench
-     - passes in ``test-tag-engine``
+     - "abort task set" of the tag engine bench, and the top-level ``abort``
+       test
+     - passes in ``test-tag-engine``. In ``test-top-abort`` ABORT TASK SET
+       on a queue with a PROGRAM waiting for its DATA OUT, two READs and an
+       ERASE submitted and one COMMAND not yet rung answers FUNCTION
+       COMPLETE, and the test passes
    * - ``tag_open_reject``
      - "TAG OPEN refusal" of the front bench, "refused submit then grant" of
        the tag engine bench
@@ -446,8 +537,11 @@ unit's part of the case only.
      - "DOORBELL over unwritten slots, BAD POINTER" of the front bench
      - passes in ``test-front``
    * - ``unexpected_data``
-     - "DATA OUT expected, unexpected" of the front bench
-     - passes in ``test-front``
+     - "DATA OUT expected, unexpected" of the front bench, and the top-level
+       ``abort`` test
+     - passes in ``test-front``. In ``test-top-abort`` the DATA OUT of an
+       aborted PROGRAM gets REJECT ``UNEXPECTED DATA``. The buffer slot is
+       not checked at the pins
    * - ``weight_zero_alone``
      - "weight 0 alone" of the arbiter bench
      - passes in ``test-arbiter``
@@ -467,22 +561,27 @@ unit's part of the case only.
      - "129 programs to one die" of the tag engine bench
      - passes in ``test-tag-engine``, without the window
    * - ``erased_page_read``
-     - "status mapping" of the tag engine bench, the erased read of the
-       back-end bench
-     - the tag engine's part passes in ``test-tag-engine``. The mover's part
-       fails in ``test-nand`` (build). The programmed ``0xFF`` page and the
-       damaged CRC are not written on the RTL, and pass only in the model's
-       unit tests in ``test-refmodel``
+     - "status mapping" of the tag engine bench, "erased read" of the
+       back-end bench, and the READs of rows never programmed in the
+       top-level traffic
+     - the tag engine's part passes in ``test-tag-engine`` and the mover's
+       part in ``test-nand``. The traffic of ``frames``, ``reset`` and
+       ``drift`` requires ERASED for each READ of a row never programmed,
+       and the model refuses a DATA IN for it. The logs do not count these
+       READs. The programmed ``0xFF`` page and the damaged CRC are not
+       written on the RTL, and pass only in the model's unit tests in
+       ``test-refmodel``
    * - ``crc_fault_program``
-     - the CRC mismatch of the back-end bench, "status mapping" of the tag
+     - "crc mismatch" of the back-end bench, "status mapping" of the tag
        engine bench
-     - the status passes in ``test-tag-engine``. The withheld confirm fails
-       in ``test-nand`` (build)
+     - the status passes in ``test-tag-engine``. In ``test-nand`` the die
+       never receives the confirm and the row still reads erased. Not
+       written at the pins
    * - ``crc_fault_read``
-     - the flipped stored bit of the back-end bench, "status mapping" of the
-       tag engine bench
-     - the DATA IN and status pass in ``test-tag-engine``. The mover's check
-       fails in ``test-nand`` (build)
+     - "read crc error" of the back-end bench (a flipped stored bit),
+       "status mapping" of the tag engine bench
+     - the DATA IN and status pass in ``test-tag-engine``, and the mover's
+       check in ``test-nand``. Not written at the pins
    * - ``invalid_command``
      - "invalid command" of the tag engine bench
      - passes in ``test-tag-engine``
@@ -505,11 +604,14 @@ unit's part of the case only.
 
 The long runs ``long_share``, ``long_throughput_read``,
 ``long_throughput_mix`` and ``long_throughput_program`` are written in the
-top-level bench as release targets and have not been run. ``long_soak`` is
-not written. The arbiter bench's own long share run, with the weights of
-``long_share`` and every queue always backlogged, passes within 5% in
-``test-arbiter``, but it has no tags and so cannot show the bound of
-``share_bound``.
+top-level bench as release targets and have not been run on 7e4283f.
+``long_share`` was started once on the short build of an earlier design
+and not run to its end. At the speed seen there its grants would take about
+nine hours (the same run record, section "Share run").
+``long_soak`` is not written. The arbiter bench's own long share run, with
+the weights of ``long_share`` and every queue always backlogged, passes
+within 5% in ``test-arbiter``, but it has no tags and so cannot show the
+bound of ``share_bound``.
 
 .. list-table:: Protocol model runs
    :header-rows: 1
@@ -518,21 +620,29 @@ not written. The arbiter bench's own long share run, with the weights of
      - Runs
      - Result
    * - message-level
-     - ``link_loss``, ``link_abort``, ``link_reuse_loss``,
-       ``link_reuse_abort``
-     - pass (15, 23, 163 and 221 s on six cores of a shared machine)
+     - ``link_faults``, ``link_loss``, ``link_abort``, ``link_loss_abort``,
+       ``link_reuse_faults``, ``link_reuse_abort``, ``link_reuse_loss``
+     - pass
    * - message-level, planted
-     - ``bug_post_queued_abort``, ``bug_host_takes_cq_head``
+     - ``bug_post_queued_abort``, ``bug_no_duplicate_ack``,
+       ``bug_host_takes_cq_head``, ``bug_host_needs_data_in``,
+       ``bug_host_counts_responses``, ``bug_keep_answer_at_loss``
      - each stops with its named error, as it must
    * - cycle-level
-     - ``pipe_abort``
-     - passes (38 s)
+     - ``pipe_abort``, ``pipe_loss``, ``pipe_abort_loss``,
+       ``pipe_live_abort``, ``pipe_live_loss``
+     - pass
    * - cycle-level, planted
-     - ``pipe_bug_post_queued_abort``, ``pipe_bug_grant_ignores_slot``
+     - ``pipe_bug_post_queued_abort``, ``pipe_bug_grant_ignores_slot``,
+       ``pipe_bug_append_while_lost``, ``pipe_bug_no_tag_stall``,
+       ``pipe_bug_frames_during_walk``,
+       ``pipe_bug_host_reuse_before_post_done``
      - each stops with its named error, as it must
 
-These runs were made with the model script on their own. The other runs of
-``make model`` were not repeated for this status. Four of the twelve
+These results are from the full ``make model`` run on commit e5ff8bc, whose
+times and state counts are kept in the run record *Protocol model runs*.
+The models are unchanged from that commit to 7e4283f. ``make model`` runs
+outside CI and was not repeated for this status. Four of the twelve
 counterexamples are directed tests of the tag engine bench
 (``murphi_queued_abort``, ``murphi_queued_abort_set``,
 ``murphi_sq_head_after_abort`` and ``murphi_read_data_lost_at_relink``),
