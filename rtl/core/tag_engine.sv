@@ -224,12 +224,15 @@ module tag_engine
   // its event reaches the write stage, so its fields stay still until then.
   logic [NUM_SOURCES-1:0] source_valid;
   logic [NUM_SOURCES-1:0] source_busy;
+  logic [NUM_SOURCES-1:0] source_open;
+  logic [NUM_SOURCES-1:0] source_checked;
   logic [NUM_SOURCES-1:0] source_free;
   logic [NUM_SOURCES-1:0] source_pick;
   tag_t                   source_tag [NUM_SOURCES];
   event_kind_e            pick_kind;
   tag_t                   pick_tag;
   logic                   pick_any;
+  logic                   walk_start;
 
   typedef enum logic [1:0] {
     TM_IDLE,
@@ -271,12 +274,24 @@ module tag_engine
     source_tag[EV_ABORT]       = tm_req_held.tag;
 
     for (int s = 0; s < NUM_SOURCES; s++)
-      source_free[s] = source_valid[s] && !source_busy[s] && !clearing &&
+      source_open[s] = source_valid[s] && !source_busy[s] &&
                        !(s1_valid && s1_tag == source_tag[s]) &&
                        !(s2_valid && s2_tag == source_tag[s]) &&
                        !(s3_valid && s3_tag == source_tag[s]) &&
                        !(s4_valid && s4_tag == source_tag[s]);
   end
+
+  // registered stall check
+  // The busy and tag stall check is a cycle old when the selector uses it,
+  // and a pick is taken only while S1 is empty. The old check then covers
+  // every event now in S2 to S4. No source changes its tag while it stays
+  // valid, except the purge walk when it restarts, so a restart withholds
+  // the purge source for a cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) source_checked <= '0;
+    else        source_checked <= source_open & ~(NUM_SOURCES'(walk_start) << EV_PURGE);
+
+  assign source_free = source_checked & source_valid & {NUM_SOURCES{!s1_valid && !clearing}};
 
   // fixed-priority selector
   // The tag and kind are chosen in two halves side by side, which keeps the
@@ -804,8 +819,14 @@ module tag_engine
   // purge walks
   logic purge_in_flight;
 
+  assign walk_start = link_down_held || (link_walk_pending && !walk_active) || set_request;
+
   // the front holds QUEUE STATE until the link-loss walk has passed every tag
-  assign link_walk_busy = link_walk_pending || (walk_active && walk_link);
+  // The flag is a cycle late at both ends. Its rise is hidden because link_up
+  // falls with link_down, and its fall only delays QUEUE STATE.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) link_walk_busy <= 1'b0;
+    else        link_walk_busy <= link_walk_pending || (walk_active && walk_link);
 
   assign purge_in_flight = (s1_valid && s1_kind == EV_PURGE) || (s2_valid && s2_kind == EV_PURGE) ||
                            (s3_valid && s3_kind == EV_PURGE) ||

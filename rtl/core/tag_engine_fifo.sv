@@ -22,8 +22,9 @@ module tag_engine_fifo #(
   logic [DEPTH_LOG2:0]   stored;
   logic                  move;
 
-  // the head register is refilled from the RAM whenever it is empty or leaves
-  assign move      = stored != '0 && (!not_empty || pop);
+  // The head register is refilled only once it is empty, so pop reaches no
+  // address logic. An entry can leave every other cycle.
+  assign move      = stored != '0 && !not_empty;
   assign read_next = read_address + DEPTH_LOG2'(move);
 
   always_ff @(posedge clk or negedge rst_n)

@@ -282,6 +282,16 @@ module tag_engine_tb;
       if (tm_req_ready && !tm_req_valid) fail("tm_req_ready without tm_req_valid");
       if (egress_done_ready && !egress_done_valid) fail("egress_done_ready without egress_done_valid");
       if (die_done_ready && !die_done_valid) fail("die_done_ready without die_done_valid");
+
+      // the tag stall, which the selector checks a cycle late
+      begin
+        automatic bit   stage_valid [4] = '{dut.s1_valid, dut.s2_valid, dut.s3_valid, dut.s4_valid};
+        automatic tag_t stage_tag [4]   = '{dut.s1_tag, dut.s2_tag, dut.s3_tag, dut.s4_tag};
+        for (int i = 0; i < 4; i++)
+          for (int j = i + 1; j < 4; j++)
+            if (stage_valid[i] && stage_valid[j] && stage_tag[i] == stage_tag[j])
+              fail($sformatf("tag %0d in S%0d and S%0d at once", stage_tag[i], i + 1, j + 1));
+      end
       for (int t = 0; t < NUM_TAGS; t++) begin
         if (expect_data[t] && !(open[t] && rec_opcode[t] == OP_PROGRAM && rec_granted[t] && !rec_posted[t]))
           fail($sformatf("expect_data set for tag %0d", t));

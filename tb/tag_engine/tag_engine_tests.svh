@@ -458,6 +458,29 @@
     wait_end(8'd160);
   endtask
 
+  // a second link loss restarts the walk at tag 0 while the first steps are
+  // still in the pipeline
+  task automatic test_link_down_twice();
+    $display("link lost twice in one walk");
+    for (int gap = 1; gap < 12; gap++) begin
+      @(negedge clk);
+      link_down    = 1'b1;
+      link_up      = 1'b0;
+      link_is_down = 1'b1;
+      @(negedge clk);
+      link_down = 1'b0;
+      repeat (gap) @(negedge clk);
+      link_down = 1'b1;
+      @(negedge clk);
+      link_down = 1'b0;
+      `WAIT_UNTIL(!link_walk_busy, "the link-loss walk")
+      @(negedge clk);
+      link_up      = 1'b1;
+      link_is_down = 1'b0;
+      settle(20);
+    end
+  endtask
+
   // a die done for a tag that is not ACTIVE is dropped and counted
   task automatic test_stale_die_done();
     int stale_before = stale_count;
@@ -756,6 +779,7 @@
     test_programs_one_die();
     test_abort_task_set();
     test_link_down();
+    test_link_down_twice();
     test_stale_die_done();
     test_core_reset();
     wait_quiet();

@@ -78,18 +78,18 @@ clk                                        110.02 MHz  target   106.00 MHz  met
 
 ## Results
 
-| Seed | Round 1 (MHz) | Round 2 (MHz) | Round 3 (MHz) | Round 4 (MHz) | Committed (MHz) |
+| Seed | Round 1 (MHz) | Round 2 (MHz) | Round 3 (MHz) | Round 4 (MHz) | Before the port work (MHz) |
 |---|---|---|---|---|---|
 | 1 | 80.06 | 101.69 | 105.53 | 110.13 | 116.62 |
 | 2 | 78.19 | 108.57 | 105.16 | 114.21 | 112.98 |
 | 3 | 79.67 | 101.72 | 99.50 | 119.20 | 110.02 |
 | 4 | 79.46 | 107.05 | 105.31 | 117.86 | 116.80 |
 
-| Resource (committed RTL) | Used | Estimate in the requirements |
+| Resource (committed RTL, plain run) | Used | Estimate in the requirements |
 |---|---|---|
-| LUT4 (nextpnr, carry cells counted as two) | 3,763 | 5,000 |
+| LUT4 (nextpnr, carry cells counted as two) | 3,773 | 5,000 |
 | of which distributed RAM (next-tag table, 256 x 8) | 32 TRELLIS_DPR16X4 | |
-| flip-flops | 2,247 | |
+| flip-flops | 2,470 | |
 | EBR | 6 | 8 |
 
 The six EBRs hold the context RAM (256 words of 96 bits, three EBRs), the
@@ -143,11 +143,8 @@ and the event order rules are unchanged. The copy of a valid drops in the
 cycle after its ready, so an event presented right after the last one's
 ready is never taken twice. Each event reaches the selector one cycle later
 than before. The ready answers and `stale_event` are registered beside S4
-instead of being decoded from it. Every other output already left from a
-register except `link_walk_busy`, which is one LUT from three registers.
-The deepest input paths left are `die_cmd_ready` into the channel port flags
-(one LUT) and `tag_out_ready` into the refill of the `tag_out` FIFO's head
-(a LUT, the 9-bit address carry and the block RAM address).
+instead of being decoded from it, and every other output already left from
+a register.
 
 The testbench now checks that no ready is shown without its valid on any
 event port, and a new test offers four grants back to back, each in the
@@ -158,25 +155,55 @@ the four tags never got a die command.
 The wrapped runs of the old RTL missed on seeds 1 and 4, but their worst
 paths were inside the unit as well (seed 4 ran from the post FIFO head
 through the selector, 2.54 ns logic and 7.78 ns routing), so the wrapper did
-not single out the full design's input path. The wrapped runs on seeds 1 to
-4 now meet 106 MHz, and their worst paths
-are inside the unit (the post FIFO head through the tag stall and priority,
-and the die-queue pick into the next-tag RAM write enable):
+not single out the full design's input path. With the inputs registered the
+wrapped runs met 106 MHz on every seed and the plain runs 111.40 to
+117.37 MHz, wrapped seed 3 only just (107.92 MHz, from
+the write stage's context through the append decode into the next-tag RAM's
+write enable).
+
+Two output-side paths were then cut as well. `link_walk_busy` is now a
+register, one cycle late at both ends. Its rise is hidden because `link_up`
+falls in the cycle of `link_down`, and its fall only holds QUEUE STATE one
+cycle longer. The head register of both FIFOs is now refilled only once it
+is empty, so `tag_out_ready` reaches only the FIFO's `not_empty` flag
+instead of its address carry and the block RAM address. An item or a post
+can leave every other cycle, far above their rate. The deepest input path
+left is `die_cmd_ready` into the channel port flags (one LUT).
+
+With those changes every wrapped seed met (108.37 to 111.72 MHz), but the
+plain run missed on seed 1 at 94.06 MHz. Its worst path ran from `s4_tag`
+through the tag stall compare, the priority carry chain and two more LUTs
+into a register (2.81 ns logic, 7.82 ns routing), the path that had been
+at 110 MHz before. The busy and tag stall check is now registered, and the
+selector picks only in a cycle whose S1 is empty, so the check a cycle old
+still covers every event in S2 to S4. No source changes its tag while it
+stays valid, except the purge walk when it restarts, and a restart withholds
+the purge source for a cycle. The selector now reads only that register,
+the source valids and `s1_valid`. Events enter the pipeline at most every
+other cycle and take one more cycle to reach S1. The bench checks at every
+cycle that no tag is in two of S1 to S4, and a new test loses the link a
+second time 1 to 11 cycles into the walk. Without the S1 condition the
+check failed at once (`tag 1 in S1 and S2 at once`), and without the
+restart mask it failed in the new test (`tag 0 in S1 and S3 at once`).
+
+Most of the worst wrapped and plain paths now start at the write stage's
+die index or context and run through the die-queue updates (busy and claim
+flags, the next-tag RAM write enable). Wrapped seed 3 runs from `clearing`
+into `s1_tag`.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source unit.s4_context_TRELLIS_FF_Q_21.Q
-Info:      setup  0.27  9.27 Source unit.die_queues.next_tag.0.7$DPRAM_COMB3.WRE
-Info: 2.10 ns logic, 7.16 ns routing
-seed 3
-clk                                        107.92 MHz  target   106.00 MHz  met
+Info:   clk-to-q  0.40  0.40 Source unit.next_die_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info: 1.84 ns logic, 7.23 ns routing
+seed 4
+clk                                        110.27 MHz  target   106.00 MHz  met
 ```
 
-| Seed | Wrapped, before (MHz) | Wrapped, after (MHz) | Plain, after (MHz) |
-|---|---|---|---|
-| 1 | 104.10 | 111.92 | 111.74 |
-| 2 | 108.65 | 110.02 | 113.15 |
-| 3 | 107.03 | 107.92 | 111.40 |
-| 4 | 96.95 | 110.38 | 117.37 |
+| Seed | Wrapped, before (MHz) | Wrapped, inputs registered (MHz) | Wrapped, outputs and FIFO (MHz) | Plain, outputs and FIFO (MHz) | Wrapped, committed (MHz) | Plain, committed (MHz) |
+|---|---|---|---|---|---|---|
+| 1 | 104.10 | 111.92 | 111.19 | 94.06 | 111.81 | 120.44 |
+| 2 | 108.65 | 110.02 | 108.37 | 117.00 | 118.75 | 122.96 |
+| 3 | 107.03 | 107.92 | 109.94 | 112.16 | 117.41 | 114.51 |
+| 4 | 96.95 | 110.38 | 111.72 | 115.58 | 110.27 | 120.61 |
 
 The wrapper was also run once (seed 1) on two other core_clk units, as they
 stood at commit 430ca05:
