@@ -16,10 +16,9 @@ TOP_RELEASE_DIE = -GDIE_T_R=35000.0 -GDIE_T_PROG=350000.0 -GDIE_T_BERS=1500000.0
 TOP_SHORT_TESTS = smoke frames abort reset drift
 TOP_LONG_TESTS = long_throughput_read long_throughput_mix long_throughput_program long_share relink
 
-# The four-state run synthesizes the whole design and elaborates its netlist in Icarus, which
-# takes well over half an hour, so it runs with the release rather than in CI.
-TEST_TARGETS += test-top-link-loop test-top-link-pins $(addprefix test-top-,$(TOP_SHORT_TESTS)) test-top-planted
-RELEASE_TARGETS += $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS))) release-top-coverage test-top-xcheck
+TEST_TARGETS += test-top-link-loop test-top-link-pins $(addprefix test-top-,$(TOP_SHORT_TESTS)) test-top-planted \
+  test-top-xcheck
+RELEASE_TARGETS += $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS))) release-top-coverage
 
 .PHONY: test-top test-top-link-loop test-top-link-pins top-short-build top-release-build test-top-planted test-top-xcheck release-top-coverage \
   $(addprefix test-top-,$(TOP_SHORT_TESTS)) $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS)))
@@ -94,25 +93,22 @@ $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS))): release-top-%: top-rel
 	  { tail -40 $(TOP_BUILD)/release/$*.log; exit 1; }
 	grep -E "MB/s|share|relink|passed" $(TOP_BUILD)/release/$*.log | tail -40
 
-# four-state run on the synthesized netlist, because Icarus cannot read the RTL; the ECP5
-# library of yosys gives the logic cells and sim/cells the rest (its DP16KD is left out, the
-# library has one)
-XCHECK_CELLS = $(filter-out sim/cells/DP16KD.v,$(wildcard sim/cells/*.v))
-# the tristate buffers of the bidirectional pins stay generic cells in the netlist
-YOSYS_SIMCELLS = $(shell yosys-config --datdir)/simcells.v
+# Four-state run on a word-level netlist (processes, flattening and a light optimization, no
+# technology mapping), because Icarus cannot read the RTL and needs over half an hour to
+# elaborate the mapped netlist. Memories stay arrays, and the ECP5 primitives come from
+# sim/cells. The bench goes first, so its timescale holds for the cell models and the netlist,
+# which have none.
+YOSYS_SIMLIB = $(shell yosys-config --datdir)/simlib.v
 
 $(TOP_BUILD)/xcheck/netlist.v: $(RTL_FILES)
 	mkdir -p $(TOP_BUILD)/xcheck
 	TMPDIR=/tmp yosys -q -l $(TOP_BUILD)/xcheck/synth.log -p "read_verilog -lib $(ECP5_CELLS)/cells_ff.vh \
 	  $(ECP5_CELLS)/cells_io.vh; read_slang -v $(ECP5_CELLS)/cells_bb.v $(RTL_FILES) --top $(TOP); \
-	  hierarchy -check -top $(TOP); synth_ecp5 -nowidelut -top $(TOP); write_verilog -noattr $@"
+	  hierarchy -check -top $(TOP); proc; flatten; opt -fast; write_verilog -noattr $@"
 
-# cells_sim.v includes the flip-flop and I/O cells a second time after common_sim.vh has, which
-# Icarus refuses, so a copy without the second includes is read
-$(TOP_BUILD)/xcheck/xcheck.vvp: $(TOP_BUILD)/xcheck/netlist.v $(XCHECK_CELLS) tb/top/xcheck_tb.sv
-	grep -v '^`include "cells_\(ff\|io\)\.vh"' $(ECP5_CELLS)/cells_sim.v > $(TOP_BUILD)/xcheck/cells_sim.v
-	iverilog -g2012 -o $@ -s xcheck_tb -Isim/cells -I$(ECP5_CELLS) $(TOP_BUILD)/xcheck/netlist.v \
-	  $(TOP_BUILD)/xcheck/cells_sim.v $(YOSYS_SIMCELLS) $(XCHECK_CELLS) tb/top/xcheck_tb.sv
+$(TOP_BUILD)/xcheck/xcheck.vvp: $(TOP_BUILD)/xcheck/netlist.v $(TOP_CELLS) tb/top/xcheck_tb.sv
+	iverilog -g2012 -o $@ -s xcheck_tb -Isim/cells tb/top/xcheck_tb.sv $(filter %.v,$(TOP_CELLS)) \
+	  $(YOSYS_SIMLIB) $(TOP_BUILD)/xcheck/netlist.v
 
 # the planted run forces one output unknown for 10 ns and must fail
 test-top-xcheck: $(TOP_BUILD)/xcheck/xcheck.vvp

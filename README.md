@@ -65,6 +65,7 @@ The figures below name the commit and the run record they come from.
 | planted faults | 6 of 6 active faults caught, two of them pin moves in the constraints; fault 4 retired when its line changed and fault 7 drawn in its place | `make test-mutants`, `tests/mutants.tsv` |
 | NAND channel and mover out of context | channel 143.8 to 151.4 MHz, mover 174.4 to 181.8 MHz on seeds 1 to 4 (target 133), at 8f4fc12 | `runs/ooc_nand.md` |
 | top-level testbench against the reference model | `smoke`, `frames`, `abort`, `reset`, `drift` at the pins pass and the planted wrong expectation fails as it must, in a clean-checkout CI run of 7e4283f (26 targets passed, 15 min 19 s) | `make test`, `runs/top_tests.md` |
+| four-state run after reset | no unknown control output in 40,000 samples over 20 us, from 20 us after the board reset, on a word-level netlist of the whole design in Icarus; a planted unknown output fails it (6 min) | `make test-top-xcheck` at 19905b6 |
 
 ### Open
 
@@ -74,7 +75,6 @@ The figures below name the commit and the run record they come from.
 | whole-design LUTs | 50,738 LUT4 (37,996 logic, 7,942 carry, 3,200 RAM, 1,600 RAMW), 60% of the device, against the estimate of 49,500; TRELLIS_COMB 64% after packing; 82 EBRs against 114 (5c99874, `runs/pnr_full_routed.md`) |
 | 340 MB/s with 128 outstanding, share within 5% of weight | long runs written, not yet run |
 | line coverage, netlist smoke test | targets written, not yet run |
-| four-state run after reset | `test-top-xcheck` written and moved to the release, because Icarus needs over 25 minutes to elaborate the whole netlist; not yet run |
 
 
 ## Known issues
