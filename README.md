@@ -71,8 +71,8 @@ The figures below name the commit and the run record they come from.
 
 | Item | State |
 |---|---|
-| full place and route | routed with bitstream on four seeds at 5c99874 (`make pnr`, heap placer and router2, about 21 minutes each): core_clk 54.3 to 58.7 MHz (80), nand_clk 67.1 to 71.4 (100), sdram_clk 99.1 to 103.5 (133.33); rx_clk, tx_clk and nand_dqs_clk met; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
-| whole-design LUTs | 50,738 LUT4 (37,996 logic, 7,942 carry, 3,200 RAM, 1,600 RAMW), 60% of the device, against the estimate of 49,500; TRELLIS_COMB 64% after packing; 82 EBRs against 114 (5c99874, `runs/pnr_full_routed.md`) |
+| full place and route | routed with bitstream on four seeds at 19905b6 (`make pnr`, heap placer and router2, about 25 minutes each): core_clk 73.1 to 79.9 MHz (80), nand_clk 75.4 to 91.2 (100), sdram_clk 92.4 to 107.5 (133.33), rx_clk 93.0 to 117.8 (100, seed 2 misses); tx_clk and nand_dqs_clk met; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
+| whole-design LUTs | 51,856 LUT4 (39,092 logic, 7,964 carry, 3,200 RAM, 1,600 RAMW), 61% of the device, against the estimate of 49,500; TRELLIS_COMB 65% after packing; 82 EBRs against 114 (19905b6 seed 1, `runs/pnr_full_routed.md`) |
 | 340 MB/s with 128 outstanding, share within 5% of weight | long runs written, not yet run |
 | line coverage, netlist smoke test | targets written, not yet run |
 
@@ -82,14 +82,14 @@ The figures below name the commit and the run record they come from.
 No CI target is a listed known miss at present (`tests/known_misses.txt`
 holds only its header).
 
-1. Timing of the whole device is not met: core_clk reaches 54 to 59 MHz
-   of 80, nand_clk 67 to 71 of 100 and sdram_clk 99 to 104 of 133.33
-   after routing (5c99874). The worst paths run between units placed far
-   apart (back end to tag engine, the back end's shared done logic to its
-   channels and movers, the SDRAM ports' FIFO flags), which the
-   out-of-context runs never timed, since nextpnr leaves an out-of-context
-   design's ports untimed. The back end's crossings and the tag engine's
-   inputs are now registered; no full run has measured that yet.
+1. Timing of the whole device is not met: after routing at 19905b6,
+   core_clk reaches 73 to 80 MHz of 80, nand_clk 75 to 91 of 100, sdram_clk
+   92 to 108 of 133.33, and rx_clk misses on one seed of four (93.0 MHz).
+   The worst paths are 8 to 11 ns of routing on nets that cross the die
+   (the SDRAM ports' FIFO flags, signals that one flop of the back end
+   drives into all eight channels, the tag engine's die choice into the
+   channels' command stages), which out-of-context runs cannot see, since
+   nextpnr leaves an out-of-context design's ports untimed.
 2. nextpnr reports one path per clock pair, and for some seeds the path of
    core_clk to nand_clk, sdram_clk or tx_clk ends at a reset synchronizer,
    which hides that pair's data crossings. nextpnr lists hold violations
@@ -99,8 +99,8 @@ holds only its header).
    352.8 MB/s with no die ever idle, and the budget estimates 284 MB/s at the
    default window of 128. Reads and a 70/30 mix hold with margin
    (`doc/budgets.rst`).
-4. The whole design uses 60% of the LUTs (64% of the slices after
-   packing) against the estimate's 59% (5c99874). The NAND back end is
+4. The whole design uses 61% of the LUTs (65% of the slices after
+   packing) against the estimate's 59% (19905b6). The NAND back end is
    still the largest part; its mover is 31% over its estimate (1,700 LUT4
    against 1,300).
 5. The SQ rings keep only the tag of each 64-byte entry, because nothing
@@ -151,4 +151,7 @@ holds only its header).
     the test plan's 110,000 grants would take about 9 hours in Verilator.
 20. The 330-pin figure of the requirements is an estimate; the plan needs
     284.
+21. The four-state run simulates a word-level netlist, not the mapped one:
+    its multiplexers and conditions pass on a known select as Verilog
+    does, which can hide an unknown value that the LUTs would spread.
 

@@ -1,5 +1,46 @@
 # Routed full-size place and route
 
+## Commit 19905b6, four seeds
+
+Commit 19905b6 registers the back end's crossings (430ca05: every channel's
+done event, command and mover signals through a register stage, the done
+report to the tag engine from a register) and the tag engine's event inputs
+(c10a67c). It was synthesized in 597 s and run by `make pnr` as below, about
+25 minutes a seed; every seed routed and gave a bitstream.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 79.66 | 79.88 | 78.34 | 73.14 |
+| nand_clk | 100 | 91.24 | 75.44 | 82.88 | 87.55 |
+| sdram_clk | 133.33 | 102.35 | 107.53 | 92.37 | 92.94 |
+| nand_dqs_clk | 100 | 138.26 | 151.26 | 138.27 | 135.14 |
+| rx_clk | 100 | 112.38 | 93.03 | 117.84 | 106.42 |
+| tx_clk | 100 | 182.55 | 180.73 | 166.94 | 163.64 |
+
+Seed 1 used 51,856 LUT4 (61%; logic 39,092, carry 7,964, RAM 3,200, RAMW
+1,600), 54,958 TRELLIS_COMB after packing (65%), 31,834 flip-flops and 82
+DP16KD. Every measured crossing met its bound; on every seed the reported
+core_clk to tx_clk path, and on some the core_clk to nand_clk and sdram_clk
+paths, ended at a reset synchronizer. nextpnr listed no hold violation.
+
+The worst paths are now 2 to 3 ns of logic and 8 to 11 ns of routing, on
+nets that cross the die:
+
+| Clock | Seed | Path | Delay |
+|---|---|---|---|
+| core_clk | 4 | a top-level flop named after `nand_in_reset` into the registers' read data | 13.7 ns |
+| core_clk | 3 | the tag engine's die choice into channel 0's command stage | 12.8 ns |
+| core_clk | 1 | the back end's `nand_alive` into its report logic | 12.6 ns |
+| nand_clk | 2 | the back end's `write_enable` into channel 0 | 13.3 ns |
+| nand_clk | 3 | `nand_rst_n` as data into a trainer's delay load | 12.1 ns |
+| nand_clk | 1, 4 | SDRAM port 5's nand_clk side, `held_write` into its write FIFO | 11.0 ns |
+| sdram_clk | every seed | an SDRAM port's FIFO flags, whose FIFO sits towards its mover | 9.3 to 10.8 ns |
+| rx_clk | 2 | inside the link's receive framer | 10.7 ns |
+
+`placement.png` is seed 1 of this run: NAND back end red, link green, arbiter
+yellow, SDRAM controller blue, front orange, tag engine purple, registers
+cyan, grey for cells whose names lost their unit.
+
 ## Commit 5c99874, four seeds
 
 After the back end's area work (eaa045b to 8f4fc12) and the PHY's reset fix
@@ -40,10 +81,8 @@ The worst paths are those of the first routed run below: the back end's
 movers on three sides of the die (nand_clk, 14.0 ns), and the SDRAM ports'
 FIFO flags (sdram_clk, 9.7 ns).
 
-`placement.png` is seed 1 of this run: NAND back end red, link green, arbiter
-yellow, SDRAM controller blue, front orange, tag engine purple, registers
-cyan, grey for cells whose names lost their unit. The SDRAM controller's
-port logic still spreads down towards the movers.
+In seed 1's placement the SDRAM controller's port logic spread down towards
+the movers.
 
 ## First routed run, commit c3137d2
 
