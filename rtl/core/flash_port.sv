@@ -69,6 +69,26 @@ module flash_port
   logic [3:0]  gap_count;
   logic [POLL_MS_BITS-1:0] op_ms;
 
+  // The operation's inputs come from the register block, which sits away from the flash
+  // pins, so they are taken into registers here. busy counts the waiting start, so it still
+  // rises in the cycle after start.
+  logic        start_q;
+  logic [3:0]  command_q;
+  logic [23:0] address_q;
+  logic [21:0] length_q;
+  logic        internal_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start_q <= 1'b0;
+    else        start_q <= start;
+
+  always_ff @(posedge clk) begin
+    command_q  <= command;
+    address_q  <= address;
+    length_q   <= length;
+    internal_q <= internal;
+  end
+
   // byte shifter, spi mode 0 at clk / 4
   logic       byte_active;
   logic [1:0] phase;
@@ -122,8 +142,8 @@ module flash_port
 
   // guard
   logic refuse;
-  assign refuse = (command == CMD_PROGRAM || command == CMD_ERASE) &&
-                  (address < GUARD_LIMIT || (command == CMD_PROGRAM && !internal && address[23:8] == CONFIRMED_PAGE));
+  assign refuse = (command_q == CMD_PROGRAM || command_q == CMD_ERASE) &&
+                  (address_q < GUARD_LIMIT || (command_q == CMD_PROGRAM && !internal_q && address_q[23:8] == CONFIRMED_PAGE));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -181,26 +201,26 @@ module flash_port
 
       case (state)
         S_IDLE:
-          if (start && deselected && command inside {CMD_READ, CMD_PROGRAM, CMD_ERASE, CMD_STATUS}) begin
-            op          <= command;
-            op_internal <= internal;
-            op_address  <= address;
-            remaining   <= length - 1'b1;
+          if (start_q && deselected && command_q inside {CMD_READ, CMD_PROGRAM, CMD_ERASE, CMD_STATUS}) begin
+            op          <= command_q;
+            op_internal <= internal_q;
+            op_address  <= address_q;
+            remaining   <= length_q - 1'b1;
             byte_index  <= '0;
             read_words  <= '0;
             read_index  <= '0;
             refused     <= 1'b0;
             timed_out   <= 1'b0;
-            if (internal) crc <= 32'hFFFF_FFFF;
+            if (internal_q) crc <= 32'hFFFF_FFFF;
             if (refuse) begin
               refused <= 1'b1;
-              if (command == CMD_PROGRAM) page_count <= '0;
+              if (command_q == CMD_PROGRAM) page_count <= '0;
               state <= S_END;
-            end else if (command == CMD_PROGRAM || command == CMD_ERASE) begin
+            end else if (command_q == CMD_PROGRAM || command_q == CMD_ERASE) begin
               begin_byte(INS_ENABLE);
               state <= S_ENABLE;
             end else begin
-              begin_byte(command == CMD_READ ? INS_READ : INS_STATUS);
+              begin_byte(command_q == CMD_READ ? INS_READ : INS_STATUS);
               state <= S_OPCODE;
             end
           end
@@ -327,7 +347,7 @@ module flash_port
     else if (!deselected)        deselect_count <= deselect_count + 1'b1;
 
   assign deselected = deselect_count == 4'hF;
-  assign busy       = state != S_IDLE || !deselected;
+  assign busy       = state != S_IDLE || !deselected || start_q;
 
   task automatic begin_byte(logic [7:0] value);
     spi_cs_n    <= 1'b0;
