@@ -205,6 +205,9 @@ clk                                        110.27 MHz  target   106.00 MHz  met
 | 3 | 107.03 | 107.92 | 109.94 | 112.16 | 117.41 | 114.51 |
 | 4 | 96.95 | 110.38 | 111.72 | 115.58 | 110.27 | 120.61 |
 
+`make test-tag-engine` passes, and the top-level short tests (smoke,
+frames, abort, reset and drift, `TOP_SEED` 1) pass on commit 92ec3c0.
+
 The wrapper was also run once (seed 1) on two other core_clk units, as they
 stood at commit 430ca05:
 
