@@ -102,8 +102,9 @@ module tag_engine
   logic           s4_open;
 
   // port registers
-  // Every input is copied into a register before it reaches the selector or
-  // the rules, because each comes from another unit across the die. A port
+  // Every event input, post_done and the link levels are copied into
+  // registers before they reach the selector or the rules, because each comes
+  // from another unit across the die. A port
   // keeps its fields still until the write stage answers it with ready, so
   // the copy holds the event through S3. The copy drops valid in the cycle
   // after the ready.
