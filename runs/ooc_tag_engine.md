@@ -213,7 +213,7 @@ stood at commit 430ca05:
 
 | Unit | Wrapped (MHz) | Worst path |
 |---|---|---|
-| `arbiter` | 118.13 | the registered `rst_n` across the die and back into the find stage |
+| `arbiter` | 118.13 (seeds 2 to 4 with `make ooc-arbiter-ports`: 125.13, 126.20, 129.28) | the registered `rst_n` across the die and back into the find stage |
 | `transport_front` (`OOC_CLOCK=core_clk`) | 73.34 | the registered `link_walk_busy` through the egress into `tag_out_ready` and on into the egress skid buffer |
 
 The front's path is combinational from an input to an output and also
