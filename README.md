@@ -24,6 +24,13 @@ for them and installs the Debian packages it needs.
     make pnr          # the four full place-and-route seeds alone
     make model        # Murphi protocol models (rumur), outside CI
 
+`flow/ooc.sh` places one unit out of context. nextpnr leaves an
+out-of-context design's ports untimed, so `flow/ooc_ports.sh` wraps a
+single-clock unit with a register on every port bit, placed at the die's
+left and right edges, which times the unit's input and output paths over a
+distance (`make ooc-tag-engine-ports ooc-arbiter-ports`; `test-ooc-ports`
+checks the wrapper against a probe with a deep input path).
+
 `build/` is where every output goes (a link to a folder under `/var/cache`
 on the development machine; any folder works, set `BUILD=`).
 
@@ -54,7 +61,7 @@ The figures below name the commit and the run record they come from.
 | protocol models | 23 configurations of two Murphi models give their expected result, 12 planted protocol bugs each caught | `make model`, `runs/model.md` |
 | reference model | 97 unit tests written from the specification pass | `make test-refmodel` |
 | arbiter out of context | 174.0 to 181.9 MHz on seeds 1 to 4 (target 106) | `runs/ooc_arbiter.md` |
-| tag engine out of context | 110.0 to 116.8 MHz on seeds 1 to 4 (target 106) | `runs/ooc_tag_engine.md` |
+| tag engine out of context | 114.5 to 123.0 MHz on seeds 1 to 4, and 110.3 to 118.8 MHz with every port behind a register at the die's edge (target 106), at 92ec3c0 | `runs/ooc_tag_engine.md`, `make ooc-tag-engine ooc-tag-engine-ports` |
 | transport front out of context | 123.8 to 133.6 MHz on seeds 1 to 4 (target 106) | `runs/ooc_front.md` |
 | link layer out of context | core_clk 125 MHz or more (106), rx_clk 135.9 (133), tx_clk 189 (133), worst seeds | `runs/ooc_link.md`, `runs/ooc_sdram.md` |
 | SDRAM controller out of context | sdram_clk 182.9 to 189.0 MHz (178), core_clk and nand_clk met | `runs/ooc_sdram.md` |
@@ -62,7 +69,7 @@ The figures below name the commit and the run record they come from.
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required), 501 MB/s per link port | `runs/sdram_efficiency.md` |
 | relink after clock loss | 81 to 82 us from the clock's return to the first accepted frame (2 ms limit), link layer at the pins against the far-end model | `make test-top-link-pins`, `runs/top_link_model.md` |
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
-| planted faults | 6 of 6 active faults caught, two of them pin moves in the constraints; fault 4 retired when its line changed and fault 7 drawn in its place | `make test-mutants`, `tests/mutants.tsv` |
+| planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9); 4 and 7 retired when their lines changed, 8 judged equivalent (known issue 22) | `make test-mutants`, `tests/mutants.tsv` |
 | NAND channel and mover out of context | channel 143.8 to 151.4 MHz, mover 174.4 to 181.8 MHz on seeds 1 to 4 (target 133), at 8f4fc12 | `runs/ooc_nand.md` |
 | top-level testbench against the reference model | `smoke`, `frames`, `abort`, `reset`, `drift` at the pins pass and the planted wrong expectation fails as it must, in a clean-checkout CI run of 7e4283f (26 targets passed, 15 min 19 s) | `make test`, `runs/top_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us, from 20 us after the board reset, on a word-level netlist of the whole design in Icarus; a planted unknown output fails it (6 min) | `make test-top-xcheck` at 19905b6 |
@@ -154,4 +161,9 @@ holds only its header).
 21. The four-state run simulates a word-level netlist, not the mapped one:
     its multiplexers and conditions pass on a known select as Verilog
     does, which can hide an unknown value that the LUTs would spread.
-
+22. Planted fault 8 (the tag engine's `source_busy` reset inverted, which
+    leaves it always clear) survives its bench. It is listed as
+    equivalent by reasoning, not by proof: the registered tag stall check
+    keeps a picked source out until its event leaves S4 and its valid
+    drops, so `source_busy` looks redundant since the tag engine's inputs
+    were registered.
