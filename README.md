@@ -67,7 +67,7 @@ The figures below name the commit and the run record they come from.
 | SDRAM controller out of context | sdram_clk 182.9 to 189.0 MHz (178), core_clk and nand_clk met | `runs/ooc_sdram.md` |
 | registers out of context | 116.8 MHz or more, both images (106) | `runs/ooc_registers.md` |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required), 501 MB/s per link port | `runs/sdram_efficiency.md` |
-| relink after clock loss | 81 to 82 us from the clock's return to the first accepted frame (2 ms limit), link layer at the pins against the far-end model | `make test-top-link-pins`, `runs/top_link_model.md` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.8 us after the clock returned (2 ms limit), at 4dadb15 with the assumed die timing; the link layer alone 81 to 82 us | `make release-top-relink`, `make test-top-link-pins`, `runs/top_link_model.md` |
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
 | planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9); 4 and 7 retired when their lines changed, 8 judged equivalent (known issue 22) | `make test-mutants`, `tests/mutants.tsv` |
 | NAND channel and mover out of context | channel 143.8 to 151.4 MHz, mover 174.4 to 181.8 MHz on seeds 1 to 4 (target 133), at 8f4fc12 | `runs/ooc_nand.md` |
@@ -80,7 +80,7 @@ The figures below name the commit and the run record they come from.
 |---|---|
 | full place and route | routed with bitstream on four seeds at 19905b6 (`make pnr`, heap placer and router2, about 25 minutes each): core_clk 73.1 to 79.9 MHz (80), nand_clk 75.4 to 91.2 (100), sdram_clk 92.4 to 107.5 (133.33), rx_clk 93.0 to 117.8 (100, seed 2 misses); tx_clk and nand_dqs_clk met; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
 | whole-design LUTs | 51,856 LUT4 (39,092 logic, 7,964 carry, 3,200 RAM, 1,600 RAMW), 61% of the device, against the estimate of 49,500; TRELLIS_COMB 65% after packing; 82 EBRs against 114 (19905b6 seed 1, `runs/pnr_full_routed.md`) |
-| 340 MB/s with 128 outstanding, share within 5% of weight | long runs written, not yet run |
+| 340 MB/s with 128 outstanding, share within 5% of weight | the 70/30 mix run stopped at 3.27 ms on a die model tRR check (4dadb15); the read and program runs and the share run have not finished |
 | line coverage, netlist smoke test | targets written, not yet run |
 
 
