@@ -52,6 +52,14 @@ module nand_backend
 
   assign core_in_reset = !core_alive;
 
+  // the report logic's own copy, as each channel has below
+  logic report_nand_alive;
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) report_nand_alive <= 1'b0;
+    else             report_nand_alive <= nand_alive;
+
   // write protect is released once after configuration and never raised by a reset,
   // because a program or erase may be running
   logic [NUM_CHANNELS-1:0] started;
@@ -101,6 +109,10 @@ module nand_backend
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic [2:0]  unused_cmd_level;
+    logic        channel_nand_alive, channel_core_in_reset;
+    // verilator lint_off PROCASSINIT
+    logic        channel_write_enable = 1'b0;
+    // verilator lint_on PROCASSINIT
     logic [3:0]  phy_ce_n;
     logic        phy_step, phy_cle, phy_ale, phy_we_n, phy_re_n, phy_dq_oe, phy_dqs_oe;
     logic [1:0]  phy_re_toggle, phy_dqs_toggle;
@@ -116,16 +128,35 @@ module nand_backend
     logic        cmd_staged_valid, cmd_staged_ready;
     die_cmd_t    cmd_staged;
 
+    // Each channel takes its own registered copy of the reset levels and of the write enable,
+    // so no one flop drives logic on three sides of the die. The added cycle is safe. A core_clk
+    // reset lasts several cycles, so the channel still drops its held command and orphans its
+    // operations. The command stage, the held tags and the failure reports see the same
+    // nand_alive, so a command lost in the crossing still ends with DST_FAIL. An erase or
+    // program starts a cycle after the write protect pin rises.
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) channel_nand_alive <= 1'b0;
+      else             channel_nand_alive <= nand_alive;
+
+    (* keep *)
+    always_ff @(posedge nand_clk or negedge nand_rst_n)
+      if (!nand_rst_n) channel_core_in_reset <= 1'b1;
+      else             channel_core_in_reset <= core_in_reset;
+
+    (* keep *)
+    always_ff @(posedge nand_clk) channel_write_enable <= write_enable;
+
     // The command is registered on core_clk before it travels to the channel's crossing. The
     // register empties while nand_clk is in reset, because the crossing loses what it holds
     // then and the command's tag ends with DST_FAIL.
     skid_buffer #(.WIDTH($bits(die_cmd_t)), .ENTRIES(1)) u_cmd_stage (
-      .clk      (core_clk), .rst_n(core_rst_n), .flush(!nand_alive),
+      .clk      (core_clk), .rst_n(core_rst_n), .flush(!channel_nand_alive),
       .in_valid (die_cmd_valid[c]), .in_ready(cmd_stage_ready), .in_data(die_cmd[c]),
       .out_valid(cmd_staged_valid), .out_ready(cmd_staged_ready), .out_data(cmd_staged)
     );
 
-    assign die_cmd_ready[c] = cmd_stage_ready && nand_alive;
+    assign die_cmd_ready[c] = cmd_stage_ready && channel_nand_alive;
 
     async_fifo #(.WIDTH($bits(die_cmd_t)), .DEPTH_LOG2(2)) u_cmd_fifo (
       .wr_clk  (core_clk), .wr_rst_n(core_rst_n),
@@ -138,8 +169,8 @@ module nand_backend
     nand_channel #(.CHANNEL(c)) u_channel (
       .clk            (nand_clk),
       .rst_n          (nand_rst_n),
-      .core_in_reset  (core_in_reset),
-      .write_enable   (write_enable),
+      .core_in_reset  (channel_core_in_reset),
+      .write_enable   (channel_write_enable),
       .rb_n           (nand_rb_n[c]),
       .started        (started[c]),
       .trained        (trained[c]),
@@ -266,7 +297,59 @@ module nand_backend
   end
 
   // movers, one per channel pair
+  localparam int SDRAM_STAGES = 2;
+  localparam int REQUEST_BITS = 1 + $bits(tag_t) + 3;
+
   for (genvar m = 0; m < NUM_MOVERS; m++) begin : g_mover
+    logic [SDRAM_STAGES:0]   request_valid, request_ready;
+    logic [REQUEST_BITS-1:0] request [SDRAM_STAGES+1];
+    logic [SDRAM_STAGES:0]   write_valid, write_ready;
+    logic [63:0]             write_data [SDRAM_STAGES+1];
+    logic [SDRAM_STAGES:0]   read_valid, read_ready;
+    logic [63:0]             read_data [SDRAM_STAGES+1];
+    logic [SDRAM_STAGES:0]   write_ack;
+
+    // Two register stages each way lie between the mover, beside its channels, and its SDRAM
+    // port, whose crossing FIFOs belong beside the scheduler at the top edge. Index 0 is the
+    // mover's side. The stages keep the order of requests and of words, so write data still
+    // follows its request, and read data and acknowledgements return in request order. Read
+    // words may wait in a stage because the port honours the read ready, and the mover's read
+    // ready stays high from a read's request to its last word.
+    for (genvar s = 0; s < SDRAM_STAGES; s++) begin : g_stage
+      skid_buffer #(.WIDTH(REQUEST_BITS), .ENTRIES(1)) u_request (
+        .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+        .in_valid (request_valid[s]), .in_ready(request_ready[s]), .in_data(request[s]),
+        .out_valid(request_valid[s+1]), .out_ready(request_ready[s+1]), .out_data(request[s+1])
+      );
+
+      skid_buffer #(.WIDTH(64)) u_write (
+        .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+        .in_valid (write_valid[s]), .in_ready(write_ready[s]), .in_data(write_data[s]),
+        .out_valid(write_valid[s+1]), .out_ready(write_ready[s+1]), .out_data(write_data[s+1])
+      );
+
+      skid_buffer #(.WIDTH(64)) u_read (
+        .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+        .in_valid (read_valid[s+1]), .in_ready(read_ready[s+1]), .in_data(read_data[s+1]),
+        .out_valid(read_valid[s]), .out_ready(read_ready[s]), .out_data(read_data[s])
+      );
+
+      always_ff @(posedge nand_clk or negedge nand_rst_n)
+        if (!nand_rst_n) write_ack[s] <= 1'b0;
+        else             write_ack[s] <= write_ack[s+1];
+    end
+
+    assign sdram_req_valid[m] = request_valid[SDRAM_STAGES];
+    assign {sdram_req_write[m], sdram_req_slot[m], sdram_req_burst[m]} = request[SDRAM_STAGES];
+    assign request_ready[SDRAM_STAGES] = sdram_req_ready[m];
+    assign sdram_wr_valid[m] = write_valid[SDRAM_STAGES];
+    assign sdram_wr_data[m]  = write_data[SDRAM_STAGES];
+    assign write_ready[SDRAM_STAGES] = sdram_wr_ready[m];
+    assign read_valid[SDRAM_STAGES] = sdram_rd_valid[m];
+    assign read_data[SDRAM_STAGES]  = sdram_rd_data[m];
+    assign sdram_rd_ready[m] = read_ready[SDRAM_STAGES];
+    assign write_ack[SDRAM_STAGES] = sdram_wr_ack[m];
+
     nand_mover u_mover (
       .clk            (nand_clk),
       .rst_n          (nand_rst_n),
@@ -287,18 +370,18 @@ module nand_backend
       .fifo_rvalid    (mover_rdata_valid[2*m +: 2]),
       .fifo_rready    (mover_rdata_ready[2*m +: 2]),
       .fifo_rdata     (mover_rdata[2*m +: 2]),
-      .req_valid      (sdram_req_valid[m]),
-      .req_ready      (sdram_req_ready[m]),
-      .req_write      (sdram_req_write[m]),
-      .req_slot       (sdram_req_slot[m]),
-      .req_burst      (sdram_req_burst[m]),
-      .wr_valid       (sdram_wr_valid[m]),
-      .wr_ready       (sdram_wr_ready[m]),
-      .wr_data        (sdram_wr_data[m]),
-      .rd_valid       (sdram_rd_valid[m]),
-      .rd_ready       (sdram_rd_ready[m]),
-      .rd_data        (sdram_rd_data[m]),
-      .wr_ack         (sdram_wr_ack[m])
+      .req_valid      (request_valid[0]),
+      .req_ready      (request_ready[0]),
+      .req_write      (request[0][REQUEST_BITS-1]),
+      .req_slot       (request[0][3 +: $bits(tag_t)]),
+      .req_burst      (request[0][2:0]),
+      .wr_valid       (write_valid[0]),
+      .wr_ready       (write_ready[0]),
+      .wr_data        (write_data[0]),
+      .rd_valid       (read_valid[0]),
+      .rd_ready       (read_ready[0]),
+      .rd_data        (read_data[0]),
+      .wr_ack         (write_ack[0])
     );
   end
 
@@ -387,7 +470,7 @@ module nand_backend
     fail_die     = '0;
     for (int c = NUM_CHANNELS - 1; c >= 0; c--)
       for (int d = DIES_PER_CHANNEL - 1; d >= 0; d--)
-        if (failing[c][d] && channel_up[c] && nand_alive) begin
+        if (failing[c][d] && channel_up[c] && report_nand_alive) begin
           fail_any     = 1'b1;
           fail_channel = 3'(c);
           fail_die     = 2'(d);
@@ -430,7 +513,7 @@ module nand_backend
       failing <= '0;
     end else begin
       held    <= (held | held_set) & ~held_clear;
-      failing <= (nand_alive ? failing : failing | held) & ~held_clear;
+      failing <= (report_nand_alive ? failing : failing | held) & ~held_clear;
     end
 
   always_ff @(posedge core_clk)
