@@ -85,6 +85,8 @@ module sdram_sched
   logic [SDRAM_PORTS-1:0]       room;
   logic [SDRAM_PORTS-1:0][3:0]  reads_out;
   logic [SDRAM_PORTS-1:0]       kill;
+  logic [SDRAM_PORTS-1:0]       kill_next;
+  logic [SDRAM_PORTS-1:0]       pend_valid_next;
   logic [SDRAM_PORTS-1:0]       busy;
   logic [SDRAM_PORTS-1:0]       eligible;
 
@@ -141,6 +143,7 @@ module sdram_sched
   logic [READ_DELAY-2:0][PORT_BITS-1:0]  line_port;
   logic [SDRAM_PORTS-1:0]                line_ports;
   logic [SDRAM_PORTS-1:0]                ack_ports;
+  logic [SDRAM_PORTS-1:0]                wbeat_ports_next, line_ports_next, ack_ports_next;
 
   // decisions of this cycle
   logic                   run;
@@ -193,8 +196,19 @@ module sdram_sched
              || ack_ports[p]
              || reads_out[p] != '0;
       eligible[p] = pend_valid[p] && pend_age[p] == 2'd2 && !kill[p] && (pend_write[p] || room[p]);
-      head_ready[p] = !pend_valid[p] && !client_down[p];
+      kill_next[p] = client_down[p] || (kill[p] && busy[p]);
+      if (client_down[p])                                          pend_valid_next[p] = 1'b0;
+      else if (head_valid[p] && head_ready[p])                     pend_valid_next[p] = 1'b1;
+      else if (commit && !cand_fill && cand_port == PORT_BITS'(p)) pend_valid_next[p] = 1'b0;
+      else                                                         pend_valid_next[p] = pend_valid[p];
     end
+
+  // Every signal to a port's FIFOs comes straight from a flip-flop, because the FIFOs lie
+  // apart from the scheduler. head_ready sees client_down a cycle late, so a request taken in
+  // the first cycle of a client reset is dropped with the others.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) head_ready <= '0;
+    else        head_ready <= ~pend_valid_next & ~client_down;
 
   // round robin: the lowest eligible port above the last one served, else
   // the lowest eligible port
@@ -343,11 +357,8 @@ module sdram_sched
       kill       <= '1;
       rr_last    <= PORT_BITS'(SDRAM_PORTS - 1);
     end else begin
+      pend_valid <= pend_valid_next;
       for (int p = 0; p < SDRAM_PORTS; p++) begin
-        if (client_down[p])                             pend_valid[p] <= 1'b0;
-        else if (head_valid[p] && head_ready[p])        pend_valid[p] <= 1'b1;
-        else if (commit && !cand_fill && cand_port == PORT_BITS'(p)) pend_valid[p] <= 1'b0;
-
         if (head_valid[p] && head_ready[p]) pend_age[p] <= '0;
         else if (pend_age[p] != 2'd2)       pend_age[p] <= pend_age[p] + 1'b1;
 
@@ -365,7 +376,7 @@ module sdram_sched
         endcase
 
         // a port whose client was reset is ignored until its bursts drain
-        kill[p] <= client_down[p] || (kill[p] && busy[p]);
+        kill[p] <= kill_next[p];
       end
       if (commit && !cand_fill) rr_last <= cand_port;
     end
@@ -568,32 +579,40 @@ module sdram_sched
     line_last <= {line_last[READ_DELAY-2:0], rbeat_left == 4'd1 && rbeat_last};
   end
 
-  // The ports' strobes come one-hot from flip-flops, because their FIFOs
-  // lie far apart. Each equals the decode of the beat's port in that cycle.
+  // The ports' strobes come one-hot from flip-flops. Each equals the decode of the beat's
+  // port in that cycle, and the strobes to the FIFOs also leave out a killed port.
+  always_comb
+    for (int p = 0; p < SDRAM_PORTS; p++) begin
+      wbeat_ports_next[p] = (col_now && col_write) ? col_port == PORT_BITS'(p)
+                                                   : wbeat_left > 4'd1 && beat_port == PORT_BITS'(p);
+      line_ports_next[p]  = line_valid[READ_DELAY-2] && line_port[READ_DELAY-2] == PORT_BITS'(p);
+      ack_ports_next[p]   = ack_valid[1] && ack_port[1] == PORT_BITS'(p);
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       wbeat_ports <= '0;
       line_ports  <= '0;
       ack_ports   <= '0;
-    end else
-      for (int p = 0; p < SDRAM_PORTS; p++) begin
-        wbeat_ports[p] <= (col_now && col_write) ? col_port == PORT_BITS'(p)
-                                                 : wbeat_left > 4'd1 && beat_port == PORT_BITS'(p);
-        line_ports[p]  <= line_valid[READ_DELAY-2] && line_port[READ_DELAY-2] == PORT_BITS'(p);
-        ack_ports[p]   <= ack_valid[1] && ack_port[1] == PORT_BITS'(p);
-      end
+      wdata_pop   <= '0;
+      rdata_push  <= '0;
+      ack_push    <= '0;
+    end else begin
+      wbeat_ports <= wbeat_ports_next;
+      line_ports  <= line_ports_next;
+      ack_ports   <= ack_ports_next;
+      wdata_pop   <= wbeat_ports_next & ~kill_next;
+      rdata_push  <= line_ports_next & ~kill_next;
+      ack_push    <= ack_ports_next & ~kill_next;
+    end
 
   assign beat_write  = wbeat_left != '0;
   assign beat_poison = beat_port == FILL_PORT;
 
   always_comb begin
     beat_mask = 1'b0;
-    for (int p = 0; p < SDRAM_PORTS; p++) begin
+    for (int p = 0; p < SDRAM_PORTS; p++)
       if (beat_port == PORT_BITS'(p) && kill[p]) beat_mask = 1'b1;
-      wdata_pop[p]  = wbeat_ports[p] && !kill[p];
-      rdata_push[p] = line_ports[p] && !kill[p];
-      ack_push[p]   = ack_ports[p] && !kill[p];
-    end
   end
 
 endmodule
