@@ -644,7 +644,9 @@ module nand_die #(
   always @(negedge re_n) if (selected && nvddr2 && out_mode != OUT_NONE) begin
     if (!burst) begin
       check_min("tWHR", $realtime - t_we_rise, T_WHR);
-      check_min("tRR", $realtime - ready_time, T_RR);
+      // tRR holds for data output only. A status read is timed from its 70h by tWHR and may
+      // start as the die turns ready, because its status byte follows the die as it changes.
+      if (out_mode != OUT_STATUS) check_min("tRR", $realtime - ready_time, T_RR);
       if (column_change) check_min("tCCS", $realtime - t_we_rise, T_CCS);
       column_change = 1'b0;
       if (busy && out_mode inside {OUT_DATA, OUT_PARAM})

@@ -3,6 +3,7 @@
 // verilator lint_off UNUSEDSIGNAL
 module tb_nand_phy;
 
+  localparam real T_R_TEST    = 5000.0;
   localparam real T_PROG_TEST = 20000.0;
   localparam real BIT_SKEW    = 0.4;
 
@@ -47,7 +48,7 @@ module tb_nand_phy;
     .pin_ale(pin_ale), .pin_ce_n(pin_ce_n)
   );
 
-  nand_die #(.DIE(0), .T_PROG(T_PROG_TEST), .T_BIT_SKEW(BIT_SKEW)) u_die (
+  nand_die #(.DIE(0), .T_R(T_R_TEST), .T_PROG(T_PROG_TEST), .T_BIT_SKEW(BIT_SKEW)) u_die (
     .ce_n(pin_ce_n[0]), .cle(pin_cle), .ale(pin_ale), .we_n(pin_we_n), .re_n(pin_re_n), .wp_n(1'b1),
     .dq(pin_dq), .dqs(pin_dqs), .rb_n(rb_n)
   );
@@ -122,9 +123,19 @@ module tb_nand_phy;
     words(2);
   endtask
 
-  task automatic read_burst(int groups);
-    word();
-    re_n = 1'b0;
+  // RE_n's delay from the bus side to the pin, measured on every burst
+  real re_set = 0.0, re_first_fall = 0.0, re_lead = 0.0;
+
+  always @(negedge pin_re_n) if (re_first_fall < re_set) begin
+    re_first_fall = $realtime;
+    re_lead       = re_first_fall - re_set;
+  end
+
+  // the burst's first RE_n edge reaches the pin after fall_after
+  task automatic read_burst(int groups, real fall_after = 0.0);
+    do word(); while ($realtime + re_lead <= fall_after);
+    re_n   = 1'b0;
+    re_set = $realtime;
     words(3);
     re_toggle = 2'b11;
     words(groups);
@@ -305,6 +316,32 @@ module tb_nand_phy;
       if (u_die.stored(5, i) != written(i))
         fail($sformatf("programmed byte %0d is %02h", i, u_die.stored(5, i)));
     if (strobes < 256) fail($sformatf("%0d strobe edges checked", strobes));
+
+    // A status read may start just after the die turns ready, which tRR does not govern.
+    // +plant_trr starts the page's data output there instead, which the die model must stop.
+    // Half the delay goes to RE_n, so its edge falls between two edges of the bus clock, and
+    // a first status read measures RE_n's lead with that delay.
+    begin
+      real ready_at;
+      set_taps(x / 2, x - x / 2);
+      latch(1'b1, 8'h70, 1'b1);
+      words(10);
+      read_burst(1);
+      latch(1'b1, 8'h00, 1'b1);
+      for (int i = 0; i < 5; i++) latch(1'b0, i == 2 ? 8'h05 : 8'h00, 1'b1);
+      latch(1'b1, 8'h30, 1'b1);
+      ready_at = u_die.t_we_rise + T_R_TEST;
+      if (!$test$plusargs("plant_trr")) latch(1'b1, 8'h70, 1'b1);
+      captured.delete();
+      read_burst(1, ready_at);
+      if (re_first_fall - u_die.ready_time <= 0.0 || re_first_fall - u_die.ready_time >= u_die.T_RR)
+        fail($sformatf("read started %0.3f ns after ready, not inside tRR", re_first_fall - u_die.ready_time));
+      else if (captured.size() != 1 || captured[0][7:0] != 8'hE0)
+        fail($sformatf("status read %0.3f ns after ready is not one word of E0h (%0d words)", re_first_fall - u_die.ready_time,
+                       captured.size()));
+      else
+        $display("%0t: status E0h read %0.3f ns after ready", $time, re_first_fall - u_die.ready_time);
+    end
 
     if (errors == 0) $display("tb_nand_phy: 1 passed, 0 failed");
     else $fatal(1, "tb_nand_phy: 0 passed, 1 failed (%0d errors)", errors);
