@@ -78,8 +78,8 @@ The figures below name the commit and the run record they come from.
 
 | Item | State |
 |---|---|
-| full place and route | routed with bitstream on four seeds at 19905b6 (`make pnr`, heap placer and router2, about 25 minutes each): core_clk 73.1 to 79.9 MHz (80), nand_clk 75.4 to 91.2 (100), sdram_clk 92.4 to 107.5 (133.33), rx_clk 93.0 to 117.8 (100, seed 2 misses); tx_clk and nand_dqs_clk met; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
-| whole-design LUTs | 51,856 LUT4 (39,092 logic, 7,964 carry, 3,200 RAM, 1,600 RAMW), 61% of the device, against the estimate of 49,500; TRELLIS_COMB 65% after packing; 82 EBRs against 114 (19905b6 seed 1, `runs/pnr_full_routed.md`) |
+| full place and route | routed with bitstream on four seeds at eb04fee (`make pnr`, heap placer and router2, about 25 minutes each): core_clk 76.8 to 82.1 MHz (80, met on seed 1), nand_clk 82.3 to 90.4 (100), sdram_clk 95.9 to 116.4 (133.33); rx_clk, tx_clk and nand_dqs_clk met on every seed; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
+| whole-design LUTs | 53,435 LUT4 (40,693 logic, 7,942 carry, 3,200 RAM, 1,600 RAMW), 63% of the device, against the estimate of 49,500; TRELLIS_COMB 67% after packing; 82 EBRs against 114 (eb04fee seed 1, `runs/pnr_full_routed.md`) |
 | 340 MB/s with 128 outstanding, share within 5% of weight | the 70/30 mix run stopped at 3.27 ms on a die model tRR check (4dadb15); the read and program runs and the share run have not finished |
 | line coverage, netlist smoke test | targets written, not yet run |
 
@@ -89,14 +89,15 @@ The figures below name the commit and the run record they come from.
 No CI target is a listed known miss at present (`tests/known_misses.txt`
 holds only its header).
 
-1. Timing of the whole device is not met: after routing at 19905b6,
-   core_clk reaches 73 to 80 MHz of 80, nand_clk 75 to 91 of 100, sdram_clk
-   92 to 108 of 133.33, and rx_clk misses on one seed of four (93.0 MHz).
-   The worst paths are 8 to 11 ns of routing on nets that cross the die
-   (the SDRAM ports' FIFO flags, signals that one flop of the back end
-   drives into all eight channels, the tag engine's die choice into the
-   channels' command stages), which out-of-context runs cannot see, since
-   nextpnr leaves an out-of-context design's ports untimed.
+1. Timing of the whole device is not met: after routing at eb04fee,
+   core_clk reaches 76.8 to 82.1 MHz of 80 (met on one seed of four),
+   nand_clk 82 to 90 of 100 and sdram_clk 96 to 116 of 133.33. The worst
+   nand_clk paths are the domain reset's general routing to flip-flops
+   across the die; the worst core_clk paths run between the register block
+   and the arbiter or the configuration pins; the worst sdram_clk paths lie
+   inside the SDRAM ports' FIFOs. Out-of-context runs cannot see paths
+   between units, since nextpnr leaves an out-of-context design's ports
+   untimed; `flow/ooc_ports.sh` models them only roughly.
 2. nextpnr reports one path per clock pair, and for some seeds the path of
    core_clk to nand_clk, sdram_clk or tx_clk ends at a reset synchronizer,
    which hides that pair's data crossings. nextpnr lists hold violations
@@ -106,10 +107,10 @@ holds only its header).
    352.8 MB/s with no die ever idle, and the budget estimates 284 MB/s at the
    default window of 128. Reads and a 70/30 mix hold with margin
    (`doc/budgets.rst`).
-4. The whole design uses 61% of the LUTs (65% of the slices after
-   packing) against the estimate's 59% (19905b6). The NAND back end is
-   still the largest part; its mover is 31% over its estimate (1,700 LUT4
-   against 1,300).
+4. The whole design uses 63% of the LUTs (67% of the slices after
+   packing) against the estimate's 59% (eb04fee), 4% of it the register
+   stages added for timing. The NAND back end is still the largest part;
+   its mover is 31% over its estimate (1,700 LUT4 against 1,300).
 5. The SQ rings keep only the tag of each 64-byte entry, because nothing
    else is read back, so the queue manager uses 9 EBRs where the estimate
    has 40.

@@ -1,5 +1,39 @@
 # Routed full-size place and route
 
+## Commit eb04fee, four seeds
+
+Commit eb04fee adds two nand_clk register stages each way between every mover
+and its SDRAM port, registered copies per channel of the back end's
+write_enable, core_in_reset and nand_alive (a15baf1), scheduler outputs to the
+ports from flip-flops (eb04fee), registered flash port inputs (b9f4410) and the
+tag engine's registered outputs (92ec3c0). Synthesis took 637 s; `make pnr`
+routed every seed (router2 177 to 424 s) and wrote every bitstream.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 82.14 | 76.80 | 79.35 | 79.87 |
+| nand_clk | 100 | 90.39 | 87.43 | 82.31 | 88.73 |
+| sdram_clk | 133.33 | 107.83 | 104.28 | 95.90 | 116.37 |
+| nand_dqs_clk | 100 | 156.45 | 161.26 | 142.90 | 163.53 |
+| rx_clk | 100 | 113.22 | 109.66 | 103.75 | 103.66 |
+| tx_clk | 100 | 168.58 | 162.02 | 188.25 | 186.57 |
+
+Seed 1 used 53,435 LUT4 (63%; logic 40,693, carry 7,942, RAM 3,200, RAMW
+1,600), 56,517 TRELLIS_COMB (67%) and 34,121 flip-flops. Every measured
+crossing met its bound; the core_clk to nand_clk, sdram_clk and tx_clk paths
+ended at reset synchronizers on some seeds. nextpnr listed no hold violation.
+
+core_clk met on seed 1. The worst nand_clk path on every seed is now the
+domain reset: from `nand_rst_n`'s synchronizer through the one LUT that
+inverts it, over general routing to flip-flop LSR pins across the die (10.2
+to 11.3 ns of routing). The worst core_clk paths run between the register
+block and the arbiter or the configuration pins (12.2 to 13.0 ns), and the
+worst sdram_clk paths stay inside a port's FIFO (8.6 to 10.4 ns).
+
+`placement.png` is seed 1 of this run: NAND back end red, link green, SDRAM
+controller yellow, registers blue, front orange, tag engine purple, arbiter
+cyan, grey for cells whose names lost their unit.
+
 ## Commit 19905b6, four seeds
 
 Commit 19905b6 registers the back end's crossings (430ca05: every channel's
@@ -36,10 +70,6 @@ nets that cross the die:
 | nand_clk | 1, 4 | SDRAM port 5's nand_clk side, `held_write` into its write FIFO | 11.0 ns |
 | sdram_clk | every seed | an SDRAM port's FIFO flags, whose FIFO sits towards its mover | 9.3 to 10.8 ns |
 | rx_clk | 2 | inside the link's receive framer | 10.7 ns |
-
-`placement.png` is seed 1 of this run: NAND back end red, link green, arbiter
-yellow, SDRAM controller blue, front orange, tag engine purple, registers
-cyan, grey for cells whose names lost their unit.
 
 ## Commit 5c99874, four seeds
 
