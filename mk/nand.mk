@@ -30,8 +30,11 @@ $(NAND_DIR)/phy/tb_nand_phy: rtl/nand/nand_phy_x1.sv sim/models/nand_die.sv tb/n
 	verilator $(NAND_VFLAGS) --top-module tb_nand_phy -Mdir $(NAND_DIR)/phy \
 	  rtl/nand/nand_phy_x1.sv sim/models/nand_die.sv tb/nand/tb_nand_phy.sv -o tb_nand_phy
 
+# the planted run starts a data output inside tRR, which the die model must stop
 test-nand-phy: $(NAND_DIR)/phy/tb_nand_phy
 	$<
+	! $< +plant_trr > $(NAND_DIR)/phy/planted.log 2>&1
+	grep -q "tRR 1.325 ns" $(NAND_DIR)/phy/planted.log
 
 $(NAND_DIR)/backend/tb_nand: $(NAND_RTL) $(NAND_SIM) $(NAND_CELLS)
 	mkdir -p $(NAND_DIR)/backend

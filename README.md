@@ -80,7 +80,7 @@ The figures below name the commit and the run record they come from.
 |---|---|
 | full place and route | routed with bitstream on four seeds at eb04fee (`make pnr`, heap placer and router2, about 25 minutes each): core_clk 76.8 to 82.1 MHz (80, met on seed 1), nand_clk 82.3 to 90.4 (100), sdram_clk 95.9 to 116.4 (133.33); rx_clk, tx_clk and nand_dqs_clk met on every seed; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
 | whole-design LUTs | 53,435 LUT4 (40,693 logic, 7,942 carry, 3,200 RAM, 1,600 RAMW), 63% of the device, against the estimate of 49,500; TRELLIS_COMB 67% after packing; 82 EBRs against 114 (eb04fee seed 1, `runs/pnr_full_routed.md`) |
-| 340 MB/s with 128 outstanding, share within 5% of weight | the 70/30 mix run stopped at 3.27 ms on a die model tRR check (4dadb15); the read and program runs and the share run have not finished |
+| 340 MB/s with 128 outstanding, share within 5% of weight | the 70/30 mix run passes with 447.4 MB/s of payload over 50 ms at 128 in flight (eb04fee with the die model fix of 6687a94); the read and program runs are running, the share run has not finished |
 | line coverage, netlist smoke test | targets written, not yet run |
 
 
