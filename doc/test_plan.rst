@@ -447,11 +447,10 @@ named in the table passed in the run above.
      - passes in ``test-link`` for the link layer alone (link down after
        1.08 us, module clock stopped 4.01 us, first frame 82.2 us after the
        return), and in ``test-top-link-pins`` with the I/O cell models
-       (relink 81.2 us after the return). ``relink`` belongs to
-       ``release-top-relink`` and has not run on 7e4283f. Its one run, on an
-       earlier design, took the first frame 84.8 us after the return and
-       failed on its PROGRAM statuses (the run record named above, section
-       "Relink")
+       (relink 81.2 us after the return). ``relink`` of
+       ``release-top-relink`` passes on 4dadb15 with the assumed die timing,
+       the first frame accepted 84.8 us after the return (top-level long
+       runs record)
    * - ``clock_glitch_short``
      - nowhere
      - not written
@@ -604,7 +603,11 @@ named in the table passed in the run above.
 
 The long runs ``long_share``, ``long_throughput_read``,
 ``long_throughput_mix`` and ``long_throughput_program`` are written in the
-top-level bench as release targets and have not been run on 7e4283f.
+top-level bench as release targets. ``long_throughput_mix`` passes with
+447.4 MB/s of payload over 50 ms at 128 commands in flight, on eb04fee with
+the die model of 6687a94 (top-level long runs record). The read and program
+runs stopped on the die model's tRR check before that fix, and
+``long_share`` has not run to its end.
 ``long_share`` was started once on the short build of an earlier design
 and not run to its end. At the speed seen there its grants would take about
 nine hours (the same run record, section "Share run").
