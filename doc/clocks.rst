@@ -279,6 +279,16 @@ asserted at once and released by ``reset_sync`` on its own clock.
      - board reset, PLL B unlocked
      - sdram_clk
 
+nand_rst_n leaves its synchronizer on a global network through a DCCA,
+because it reaches flip-flops on three sides of the die; over general routing
+its release took 10 to 11 ns, more than a nand_clk period. The buffer carries
+the active-high level, so the inversion after it folds into the flip-flops'
+reset inputs, which the ECP5 slices take active high. nextpnr gives the seven
+clocks the first seven globals and leaves one that may reach fabric pins, so
+the other domain resets stay on general routing. nextpnr counts no delay on
+the global network itself, so the routed reports understate this release
+path by the network's insertion delay.
+
 The link layer builds the resets of rx_clk and tx_clk from core_rst_n, which
 PLL A's lock gates, and from link loss. The PLLs are never reset by the
 design. The sdram_ck_clk domain holds only

@@ -1,5 +1,6 @@
 PINS_BUILD = $(BUILD)/pins
-PINS_SIM = rtl/common/timaru_pkg.sv rtl/common/reset_sync.sv rtl/top/timaru_clocks.sv sim/cells/EHXPLLL.v
+PINS_SIM = rtl/common/timaru_pkg.sv rtl/common/reset_sync.sv rtl/top/timaru_clocks.sv sim/cells/EHXPLLL.v \
+  sim/cells/DCCA.v
 
 TEST_TARGETS += test-pins test-pins-clocks test-pins-probe
 

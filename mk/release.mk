@@ -2,6 +2,8 @@ PNR_DIR = $(BUILD)/pnr
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED = 1
 PNR_THREADS ?= 2
+# router2 has no iteration limit, so a seed that does not converge is stopped
+PNR_TIMEOUT ?= 3600
 
 RELEASE_TARGETS += pnr
 
@@ -14,7 +16,7 @@ pnr: $(addprefix pnr-seed-,$(SEEDS))
 # placer's denser result never routed. Timing may fail, so the routed result is still written.
 $(addprefix pnr-seed-,$(SEEDS)): pnr-seed-%: $(SYNTH_DIR)/$(TOP).json
 	mkdir -p $(PNR_DIR)/seed$*
-	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) \
+	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) \
 	  --placer heap --router router2 --threads $(PNR_THREADS) --timing-allow-fail --seed $* \
 	  --report $(PNR_DIR)/seed$*/report.json --write $(PNR_DIR)/seed$*/routed.json \
 	  --textcfg $(PNR_DIR)/seed$*/timaru.config \

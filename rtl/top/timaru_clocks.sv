@@ -136,9 +136,23 @@ module timaru_clocks
   assign pll_b_arst_n = board_rst_n & pll_b_lock;
 
   // domain resets
+  // the nand_clk reset is also read as a level on the core_clk side
+  // verilator lint_off SYNCASYNCNET
+  logic nand_sync_n;
+  // verilator lint_on SYNCASYNCNET
+  logic nand_rst;
+
   reset_sync u_core_rst     (.clk(core_clk),     .arst_n(pll_a_arst_n), .rst_n(core_rst_n));
-  reset_sync u_nand_rst     (.clk(nand_clk),     .arst_n(pll_a_arst_n & !nand_domain_reset), .rst_n(nand_rst_n));
+  reset_sync u_nand_rst     (.clk(nand_clk),     .arst_n(pll_a_arst_n & !nand_domain_reset), .rst_n(nand_sync_n));
   reset_sync u_nand_dqs_rst (.clk(nand_dqs_clk), .arst_n(pll_a_arst_n & !nand_domain_reset), .rst_n(nand_dqs_rst_n));
   reset_sync u_sdram_rst    (.clk(sdram_clk),    .arst_n(pll_b_arst_n & !sdram_domain_reset), .rst_n(sdram_rst_n));
+
+  // The nand_clk reset reaches flip-flops on three sides of the die, so it goes out on a
+  // global network through a DCCA. nextpnr gives the seven clocks the first globals, which leaves
+  // one that may feed fabric pins. The flip-flops reset on a high LSR, so the high level
+  // is buffered, and the inversion after the buffer folds into every flip-flop's reset input.
+  DCCA u_nand_rst_buffer (.CLKI(!nand_sync_n), .CE(1'b1), .CLKO(nand_rst));
+
+  assign nand_rst_n = !nand_rst;
 
 endmodule

@@ -1,0 +1,10 @@
+// global clock buffer with its enable
+module DCCA (
+  input  wire CLKI,
+  input  wire CE,
+  output wire CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
