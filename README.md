@@ -79,9 +79,9 @@ The figures below name the commit and the run record they come from.
 
 | Item | State |
 |---|---|
-| full place and route | routed with bitstream on four seeds at eb04fee (`make pnr`, heap placer and router2, about 25 minutes each): core_clk 76.8 to 82.1 MHz (80, met on seed 1), nand_clk 82.3 to 90.4 (100), sdram_clk 95.9 to 116.4 (133.33); rx_clk, tx_clk and nand_dqs_clk met on every seed; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
-| whole-design LUTs | 53,435 LUT4 (40,693 logic, 7,942 carry, 3,200 RAM, 1,600 RAMW), 63% of the device, against the estimate of 49,500; TRELLIS_COMB 67% after packing; 82 EBRs against 114 (eb04fee seed 1, `runs/pnr_full_routed.md`) |
-| 340 MB/s with 128 outstanding, share within 5% of weight | the 70/30 mix run passes with 447.4 MB/s of payload over 50 ms at 128 in flight (eb04fee with the die model fix of 6687a94); the read and program runs are running, the share run has not finished |
+| full place and route | routed with bitstream on seeds 1, 2 and 4 at eefcb0b (`make pnr`, heap placer and router2, about 25 minutes each; seed 3 did not converge): core_clk 75.4 to 87.2 MHz (80, met on seed 4), nand_clk 89.4 to 93.6 (100), sdram_clk 110.3 to 112.7 (133.33); rx_clk, tx_clk and nand_dqs_clk met; every measured crossing within the clock plan's bound; no hold violation listed (`runs/pnr_full_routed.md`, `runs/placement.png`) |
+| whole-design LUTs | 53,353 LUT4, 63% of the device, against the estimate of 49,500; TRELLIS_COMB 67% after packing; 82 EBRs against 114 (eefcb0b seed 1, `runs/pnr_full_routed.md`) |
+| 340 MB/s with 128 outstanding, share within 5% of weight | 4 KiB reads 377.7 MB/s and the 70/30 mix 447.4 MB/s of payload over 50 ms at 128 in flight with the assumed die timing; all programs 312.4 MB/s (known issue 3); the share run has not finished (`runs/top_long_runs.md`, 6687a94 and eb04fee) |
 | line coverage, netlist smoke test | targets written, not yet run |
 
 
@@ -90,26 +90,31 @@ The figures below name the commit and the run record they come from.
 No CI target is a listed known miss at present (`tests/known_misses.txt`
 holds only its header).
 
-1. Timing of the whole device is not met: after routing at eb04fee,
-   core_clk reaches 76.8 to 82.1 MHz of 80 (met on one seed of four),
-   nand_clk 82 to 90 of 100 and sdram_clk 96 to 116 of 133.33. The worst
-   nand_clk paths are the domain reset's general routing to flip-flops
-   across the die; the worst core_clk paths run between the register block
-   and the arbiter or the configuration pins; the worst sdram_clk paths lie
-   inside the SDRAM ports' FIFOs. Out-of-context runs cannot see paths
-   between units, since nextpnr leaves an out-of-context design's ports
-   untimed; `flow/ooc_ports.sh` models them only roughly.
+1. Timing of the whole device is not met: after routing at eefcb0b,
+   core_clk reaches 75.4 to 87.2 MHz of 80 (met on one seed of three),
+   nand_clk 89 to 94 of 100 and sdram_clk 110 to 113 of 133.33, and seed 3
+   did not route (router2's overuse rose from iteration 29 on). The worst
+   nand_clk paths run from one SDRAM port synchronizer, which synthesis
+   shares between ports, to ports across the die; the worst core_clk paths
+   run from the register block or an SDRAM port into the arbiter or the
+   tag engine; the worst sdram_clk paths lie inside the ports' FIFOs.
+   Out-of-context runs cannot see paths between units, since nextpnr
+   leaves an out-of-context design's ports untimed; `flow/ooc_ports.sh`
+   models them only roughly.
 2. nextpnr reports one path per clock pair, and for some seeds the path of
    core_clk to nand_clk, sdram_clk or tx_clk ends at a reset synchronizer,
    which hides that pair's data crossings. nextpnr lists hold violations
-   only when it finds some; none were listed.
+   only when it finds some; none were listed. It counts no delay on the
+   global network, so the nand_clk reset's release through its DCCA is
+   understated by the network's insertion delay.
 3. All-program traffic cannot reach 340 MB/s at the die model's assumed
    tPROG of 350 us (Micron MT29F16G08ABACA, Features): 32 dies give at most
-   352.8 MB/s with no die ever idle, and the budget estimates 284 MB/s at the
-   default window of 128. Reads and a 70/30 mix hold with margin
-   (`doc/budgets.rst`).
+   352.8 MB/s with no die ever idle, the budget estimates 284 MB/s, and the
+   long run measured 312.4 MB/s at 128 in flight (6687a94,
+   `runs/top_long_runs.md`). Reads (377.7 MB/s) and the 70/30 mix
+   (447.4 MB/s) hold (`doc/budgets.rst`).
 4. The whole design uses 63% of the LUTs (67% of the slices after
-   packing) against the estimate's 59% (eb04fee), 4% of it the register
+   packing) against the estimate's 59% (eefcb0b), part of it the register
    stages added for timing. The NAND back end is still the largest part;
    its mover is 31% over its estimate (1,700 LUT4 against 1,300).
 5. The SQ rings keep only the tag of each 64-byte entry, because nothing

@@ -1,5 +1,41 @@
 # Routed full-size place and route
 
+## Commit eefcb0b, four seeds
+
+Commit eefcb0b puts the nand_clk domain reset on a global network through a
+DCCA. The run used the same RTL from the working tree just before that
+commit (synthesis 597 s). Seeds 1, 2 and 4 routed and gave bitstreams; seed 3
+did not converge: router2 still had 1,569 overused wires at iteration 50,
+rising since iteration 29, and the run was stopped after about 25 minutes of
+routing. `make pnr` now stops a seed after an hour.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 80 | 79.88 | 75.36 | 87.20 |
+| nand_clk | 100 | 93.59 | 89.37 | 91.28 |
+| sdram_clk | 133.33 | 110.30 | 112.51 | 112.74 |
+| nand_dqs_clk | 100 | 133.80 | 132.29 | 143.62 |
+| rx_clk | 100 | 108.68 | 109.36 | 108.47 |
+| tx_clk | 100 | 134.10 | 134.68 | 173.91 |
+
+nextpnr routed the reset on global 7, after the seven clocks, and no longer
+shows it among the worst paths; it counts no delay on the global network
+itself. Seed 1 used 53,353 LUT4 (63%), 56,439 TRELLIS_COMB (67%) and 34,121
+flip-flops. Every measured crossing met its bound, and nextpnr listed no hold
+violation.
+
+The worst nand_clk path on every routed seed now starts at one SDRAM port's
+`u_controller_up` synchronizer and ends in another port's logic (10.7 to
+11.2 ns): synthesis merged the ports' identical synchronizers into one
+flip-flop that feeds ports across the die. The worst core_clk paths run
+from the register block or an SDRAM port's core_clk side into the arbiter
+or the tag engine (11.5 to 13.3 ns).
+
+`placement.png` is seed 1 of this run: NAND back end red, link green, arbiter
+yellow, SDRAM controller blue, front orange, tag engine purple, registers
+cyan, grey for cells whose names lost their unit. The top of the picture is
+the top edge of the die.
+
 ## Commit eb04fee, four seeds
 
 Commit eb04fee adds two nand_clk register stages each way between every mover
@@ -29,10 +65,6 @@ inverts it, over general routing to flip-flop LSR pins across the die (10.2
 to 11.3 ns of routing). The worst core_clk paths run between the register
 block and the arbiter or the configuration pins (12.2 to 13.0 ns), and the
 worst sdram_clk paths stay inside a port's FIFO (8.6 to 10.4 ns).
-
-`placement.png` is seed 1 of this run: NAND back end red, link green, SDRAM
-controller yellow, registers blue, front orange, tag engine purple, arbiter
-cyan, grey for cells whose names lost their unit.
 
 ## Commit 19905b6, four seeds
 

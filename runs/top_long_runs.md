@@ -10,6 +10,8 @@ top-release-build`), with the die model's assumed tR of 35 us, tPROG of
 |---|---|---|
 | `release-top-relink` | 4dadb15 | passes: link down 1.04 us after the host's clock stops, the module's clock stopped 4.01 us, first frame accepted 84.8 us after the clock returned (2 ms limit), 113 s of run time |
 | `release-top-long-throughput-mix` | eb04fee with the die model of 6687a94 | passes: 447.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 commands in flight at the peak, 63.5 minutes of run time |
+| `release-top-long-throughput-read` | 6687a94 | passes: 377.7 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, 55 minutes of run time |
+| `release-top-long-throughput-program` | 6687a94 | 312.4 MB/s of payload over 50 ms, 128 in flight at the peak; the run holds all-program traffic to no rate, since 32 dies at the assumed tPROG cannot reach 340 MB/s (`doc/budgets.rst`), 40 minutes of run time |
 
 ## The tRR stop
 
