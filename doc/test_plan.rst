@@ -605,9 +605,10 @@ The long runs ``long_share``, ``long_throughput_read``,
 ``long_throughput_mix`` and ``long_throughput_program`` are written in the
 top-level bench as release targets. ``long_throughput_mix`` passes with
 447.4 MB/s of payload over 50 ms at 128 commands in flight, on eb04fee with
-the die model of 6687a94 (top-level long runs record). The read and program
-runs stopped on the die model's tRR check before that fix, and
-``long_share`` has not run to its end.
+the die model of 6687a94, and on 6687a94 ``long_throughput_read`` passes with
+377.7 MB/s and ``long_throughput_program`` gives 312.4 MB/s, which no rate
+holds it to (top-level long runs record). ``long_share`` has not run to its
+end.
 ``long_share`` was started once on the short build of an earlier design
 and not run to its end. At the speed seen there its grants would take about
 nine hours (the same run record, section "Share run").
