@@ -68,7 +68,7 @@ The figures below name the commit and the run record they come from.
 | SDRAM controller out of context | sdram_clk 182.9 to 189.0 MHz (178), core_clk and nand_clk met | `runs/ooc_sdram.md` |
 | registers out of context | 116.8 MHz or more, both images (106) | `runs/ooc_registers.md` |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required), 501 MB/s per link port | `runs/sdram_efficiency.md` |
-| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.8 us after the clock returned (2 ms limit), at 4dadb15 with the assumed die timing; the link layer alone 81 to 82 us | `make release-top-relink`, `make test-top-link-pins`, `runs/top_link_model.md` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.8 us after the clock returned (2 ms limit), at 4dadb15 with the assumed die timing; the link layer alone 81 to 82 us | `make release-top-relink`, `make test-top-link-pins`, `runs/top_long_runs.md`, `runs/top_link_model.md` |
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
 | planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9); 4 and 7 retired when their lines changed, 8 judged equivalent (known issue 22) | `make test-mutants`, `tests/mutants.tsv` |
 | NAND channel and mover out of context | channel 143.8 to 151.4 MHz, mover 174.4 to 181.8 MHz on seeds 1 to 4 (target 133), at 8f4fc12 | `runs/ooc_nand.md` |
