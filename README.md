@@ -174,3 +174,15 @@ holds only its header).
     keeps a picked source out until its event leaves S4 and its valid
     drops, so `source_busy` looks redundant since the tag engine's inputs
     were registered.
+23. Weaknesses the recent work left: the tag engine's registered inputs
+    take an event at most every other cycle and its link-loss walk now
+    takes 512 cycles, and its one-cycle-late `link_walk_busy` has no tag
+    engine test of its own; the NAND benches do not exercise the read
+    trainer's full-beat move; a program's CRC verdict now comes about three
+    cycles after its last data word, which a nearly empty write FIFO could
+    turn into a later confirm; no bench checks the 16 KiB retry-buffer
+    limit; the top-level logs do not count erased-page reads or show which
+    stage each abort met; the ECP5 cell models have not been checked for
+    races at same-time edges; the SDRAM ports' read FIFOs still sit near the
+    movers, and the asynchronous FIFO's full flag is about nine LUT levels
+    from its push.
