@@ -72,7 +72,7 @@ The figures below name the commit and the run record they come from.
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
 | planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9); 4 and 7 retired when their lines changed, 8 judged equivalent (known issue 22) | `make test-mutants`, `tests/mutants.tsv` |
 | NAND channel and mover out of context | channel 143.8 to 151.4 MHz, mover 174.4 to 181.8 MHz on seeds 1 to 4 (target 133), at 8f4fc12 | `runs/ooc_nand.md` |
-| top-level testbench against the reference model | `smoke`, `frames`, `abort`, `reset`, `drift` at the pins pass and the planted wrong expectation fails as it must, in a clean-checkout CI run of 6687a94 (28 targets passed, 14 min 1 s) | `make test`, `runs/top_tests.md` |
+| top-level testbench against the reference model | `smoke`, `frames`, `abort`, `reset`, `drift` at the pins pass and the planted wrong expectation fails as it must, in a clean-checkout CI run of 2a8c4b5 (28 targets passed, 13 min 55 s) | `make test`, `runs/top_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us, from 20 us after the board reset, on a word-level netlist of the whole design in Icarus; a planted unknown output fails it (6 min) | `make test-top-xcheck` at 19905b6 |
 
 ### Open
