@@ -186,3 +186,11 @@ holds only its header).
     races at same-time edges; the SDRAM ports' read FIFOs still sit near the
     movers, and the asynchronous FIFO's full flag is about nine LUT levels
     from its push.
+24. The transport front reaches only 73.3 MHz in the port-registered
+    out-of-context run (430ca05, `runs/ooc_tag_engine.md`): `link_walk_busy`
+    and `link_up` reach `tag_out_ready` through the egress in one cycle.
+    Registering the egress's link level in the front made `test-front` fail
+    (no READY TO TRANSFER after the resend that follows a relink), so that
+    change was not kept and the path stays as it was.
+25. `scripts/pnr_summary.py` keeps its own copy of the clock plan's crossing
+    bounds; a change to the table in `doc/clocks.rst` must be made in both.
