@@ -1,11 +1,18 @@
 TOP_BUILD = $(BUILD)/top
+
+# directed tests and bench checks by area, each adding to TOP_MORE_TESTS, TOP_MORE_LONG_TESTS,
+# TOP_MORE_BENCH, TEST_TARGETS and RELEASE_TARGETS
+TOP_MORE_TESTS :=
+TOP_MORE_BENCH :=
+TOP_MORE_LONG_TESTS :=
+include $(sort $(wildcard mk/top_tests/*.mk))
 TOP_SIM = verilator --binary --timing --timescale 1ns/1ps --x-initial-edge -O3 -j 8 -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS OPT_FAST=-O1
 LINK_HOST_LOOP = sim/models/link_host.sv tb/top/link_monitor.sv tb/top/link_host_loop_tb.sv
 
 TOP_CELLS = $(sort $(wildcard sim/cells/*.v sim/cells/*.sv))
 TOP_MODELS = sim/models/link_host.sv sim/models/nand_die.sv sim/models/sdram_model.sv
-TOP_TB = tb/top/link_monitor.sv tb/top/spi_flash.sv tb/top/top_probe.sv tb/top/top_tb.sv
+TOP_TB = tb/top/link_monitor.sv tb/top/spi_flash.sv tb/top/top_probe.sv $(TOP_MORE_BENCH) tb/top/top_tb.sv
 TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
 TOP_SOURCES = $(RTL_FILES) $(TOP_CELLS) $(TOP_MODELS) $(TOP_TB)
 TOP_LIBRARY = $(BUILD)/refmodel/librefmodel.a
@@ -13,9 +20,9 @@ TOP_LIBRARY = $(BUILD)/refmodel/librefmodel.a
 # the short build shortens the die's tR, tPROG and tBERS; the release build uses the assumed figures
 TOP_RELEASE_DIE = -GDIE_T_R=35000.0 -GDIE_T_PROG=350000.0 -GDIE_T_BERS=1500000.0
 
-TOP_SHORT_TESTS = smoke frames abort reset drift
+TOP_SHORT_TESTS = smoke frames abort reset drift $(TOP_MORE_TESTS)
 TOP_RELEASE_TESTS = long_throughput_read long_throughput_mix long_throughput_program relink
-TOP_LONG_TESTS = $(TOP_RELEASE_TESTS) long_share
+TOP_LONG_TESTS = $(TOP_RELEASE_TESTS) long_share $(TOP_MORE_LONG_TESTS)
 
 TEST_TARGETS += test-top-link-loop test-top-link-pins $(addprefix test-top-,$(TOP_SHORT_TESTS)) test-top-planted \
   test-top-xcheck
@@ -169,7 +176,7 @@ $(TOP_BUILD)/netlist/netlist.v: $(SYNTH_DIR)/$(TOP).json
 	TMPDIR=/tmp yosys -q -p "read_json $<; write_verilog -noattr $@"
 
 $(TOP_BUILD)/netlist/top_tb: $(TOP_BUILD)/netlist/netlist.v $(TOP_NETLIST_SOURCES) $(TOP_TB_INCLUDES) $(TOP_LIBRARY)
-	$(TOP_SIM) -Wno-MODDUP --top-module top_tb -Isim/cells -Itb/top -I$(ECP5_CELLS) -Mdir $(TOP_BUILD)/netlist -o top_tb \
+	$(TOP_SIM) -Wno-MODDUP -DTOP_NETLIST --top-module top_tb -Isim/cells -Itb/top -I$(ECP5_CELLS) -Mdir $(TOP_BUILD)/netlist -o top_tb \
 	  $(TOP_NETLIST_SOURCES) $(abspath $< $(TOP_LIBRARY)) > $(TOP_BUILD)/netlist/build.log 2>&1 || \
 	  { grep -m 20 "%Error" $(TOP_BUILD)/netlist/build.log; exit 1; }
 

@@ -519,9 +519,27 @@ task automatic run_test(string name);
     "drift":   test_drift();
     default: begin
       run_long_test(name, found);
+`ifndef TOP_NETLIST
+      if (!found) run_reset_test(name, found);
+      if (!found) run_link_test(name, found);
+      if (!found) run_abort_sweep_test(name, found);
+      if (!found) run_queue_test(name, found);
+      if (!found) run_soak_test(name, found);
+      if (!found) run_murphi_test(name, found);
+`endif
       if (!found) fail({"no test named ", name});
     end
   endcase
 endtask
 
 `include "top_long_tests.svh"
+
+// the tests below read names inside the design, which the netlist does not keep
+`ifndef TOP_NETLIST
+`include "top_reset_tests.svh"
+`include "top_link_tests.svh"
+`include "top_abort_tests.svh"
+`include "top_queue_tests.svh"
+`include "top_soak_tests.svh"
+`include "top_murphi_tests.svh"
+`endif
