@@ -6,7 +6,7 @@ ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
 TEST_TARGETS += test-lint test-synth-pack
 
-.PHONY: test-lint test-synth-pack synth
+.PHONY: test-lint test-synth-pack synth synth-once
 
 test-lint:
 	verilator --lint-only -Wall --top-module $(TOP) -y sim/cells flow/lint.vlt $(RTL_FILES)
@@ -19,8 +19,13 @@ $(SYNTH_DIR)/$(TOP).json: $(RTL_FILES)
 
 synth: $(SYNTH_DIR)/$(TOP).json
 
-test-synth-pack: $(SYNTH_DIR)/$(TOP).json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) --pack-only \
+# CI starts its targets side by side, so the first one synthesizes and the others wait for it
+synth-once:
+	mkdir -p $(SYNTH_DIR)
+	flock $(SYNTH_DIR)/synth.lock $(MAKE) --no-print-directory $(SYNTH_DIR)/$(TOP).json
+
+test-synth-pack: synth-once
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SYNTH_DIR)/$(TOP).json --lpf $(LPF) --pack-only \
 	  --log $(SYNTH_DIR)/pack.log
 	scripts/check_utilisation.py $(SYNTH_DIR)/pack.log
 
