@@ -911,6 +911,13 @@ and derived in the `Link layer <spec_link.rst>`_ part of the specification
        which may end before the last one acknowledged. The host does not send
        the others again as they were, and learns from QUEUE STATE which
        COMMAND and DOORBELL frames took effect
+   * - DATA OUT that the front is still handling
+     - completed if the front had read its last word. Its page is written
+       to the command's buffer slot and, with a good payload CRC, it counts
+       in FRAMES RECEIVED ``0x3``. The PROGRAM's completion is not yet
+       decided, so it ends with ABORTED, whether the page reached the tag
+       engine before the loss or after it. A DATA OUT cut off by the loss
+       is one the front had not taken
    * - accepted command whose completion was not yet decided
      - ends with ABORTED
    * - accepted command whose completion was already decided

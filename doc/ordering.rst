@@ -37,6 +37,12 @@ One tag
    * - DATA OUT and an abort of the tag
      - frame order. A DATA OUT after the abort is refused with REJECT
        ``UNEXPECTED DATA``
+   * - DATA OUT and a link loss
+     - the outcome depends only on the tag's state at ``link_down``. A
+       PROGRAM still waiting for its page then ends exactly once with
+       ABORTED, whether the tag engine takes the DATA OUT's data received
+       event before ``link_down`` or after it, and the tag is never linked
+       on a cleared die queue
    * - two aborts of one tag
      - frame order. The second answers FUNCTION COMPLETE while the tag is
        still open and ALREADY COMPLETE once it has ended
@@ -128,6 +134,10 @@ One buffer slot
      - the replay writes the same words to the same slot
    * - a DATA OUT for a tag not expecting data and the slot's owner
      - the refused payload is never written
+   * - a DATA OUT completed across a link loss and the tag's next owner
+     - cannot meet. The front issues every write of the page before it
+       reads a later frame, and the next owner's frames come after the
+       relink
    * - an old command's late transfer and the tag's next owner
      - cannot meet. A tag with a started die or mover operation keeps its
        slot until the operation is done

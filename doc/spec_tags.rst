@@ -120,8 +120,11 @@ its die queue (QUEUED). A data received event with ``good`` low is dropped,
 and the replay of the frame brings a good one to the same slot. The front
 sends data received only for a frame whose header found ``expect_data[tag]``
 set and whose QID matched the command's queue, and no other event for the
-tag can come between that header and the frame's end, so a good event always
-finds the tag in WAIT_DATA. One that does not is dropped.
+tag can come between that header and the frame's end, so while the link is
+up a good event always finds the tag in WAIT_DATA. Across a link loss it can
+find the tag in another state, and a good event that does not find WAIT_DATA
+is dropped. A data received event taken while the link is lost is dropped
+whatever the state (see Abort and purge).
 
 The die-queue logic raises an issue event for die ``d`` when ``d`` has no
 command outstanding, its queue is not empty and no event that touches ``d``'s
@@ -294,11 +297,16 @@ walk ends within about 1,100 core_clk cycles (14 us).
 A link loss ends with ABORTED each tag that is open at ``link_down``,
 except a tag already in POSTING, whose completion is written with its own
 status. The outcome depends only on the tag's state at ``link_down``, not on
-how far the walk has gone, because of three rules that hold while
-``link_up`` is low:
+how far the walk has gone, because of three rules that hold while the link
+is lost, from ``link_down`` until ``link_up`` has risen again and the walk
+has passed every tag:
 
-1. ``link_down`` clears all die queues at once, and grants are
-   dropped, so nothing is linked on a cleared list.
+1. ``link_down`` clears all die queues at once, grants and data received
+   events are dropped, and no tag is appended to a die queue, so nothing is
+   linked on a cleared list. A grant or data received event that the
+   selector took just before ``link_down`` and that writes back after it
+   leaves its tag QUEUED on no list, and the walk ends it like any QUEUED
+   tag.
 2. A die done or egress done event ends its tag with ABORTED, whatever it
    reports. The front drops each DATA IN it has not yet handed to the link
    and returns ``egress_done`` for each.
@@ -308,7 +316,22 @@ how far the walk has gone, because of three rules that hold while
 
 The walk ends long before the relink can complete (about 68 us, because
 the eye search alone sweeps all delay steps, see the link layer), so no
-submit meets it.
+submit meets it. The rules apply to an event when it reaches S3, so every
+event that the selector takes while ``link_up`` is low falls under them.
+
+A PROGRAM in WAIT_DATA at ``link_down`` therefore ends exactly once, with
+ABORTED posted by the walk, whether the data received event for its DATA
+OUT is taken before ``link_down`` or after it, and before or after the
+walk's step for the tag. The front completes a DATA OUT whose last word it
+read before the loss: the page is written to the tag's buffer slot, a
+frame with a good payload CRC counts in FRAMES RECEIVED, and the data
+received event is sent. The
+front then holds its next frame until ``expect_data`` for the tag falls,
+which at the latest the walk's post of the tag does. A DATA OUT that the
+loss cuts off gives no event and is not counted, and the write bursts it
+had started are filled with zeros. Either way the tag is free for reuse
+after its ABORTED completion has been posted, and the front has issued
+every write of the old page before it reads any later frame.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +413,8 @@ ABORT TASK for each tag it reaches, with the answer given once for the queue.
      - ABORTED at once, later grant dropped
    * - PROGRAM granted, waiting for DATA OUT
      - ABORTED at once. A later DATA OUT gets REJECT ``UNEXPECTED DATA``
-     - ABORTED at once
+     - ABORTED at once, also when its DATA OUT was read before the loss
+       and its data received event comes after ``link_down``
    * - on a die queue
      - ABORTED when popped, not started
      - ABORTED at once, lists cleared
