@@ -273,3 +273,46 @@ TEST(link_down_after_data_in_received_before_egress_done_ends_aborted) {
     bench.host(doorbell(6, -1, 1));
     CLEAN(bench);
 }
+
+// PROGRAM 41 waits for its page behind READ 40 on die 2 of channel 1. The
+// front read the DATA OUT before the loss, but the tag engine takes its data
+// received event after link_down, so the testbench hands the frame over at
+// link_down. The program ends once with ABORTED, no die command for it is
+// taken after the relink, and the tag then runs a new PROGRAM on the same die.
+TEST(link_down_with_data_out_in_front_ends_aborted_once_and_tag_reused) {
+    Bench bench;
+    Page read_page = random_page(401);
+    Page lost_page = random_page(402);
+    Page new_page = random_page(403);
+    bench.model.set_page(1, 2, 0x600, read_page);
+    bench.host(command(3, 40, opcode::read, target(1, 2), 0x600));
+    bench.host(command(3, 41, opcode::program, target(1, 2), 0x680));
+    bench.host(doorbell(3, 2, -1));
+    bench.grant(3, 0, 40);
+    bench.die_command(1, 2, 40, die_op::read, 0x600, 0);
+    bench.grant(3, 1, 41);
+    EXPECT(bench, ready_to_transfer(3, 41));
+
+    bench.host(data_out(3, 41, lost_page));
+    bench.link_down();
+    bench.die_done(40, DieStatus::Ok, page_crc(read_page));
+    bench.link_up();
+    EXPECT(bench, queue_state({{3, {2, 2, 2, 2, 0, 0}}}));
+    EXPECT(bench, response(3, 41, status::aborted, 1, 0, 2, opcode::program, 0));
+    EXPECT(bench, response(3, 40, status::aborted, 0, 1, 2, opcode::read, 0));
+    CHECK_EQ(bench.model.open_tags(), 0, "open tags after the relink");
+    FLAGGED(bench, bench.model.die_command({1, 2, 41, die_op::program, 0x680, page_crc(lost_page)}),
+            "a die command for a PROGRAM ended by the link loss");
+    bench.host(doorbell(3, -1, 2));
+
+    bench.host(command(3, 41, opcode::program, target(1, 2), 0x700));
+    bench.host(doorbell(3, 3, -1));
+    bench.grant(3, 2, 41);
+    EXPECT(bench, ready_to_transfer(3, 41));
+    bench.host(data_out(3, 41, new_page));
+    bench.die_command(1, 2, 41, die_op::program, 0x700, page_crc(new_page));
+    bench.die_done(41, DieStatus::Ok, page_crc(new_page));
+    EXPECT(bench, response(3, 41, status::success, 2, 2, 3, opcode::program, page_crc(new_page)));
+    bench.host(doorbell(3, -1, 3));
+    CLEAN(bench);
+}
