@@ -764,7 +764,162 @@
     end
   endtask
 
+
+  // A data event for a PROGRAM waiting for its page, offered on each cycle
+  // from 12 before to 10 after link_down, with the tag's die idle and with it
+  // busy. Whatever the order, the tag ends once with ABORTED, no list is
+  // linked and no die command is issued while the link is down, and the tag
+  // runs normally on the same die after the relink.
+  bit   race_watch = 1'b0;
+  bit   race_down_seen;
+  int   race_down_cycle;
+  int   race_taken_cycle;
+  tag_t race_tag;
+  logic [2:0] race_state_at_down;
+  bit   plant_race_linked = 1'b0;
+  bit   plant_race_early = 1'b0;
+
+  always @(posedge clk) if (rst_n && race_watch) begin
+    if (link_down) begin
+      race_down_seen     = 1'b1;
+      race_down_cycle    = cycle;
+      race_state_at_down = dut.contexts[race_tag].state;
+    end
+    if (data_rx_valid && data_rx_ready && data_rx.tag == race_tag) race_taken_cycle = cycle;
+    if (race_down_seen && link_is_down && cycle > race_down_cycle + 1 && dut.die_queues.linked != '0)
+      fail($sformatf("die lists %08h linked while the link is down", dut.die_queues.linked));
+    if (race_down_seen && link_is_down && cycle > race_down_cycle + 1 && dut.die_queues.issued &&
+        dut.die_queues.issued_start)
+      fail($sformatf("die command for tag %0d issued %0d cycles after link_down", dut.die_queues.issued_cmd.tag,
+                     cycle - race_down_cycle));
+  end
+
+  function automatic string race_state_name(logic [2:0] state);
+    case (state)
+      3'd0: return "FREE";
+      3'd1: return "SUBMITTED";
+      3'd2: return "WAIT_DATA";
+      3'd3: return "QUEUED";
+      3'd4: return "ACTIVE";
+      3'd5: return "EGRESS";
+      3'd6: return "POSTING";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  task automatic test_data_race();
+    int ahead = 0;
+    int level = 0;
+    int behind = 0;
+    int slot = 0;
+    int first_offset = -20;
+    int last_offset = plant_race_early ? -14 : 10;
+    $display("data event around link_down");
+    race_tag = 8'd90;
+    for (int busy = 0; busy < 2; busy++)
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        int link_at = 24;
+        int data_at = 24 + offset;
+        bit data_on = 1'b0;
+        bit data_ack = 1'b0;
+        bit data_done = 1'b0;
+        int taken;
+
+        if (busy) begin
+          die_hold[19] = 1'b1;
+          open_tag(8'd91, 5'd23, 5'(slot++), OP_ERASE, 8'h13);
+          grant_slot(5'd23, 5'(slot - 1), 8'd91);
+          wait_started(8'd91);
+          expect_end(8'd91, ST_ABORTED, 0);
+        end
+        open_tag(8'd90, 5'd23, 5'(slot), OP_PROGRAM, 8'h13, 24'(offset + 64));
+        grant_slot(5'd23, 5'(slot), 8'd90);
+        slot++;
+        wait_rtt(8'd90);
+        expect_end(8'd90, ST_ABORTED, 0);
+
+        // link_down and the data event, each from its own negative edge
+        race_down_seen = 1'b0;
+        race_taken_cycle = -1;
+        race_watch = 1'b1;
+        for (int c = 0; !data_done || c <= link_at + 6; c++) begin
+          @(negedge clk);
+          if (c == link_at) begin
+            link_down    = 1'b1;
+            link_up      = 1'b0;
+            link_is_down = 1'b1;
+          end
+          if (c == link_at + 1) link_down = 1'b0;
+          // the planted run links die 19 for one cycle on the cleared lists, once
+          if (plant_race_linked && busy == 0 && offset == first_offset && c == link_at + 4)
+            force dut.die_queues.linked[19] = 1'b1;
+          if (plant_race_linked && busy == 0 && offset == first_offset && c == link_at + 5)
+            release dut.die_queues.linked[19];
+          if (data_on && data_ack) begin
+            data_rx_valid = 1'b0;
+            data_on       = 1'b0;
+            data_done     = 1'b1;
+          end else if (data_on && data_rx_ready) begin
+            data_ack = 1'b1;
+          end
+          if (c == data_at) begin
+            data_rx_valid = 1'b1;
+            data_rx.qid   = 5'd23;
+            data_rx.tag   = 8'd90;
+            data_rx.good  = 1'b1;
+            data_rx.crc   = 32'h9090_0000 + offset;
+            data_on       = 1'b1;
+            if (expect_data[90]) rec_crc[90] = data_rx.crc;
+          end
+          if (c > 400) begin
+            fail($sformatf("offset %0d: the data event was not taken", offset));
+            data_rx_valid = 1'b0;
+            break;
+          end
+        end
+
+        settle(4);
+        `WAIT_UNTIL(!link_walk_busy, "the link-loss walk")
+        wait_end(8'd90);
+        taken = race_taken_cycle - race_down_cycle;
+        if (taken < 0) ahead++;
+        else if (taken == 0) level++;
+        else behind++;
+        $display("  die %s, data offered at %0d, taken at %0d cycles from link_down, tag 90 %s at link_down",
+                 busy ? "busy" : "idle", offset, taken, race_state_name(race_state_at_down));
+        check(rec_status[90] == ST_ABORTED, $sformatf("offset %0d: tag 90 ended with %0h", offset, rec_status[90]));
+        check(!expect_data[90], $sformatf("offset %0d: expect_data still set for tag 90", offset));
+
+        @(negedge clk);
+        link_up      = 1'b1;
+        link_is_down = 1'b0;
+        race_watch   = 1'b0;
+        settle(10);
+        if (busy) begin
+          release_die(5'd19);
+          wait_end(8'd91);
+        end
+
+        // the tag and die after the relink
+        run_program(8'd90, 5'd23, 5'(slot), 5'd19, 32'h9191_0000 + offset);
+        slot++;
+        expect_end(8'd90, ST_SUCCESS, 32'h9191_0000 + offset);
+        wait_end(8'd90);
+        check(rec_started[90] && die_log[19][$] == 8'd90, $sformatf("offset %0d: tag 90 did not run on die 19 after the relink", offset));
+      end
+    $display("  data event taken before link_down %0d times, in its cycle %0d, after it %0d", ahead, level, behind);
+    check(ahead > 0, "no data event was taken before link_down");
+    check(level > 0, "no data event was taken in the cycle of link_down");
+    check(behind > 0, "no data event was taken after link_down");
+  endtask
+
   task automatic run_tests();
+    plant_race_linked = $test$plusargs("plant_race_linked");
+    plant_race_early = $test$plusargs("plant_race_early");
+    if ($test$plusargs("only_data_race")) begin
+      test_data_race();
+      return;
+    end
     test_status_mapping();
     test_invalid_command();
     test_refused_then_grant();
@@ -780,6 +935,7 @@
     test_abort_task_set();
     test_link_down();
     test_link_down_twice();
+    test_data_race();
     test_stale_die_done();
     test_core_reset();
     wait_quiet();
