@@ -9,10 +9,10 @@ TEST_TARGETS += $(MURPHI_PORT_TARGETS) test-tag-engine-murphi-planted
 
 .PHONY: murphi-replay-build $(MURPHI_PORT_TARGETS) test-tag-engine-murphi-planted
 
-$(MURPHI_REPLAY_TB): $(TAG_ENGINE_RTL) tb/tag_engine/murphi_replay_tb.sv
+$(MURPHI_REPLAY_TB): $(TAG_ENGINE_RTL) tb/murphi/murphi_case_pkg.sv tb/tag_engine/murphi_replay_tb.sv
 	mkdir -p $(MURPHI_REPLAY_DIR)
 	$(TB_VERILATOR) --top-module murphi_replay_tb -Mdir $(MURPHI_REPLAY_DIR)/tb -o murphi_replay_tb \
-	  $(TAG_ENGINE_RTL) tb/tag_engine/murphi_replay_tb.sv > $(MURPHI_REPLAY_DIR)/build.log 2>&1 || \
+	  $(TAG_ENGINE_RTL) tb/murphi/murphi_case_pkg.sv tb/tag_engine/murphi_replay_tb.sv > $(MURPHI_REPLAY_DIR)/build.log 2>&1 || \
 	  { grep -m 20 "%Error" $(MURPHI_REPLAY_DIR)/build.log; exit 1; }
 
 # CI starts the replays side by side, so the first one builds the bench and the others wait for it

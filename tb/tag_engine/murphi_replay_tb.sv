@@ -2,6 +2,7 @@
 /* verilator lint_off WIDTHEXPAND */
 module murphi_replay_tb;
   import timaru_pkg::*;
+  import murphi_case_pkg::*;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -78,226 +79,14 @@ module murphi_replay_tb;
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");
 
-  // case file
-  // Each line is a verb and words, a word being a bare name or key=value.
-  typedef struct {
-    int    number;
-    string text;
-    string verb;
-    string names[$];
-    string keys[$];
-    string values[$];
-  } line_t;
+  murphi_step lines[$];
+  murphi_step step;
 
-  line_t lines[$];
-
-  function automatic bit is_space(byte c);
-    return c == " " || c == "\t" || c == "\r" || c == "\n";
-  endfunction
-
-  function automatic void split_words(string text, ref string words[$]);
-    string word = "";
-    words.delete();
-    for (int i = 0; i < text.len(); i++) begin
-      if (is_space(text[i])) begin
-        if (word.len() != 0) words.push_back(word);
-        word = "";
-      end else begin
-        word = {word, string'(text[i])};
-      end
-    end
-    if (word.len() != 0) words.push_back(word);
-  endfunction
-
-  function automatic int find_char(string text, byte c);
-    for (int i = 0; i < text.len(); i++) if (text[i] == c) return i;
-    return -1;
-  endfunction
-
-  function automatic bit read_case(string path);
-    int    file;
-    string text;
-    int    number = 0;
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $display("murphi_replay_tb: error: cannot open case file %s", path);
-      return 1'b0;
-    end
-    while ($fgets(text, file) != 0) begin
-      string  words[$];
-      line_t  line;
-      int     hash;
-      number++;
-      hash = find_char(text, "#");
-      if (hash >= 0) text = text.substr(0, hash - 1);
-      split_words(text, words);
-      if (words.size() == 0) continue;
-      line.number = number;
-      line.text   = words[0];
-      for (int i = 1; i < words.size(); i++) line.text = {line.text, " ", words[i]};
-      line.verb   = words[0];
-      for (int i = 1; i < words.size(); i++) begin
-        int equals = find_char(words[i], "=");
-        if (equals > 0) begin
-          line.keys.push_back(words[i].substr(0, equals - 1));
-          line.values.push_back(words[i].substr(equals + 1, words[i].len() - 1));
-        end else begin
-          line.names.push_back(words[i]);
-        end
-      end
-      lines.push_back(line);
-    end
-    $fclose(file);
-    return 1'b1;
-  endfunction
-
-  // field access, with every word of a line consumed exactly once
-  bit used_names[$];
-  bit used_keys[$];
-  line_t step;
-
-  function automatic void take_line(line_t line);
-    step = line;
-    current_line = line.number;
-    used_names.delete();
-    used_keys.delete();
-    foreach (line.names[i]) used_names.push_back(1'b0);
-    foreach (line.keys[i]) used_keys.push_back(1'b0);
-  endfunction
-
-  function automatic bit has_name(string name);
-    foreach (step.names[i])
-      if (step.names[i] == name) begin
-        used_names[i] = 1'b1;
-        return 1'b1;
-      end
-    return 1'b0;
-  endfunction
-
-  function automatic string name_at(int index);
-    if (index >= step.names.size()) return "";
-    used_names[index] = 1'b1;
-    return step.names[index];
-  endfunction
-
-  function automatic bit has_key(string key);
-    foreach (step.keys[i]) if (step.keys[i] == key) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic string value_of(string key);
-    foreach (step.keys[i])
-      if (step.keys[i] == key) begin
-        used_keys[i] = 1'b1;
-        return step.values[i];
-      end
-    fail($sformatf("'%s' needs %s=", step.text, key));
-    return "";
-  endfunction
-
-  function automatic int number_of(string key);
-    string text = value_of(key);
-    int    value;
-    if (text.len() == 0 || $sscanf(text, "%d", value) != 1 || $sformatf("%0d", value) != text) begin
-      fail($sformatf("%s=%s is not a number", key, text));
-      return 0;
-    end
-    return value;
-  endfunction
-
-  // offset=a..b
-  function automatic bit range_of(string text, output int first, output int last);
-    int dots = -1;
-    for (int i = 0; i + 1 < text.len(); i++) if (text[i] == "." && text[i+1] == ".") dots = i;
-    if (dots <= 0) return 1'b0;
-    if ($sscanf(text.substr(0, dots - 1), "%d", first) != 1) return 1'b0;
-    if ($sscanf(text.substr(dots + 2, text.len() - 1), "%d", last) != 1) return 1'b0;
-    return first <= last;
-  endfunction
-
-  // a line whose words were not all understood fails the run
-  function automatic void check_consumed();
-    foreach (used_names[i]) if (!used_names[i]) fail($sformatf("'%s' not understood in '%s'", step.names[i], step.text));
-    foreach (used_keys[i]) if (!used_keys[i]) fail($sformatf("'%s=' not understood in '%s'", step.keys[i], step.text));
-  endfunction
-
-  function automatic int opcode_of(string name);
-    case (name)
-      "READ":    return OP_READ;
-      "PROGRAM": return OP_PROGRAM;
-      "ERASE":   return OP_ERASE;
-      default:   fail($sformatf("unknown op %s", name));
-    endcase
-    return 0;
-  endfunction
-
-  function automatic int status_of(string name);
-    case (name)
-      "SUCCESS":              return ST_SUCCESS;
-      "ABORTED":              return ST_ABORTED;
-      "DATA_INTEGRITY_ERROR": return ST_DATA_INTEGRITY;
-      "ERASED":               return ST_ERASED;
-      "PROGRAM_FAIL":         return ST_PROGRAM_FAIL;
-      "ERASE_FAIL":           return ST_ERASE_FAIL;
-      "READ_FAIL":            return ST_READ_FAIL;
-      "INVALID_COMMAND":      return ST_INVALID;
-      default:                fail($sformatf("unknown status %s", name));
-    endcase
-    return -1;
-  endfunction
-
-  function automatic string status_name(int status);
-    case (status)
-      ST_SUCCESS:        return "SUCCESS";
-      ST_ABORTED:        return "ABORTED";
-      ST_DATA_INTEGRITY: return "DATA_INTEGRITY_ERROR";
-      ST_ERASED:         return "ERASED";
-      ST_PROGRAM_FAIL:   return "PROGRAM_FAIL";
-      ST_ERASE_FAIL:     return "ERASE_FAIL";
-      ST_READ_FAIL:      return "READ_FAIL";
-      ST_INVALID:        return "INVALID_COMMAND";
-      default:           return $sformatf("status %0h", status);
-    endcase
-  endfunction
-
-  function automatic int code_of(string name);
-    case (name)
-      "FUNCTION_COMPLETE": return TMR_FUNCTION_COMPLETE;
-      "ALREADY_COMPLETE":  return TMR_ALREADY_COMPLETE;
-      "NOT_FOUND":         return TMR_NOT_FOUND;
-      "NOT_SUPPORTED":     return TMR_NOT_SUPPORTED;
-      default:             fail($sformatf("unknown task management response %s", name));
-    endcase
-    return -1;
-  endfunction
-
-  function automatic string code_name(int code);
-    case (code)
-      TMR_FUNCTION_COMPLETE: return "FUNCTION_COMPLETE";
-      TMR_ALREADY_COMPLETE:  return "ALREADY_COMPLETE";
-      TMR_NOT_FOUND:         return "NOT_FOUND";
-      TMR_NOT_SUPPORTED:     return "NOT_SUPPORTED";
-      default:               return $sformatf("code %0h", code);
-    endcase
-  endfunction
-
-  function automatic int function_of(string name);
-    case (name)
-      "ABORT_TASK":     return TMF_ABORT_TASK;
-      "ABORT_TASK_SET": return TMF_ABORT_TASK_SET;
-      default:          fail($sformatf("unknown task management function %s", name));
-    endcase
-    return 0;
-  endfunction
-
-  function automatic int kind_of(string name);
-    case (name)
-      "READY_TO_TRANSFER": return TO_RTT;
-      "DATA_IN":           return TO_DATA_IN;
-      "POST":              return TO_POST;
-      default:             fail($sformatf("unknown tag_out item %s", name));
-    endcase
-    return -1;
+  // the problems of the step just run, and its words left over
+  function automatic void report_step();
+    step.check_used();
+    foreach (step.problems[i]) fail(step.problems[i]);
+    step.problems.delete();
   endfunction
 
   function automatic string kind_name(int kind);
@@ -390,13 +179,6 @@ module murphi_replay_tb;
       fail("link_walk_busy is low while the link-loss walk runs and the link is up");
   end
 
-  function automatic string die_op_name(int op);
-    case (op)
-      DOP_READ:    return "READ";
-      DOP_PROGRAM: return "PROGRAM";
-      default:     return "ERASE";
-    endcase
-  endfunction
 
   // port drivers
   // Inputs change at the falling edge; a ready seen there completes the
@@ -533,45 +315,59 @@ module murphi_replay_tb;
 
   // steps
   // A port step presents its event and ends when the port takes it.
-  task automatic port_step(line_t line);
-    string port;
-    take_line(line);
-    port = name_at(0);
+  task automatic port_step();
+    string port = step.name_at(0);
     case (port)
-      "submit": drive_submit(number_of("q"), number_of("slot"), number_of("tag"), opcode_of(value_of("op")),
-                             number_of("die"));
-      "grant":  drive_grant(number_of("q"), number_of("slot"), number_of("tag"));
-      "tm_req": drive_tm_req(function_of(value_of("function")), number_of("q"), number_of("tag"));
-      "post_done": drive_post_done(number_of("q"));
-      "egress_done": drive_egress_done(number_of("tag"), number_of("crc_ok") != 0);
+      "submit": begin
+        int q = step.number("q");
+        int slot = step.number("slot");
+        int tag = step.number("tag");
+        int opcode = step.opcode();
+        int die = step.number("die");
+        drive_submit(q, slot, tag, opcode, die);
+      end
+      "grant": begin
+        int q = step.number("q");
+        int slot = step.number("slot");
+        int tag = step.number("tag");
+        drive_grant(q, slot, tag);
+      end
+      "tm_req": begin
+        int code = step.task_function();
+        int q = step.number("q");
+        int tag = step.number("tag");
+        drive_tm_req(code, q, tag);
+      end
+      "post_done": drive_post_done(step.number("q"));
+      "egress_done": begin
+        int tag = step.number("tag");
+        bit crc_ok = step.number("crc_ok") != 0;
+        drive_egress_done(tag, crc_ok);
+      end
       default: fail($sformatf("unknown port '%s'", port));
     endcase
   endtask
 
-  task automatic backend_step(line_t line);
-    string action;
-    int    die;
-    take_line(line);
-    action = name_at(0);
-    die = number_of("die") << 3;
+  task automatic backend_step();
+    string action = step.name_at(0);
+    int    die = step.number("die") << 3;
     case (action)
       // dies end only by a done line, so a hold needs nothing more
       "hold": if (trace) note($sformatf("%s held", die_label(die)));
-      "done": drive_die_done(die, number_of("tag"));
+      "done": drive_die_done(die, step.number("tag"));
       default: fail($sformatf("unknown backend action '%s'", action));
     endcase
   endtask
 
-  task automatic link_step(line_t line);
-    string action;
-    take_line(line);
-    action = name_at(0);
+  task automatic link_step();
+    string action = step.name_at(0);
     case (action)
       "down": drive_link_down();
       "up": begin
+        bit before_walk_end = step.has_name("before_walk_end");
         @(negedge clk);
         while (cycle - link_down_cycle < LINK_DOWN_MIN) @(negedge clk);
-        if (has_name("before_walk_end") && !(dut.walk_active && dut.walk_link) && !dut.link_walk_pending)
+        if (before_walk_end && !(dut.walk_active && dut.walk_link) && !dut.link_walk_pending)
           fail("link up before_walk_end: the link-loss walk had already ended");
         link_up = 1'b1;
         mark_presented();
@@ -589,32 +385,41 @@ module murphi_replay_tb;
     return -1;
   endfunction
 
+  task automatic wait_entry(ref seen_t list[$], input int kind, int tag, output int found);
+    int spent = 0;
+    forever begin
+      found = next_entry(list, kind, tag);
+      if (found >= 0 || spent > WAIT_LIMIT) break;
+      @(posedge clk);
+      spent++;
+    end
+  endtask
+
   int count_checks_tag[$];
   int count_checks_kind[$];
   int count_checks_want[$];
   int count_checks_line[$];
 
   task automatic expect_item();
-    int kind = kind_of(name_at(1));
-    int tag = number_of("tag");
-    int want = has_key("status") ? status_of(value_of("status")) : -1;
-    int count = has_key("count") ? number_of("count") : -1;
-    int spent = 0;
-    int found;
-    forever begin
-      found = next_entry(items, kind, tag);
-      if (found >= 0 || spent > WAIT_LIMIT) break;
-      @(posedge clk);
-      spent++;
+    string name = step.name_at(1);
+    int    kind = name == "READY_TO_TRANSFER" ? TO_RTT : name == "DATA_IN" ? TO_DATA_IN : name == "POST" ? TO_POST : -1;
+    int    tag = step.number("tag");
+    int    want = step.has_key("status") ? step.status() : -1;
+    int    count = step.has_key("count") ? step.number("count") : -1;
+    int    found;
+    if (kind < 0) begin
+      fail($sformatf("unknown tag_out item '%s'", name));
+      return;
     end
+    wait_entry(items, kind, tag, found);
     if (found < 0) begin
-      fail($sformatf("no tag_out %s for tag %0d within %0d cycles", kind_name(kind), tag, WAIT_LIMIT));
+      fail($sformatf("no tag_out %s for tag %0d within %0d cycles", name, tag, WAIT_LIMIT));
       return;
     end
     items[found].taken = 1'b1;
     if (want >= 0 && items[found].status != want)
-      fail($sformatf("tag %0d %s status %s, the case expects %s", tag, kind_name(kind),
-                     status_name(items[found].status), status_name(want)));
+      fail($sformatf("tag %0d %s status %s, the case expects %s", tag, name, status_name(items[found].status),
+                     status_name(want)));
     if (count >= 0) begin
       count_checks_tag.push_back(tag);
       count_checks_kind.push_back(kind);
@@ -624,17 +429,11 @@ module murphi_replay_tb;
   endtask
 
   task automatic expect_die_cmd();
-    int tag = number_of("tag");
-    int die = has_key("die") ? number_of("die") << 3 : -1;
-    string op = has_key("op") ? value_of("op") : "";
-    int spent = 0;
-    int found;
-    forever begin
-      found = next_entry(commands, 0, tag);
-      if (found >= 0 || spent > WAIT_LIMIT) break;
-      @(posedge clk);
-      spent++;
-    end
+    int    tag = step.number("tag");
+    int    die = step.has_key("die") ? step.number("die") << 3 : -1;
+    string op = step.has_key("op") ? step.value("op") : "";
+    int    found;
+    wait_entry(commands, 0, tag, found);
     if (found < 0) begin
       fail($sformatf("no die command for tag %0d within %0d cycles", tag, WAIT_LIMIT));
       return;
@@ -648,7 +447,7 @@ module murphi_replay_tb;
   endtask
 
   task automatic expect_tm_resp();
-    int want = code_of(value_of("code"));
+    int want = step.response("code");
     int spent = 0;
     while (tm_codes.size() <= tm_taken && spent <= WAIT_LIMIT) begin
       @(posedge clk);
@@ -659,13 +458,13 @@ module murphi_replay_tb;
       return;
     end
     if (tm_codes[tm_taken] != want)
-      fail($sformatf("task management response %s, the case expects %s", code_name(tm_codes[tm_taken]),
-                     code_name(want)));
+      fail($sformatf("task management response %s, the case expects %s", response_name(tm_codes[tm_taken]),
+                     response_name(want)));
     tm_taken++;
   endtask
 
   task automatic expect_submit_resp();
-    int want = number_of("open");
+    int want = step.number("open");
     if (submit_answers.size() <= submit_taken) begin
       fail("no submit answer to check");
       return;
@@ -677,26 +476,27 @@ module murphi_replay_tb;
 
   // a count is read once the events before it have written back
   task automatic expect_count(string key);
-    int want = number_of(key);
+    int want = step.number(key);
+    int tag;
     settle(COUNT_SETTLE);
     if (key == "inflight") begin
       if (int'(inflight) != want) fail($sformatf("inflight is %0d, the case expects %0d", inflight, want));
+    end else if ($sscanf(key, "expect_data[%d]", tag) == 1 && key == $sformatf("expect_data[%0d]", tag) &&
+                 tag >= 0 && tag < NUM_TAGS) begin
+      if (expect_data[tag] != 1'(want))
+        fail($sformatf("expect_data[%0d] is %0b, the case expects %0d", tag, expect_data[tag], want));
     end else begin
-      int tag;
-      if ($sscanf(key, "expect_data[%d]", tag) != 1 || key != $sformatf("expect_data[%0d]", tag)) begin
-        fail($sformatf("unknown count '%s'", key));
-        return;
-      end
-      if (expect_data[tag] != 1'(want)) fail($sformatf("expect_data[%0d] is %0b, the case expects %0d", tag,
-                                                      expect_data[tag], want));
+      fail($sformatf("unknown count '%s'", key));
     end
   endtask
 
   // QUEUE STATE waits for the level that covers the link-loss walk
   task automatic expect_queue_state();
     int spent = 0;
-    void'(has_name("after"));
-    void'(has_name("walk_end"));
+    if (!step.has_name("after") || !step.has_name("walk_end")) begin
+      fail("expect queue_state needs 'after walk_end'");
+      return;
+    end
     while ((link_walk_busy || !link_up) && spent <= WAIT_LIMIT) begin
       @(posedge clk);
       spent++;
@@ -706,13 +506,11 @@ module murphi_replay_tb;
       return;
     end
     if (dut.walk_active || dut.link_walk_pending) fail("QUEUE STATE allowed while the link-loss walk runs");
-    note($sformatf("QUEUE STATE allowed %0d cycles after link_down", cycle - link_down_cycle));
+    if (trace) note($sformatf("QUEUE STATE allowed %0d cycles after link_down", cycle - link_down_cycle));
   endtask
 
-  task automatic expect_step(line_t line);
-    string what;
-    take_line(line);
-    what = name_at(0);
+  task automatic expect_step();
+    string what = step.name_at(0);
     if (what == "tag_out") expect_item();
     else if (what == "die_cmd") expect_die_cmd();
     else if (what == "tm_resp") expect_tm_resp();
@@ -722,96 +520,81 @@ module murphi_replay_tb;
     else fail($sformatf("unknown expectation '%s'", what));
   endtask
 
-  task automatic expect_none_step(line_t line);
-    string what;
+  task automatic expect_none_step();
+    string what = step.name_at(0);
     int    since = 0;
-    int    tag = -1;
-    take_line(line);
-    what = name_at(0);
-    if (has_name("after")) begin
-      if (!has_name("link_down")) fail("expect-none ... after names no known event");
+    int    tag = step.has_key("tag") ? step.number("tag") : -1;
+    if (step.has_name("after")) begin
+      if (!step.has_name("link_down")) fail("expect-none ... after names no known event");
       since = link_down_cycle;
     end
-    if (has_key("tag")) tag = number_of("tag");
-    settle(SETTLE);
-    if (what == "die_cmd") begin
-      foreach (commands[i])
-        if (!commands[i].taken && commands[i].cycle >= since && (tag < 0 || commands[i].tag == tag))
-          fail($sformatf("die command for tag %0d on %s at cycle %0d, the case expects none", commands[i].tag,
-                         die_label(commands[i].die), commands[i].cycle));
-    end else begin
+    if (what != "die_cmd") begin
       fail($sformatf("unknown expect-none '%s'", what));
+      return;
     end
+    settle(SETTLE);
+    foreach (commands[i])
+      if (!commands[i].taken && commands[i].cycle >= since && (tag < 0 || commands[i].tag == tag))
+        fail($sformatf("die command for tag %0d on %s at cycle %0d, the case expects none", commands[i].tag,
+                       die_label(commands[i].die), commands[i].cycle));
   endtask
 
-  task automatic run_step(line_t line);
-    case (line.verb)
-      "port":        port_step(line);
-      "backend":     backend_step(line);
-      "link":        link_step(line);
-      "expect":      expect_step(line);
-      "expect-none": expect_none_step(line);
-      default: begin
-        take_line(line);
-        fail($sformatf("'%s' is not a step of the tag engine's ports", line.verb));
-      end
+  // each run takes a fresh copy of the line, so its words are checked each time
+  task automatic run_step(murphi_step line, string drop = "");
+    step = line.copy(drop);
+    current_line = step.line;
+    case (step.verb)
+      "port":        port_step();
+      "backend":     backend_step();
+      "link":        link_step();
+      "expect":      expect_step();
+      "expect-none": expect_none_step();
+      default:       fail($sformatf("'%s' is not a step of the tag engine's ports", step.verb));
     endcase
-    check_consumed();
+    report_step();
   endtask
 
   // sweeps
-  // offset=a..b on a step presents it that many cycles after the previous
-  // step was presented. With together_with the step and the next one are
-  // presented that many cycles apart, a negative offset putting the next one
-  // first. A case has at most one swept step.
+  // offset=a..b on a step presents it that many cycles after the last step
+  // before it that presents an event. With together_with the step and the
+  // next one are presented that many cycles apart, a negative offset putting
+  // the next one first. A case has at most one swept step.
   int sweep_line = -1;
   int sweep_first = 0;
   int sweep_last = 0;
   bit sweep_pair = 1'b0;
 
-  function automatic bit find_sweep();
-    foreach (lines[i]) begin
-      take_line(lines[i]);
-      if (has_key("offset")) begin
-        if (sweep_line >= 0) begin
-          fail("a second swept step");
-          return 1'b0;
-        end
-        if (!range_of(value_of("offset"), sweep_first, sweep_last)) begin
-          fail($sformatf("offset=%s is not a range a..b", value_of("offset")));
-          return 1'b0;
-        end
-        sweep_line = i;
-        if (has_key("together_with")) begin
-          sweep_pair = 1'b1;
-          if (i + 1 >= lines.size() || lines[i + 1].verb != "port" || lines[i + 1].names.size() == 0 ||
-              lines[i + 1].names[0] != value_of("together_with")) begin
-            fail("together_with does not name the port of the next line");
-            return 1'b0;
-          end
-        end else if (reference_line() < 0) begin
-          fail("offset with no step before it that presents an event");
-          return 1'b0;
-        end
-      end else if (has_key("together_with")) begin
-        fail("together_with without an offset range");
-        return 1'b0;
-      end
-    end
-    return 1'b1;
+  function automatic bit presents(murphi_step line);
+    if (line.verb == "port" || line.verb == "link") return 1'b1;
+    return line.verb == "backend" && line.names.size() != 0 && line.names[0] == "done";
   endfunction
 
-  // the swept line without its sweep words
-  function automatic line_t plain(line_t line);
-    line_t result = line;
-    result.keys.delete();
-    result.values.delete();
-    foreach (line.keys[i])
-      if (line.keys[i] != "offset" && line.keys[i] != "together_with") begin
-        result.keys.push_back(line.keys[i]);
-        result.values.push_back(line.values[i]);
+  function automatic int reference_line();
+    for (int j = sweep_line - 1; j >= 0; j--) if (presents(lines[j])) return j;
+    return -1;
+  endfunction
+
+  function automatic void find_sweep();
+    foreach (lines[i]) begin
+      step = lines[i].copy();
+      current_line = step.line;
+      if (step.has_key("offset")) begin
+        if (sweep_line >= 0) fail("a second swept step");
+        void'(step.range("offset", sweep_first, sweep_last));
+        sweep_line = i;
+        if (step.has_key("together_with")) begin
+          sweep_pair = 1'b1;
+          if (i + 1 >= lines.size() || lines[i + 1].verb != "port" || lines[i + 1].names.size() == 0 ||
+              lines[i + 1].names[0] != step.value("together_with"))
+            fail("together_with does not name the port of the next line");
+        end else if (reference_line() < 0) begin
+          fail("offset with no step before it that presents an event");
+        end
+      end else if (step.has_key("together_with")) begin
+        fail("together_with without an offset range");
       end
-    return result;
+      foreach (step.problems[k]) fail(step.problems[k]);
+    end
   endfunction
 
   // a driver presents at the next falling edge, so a wait of n cycles ends
@@ -827,38 +610,26 @@ module murphi_replay_tb;
     repeat (cycles - 1) @(posedge clk);
   endtask
 
-  // the swept step counts from the last step before it that presents an event
-  function automatic bit presents(line_t line);
-    if (line.verb == "port" || line.verb == "link") return 1'b1;
-    return line.verb == "backend" && line.names.size() != 0 && line.names[0] == "done";
-  endfunction
-
-  function automatic int reference_line();
-    for (int j = sweep_line - 1; j >= 0; j--) if (presents(lines[j])) return j;
-    return -1;
-  endfunction
-
   task automatic run_case(int offset);
     int i = 0;
     int reference = sweep_pair ? -1 : reference_line();
     while (i < lines.size()) begin
+      presented = 1'b0;
       if (i == reference) begin
         // the reference step, and those up to the swept one, beside the swept step
-        presented = 1'b0;
         fork
           for (int j = reference; j < sweep_line; j++) run_step(lines[j]);
           begin
             presented_then(offset);
-            run_step(plain(lines[sweep_line]));
+            run_step(lines[sweep_line], "offset");
           end
         join
         i = sweep_line + 1;
       end else if (i == sweep_line && sweep_pair) begin
-        presented = 1'b0;
         fork
           begin
             if (offset < 0) presented_then(-offset);
-            run_step(plain(lines[i]));
+            run_step(lines[i].copy("together_with"), "offset");
           end
           begin
             if (offset > 0) presented_then(offset);
@@ -867,7 +638,6 @@ module murphi_replay_tb;
         join
         i += 2;
       end else begin
-        presented = 1'b0;
         run_step(lines[i]);
         i++;
       end
@@ -922,25 +692,16 @@ module murphi_replay_tb;
     settle(NUM_TAGS + 8);
   endtask
 
-  function automatic string base_name(string path);
-    int start = 0;
-    int stop = path.len();
-    for (int i = 0; i < path.len(); i++) if (path[i] == "/") start = i + 1;
-    if (stop - start > 4 && path.substr(stop - 4, stop - 1) == ".txt") stop -= 4;
-    return path.substr(start, stop - 1);
-  endfunction
-
   initial begin
     automatic int runs = 0;
     automatic int failed_runs = 0;
     automatic string failed_offsets = "";
     if (!$value$plusargs("case=%s", case_path)) $fatal(1, "murphi_replay_tb: no +case=FILE");
-    case_name = base_name(case_path);
-    if (!read_case(case_path)) $fatal(1, "murphi_replay_tb: %s FAILED, no case file", case_name);
+    case_name = murphi_case_pkg::case_name(case_path);
+    if (!read_case(case_path, lines)) $fatal(1, "murphi_replay_tb: %s FAILED, cannot open %s", case_name, case_path);
     if (lines.size() == 0) $fatal(1, "murphi_replay_tb: %s FAILED, the case has no steps", case_name);
-
-    // every line is parsed before the first run
-    if (!find_sweep() || errors != 0) $fatal(1, "murphi_replay_tb: %s FAILED on its sweep", case_name);
+    find_sweep();
+    if (errors != 0) $fatal(1, "murphi_replay_tb: %s FAILED on its sweep", case_name);
 
     for (int offset = sweep_first; offset <= sweep_last; offset++) begin
       run_offset = offset;
@@ -962,7 +723,7 @@ module murphi_replay_tb;
       if (sweep_line >= 0) note($sformatf("runs failed at offsets%s", failed_offsets));
       $fatal(1, "murphi_replay_tb: %s FAILED, %0d of %0d runs, %0d errors", case_name, failed_runs, runs, errors);
     end
-    $display("murphi_replay_tb: %s passed, %0d run%s of %0d steps", case_name, runs, runs == 1 ? "" : "s",
+    $display("murphi_replay_tb: %s passed, %0d run%s of %0d steps", case_name, runs, runs == 1 ? string'("") : string'("s"),
              lines.size());
     $finish;
   end
