@@ -149,8 +149,12 @@ release-top-coverage: $(addprefix $(TOP_BUILD)/coverage/,$(addsuffix .dat,$(TOP_
 	verilator_coverage --write-info $(TOP_BUILD)/coverage/merged.info $^
 	scripts/top_coverage.py $(TOP_BUILD)/coverage/merged.info 90
 
-# the report's own check: a file below the bar and a file with an unreadable line must fail
+# The report's own check. A file below the bar, an unreadable line, a unit below the bar while
+# the whole passes, a file of rtl/ in no unit, a unit without data and each kind of bad
+# exclusion must fail.
 TEST_TARGETS += test-top-coverage-report
+
+TOP_COVERAGE_CASE_ARGS = --units --exclusions tests/cases/top_coverage_exclusions.txt
 
 .PHONY: test-top-coverage-report
 test-top-coverage-report:
@@ -160,6 +164,24 @@ test-top-coverage-report:
 	grep -q "below 90%" $(BUILD)/top_coverage_below.log
 	! scripts/top_coverage.py tests/cases/top_coverage_unparsed.info 90 2> $(BUILD)/top_coverage_unparsed.log
 	grep -q "cannot read 'DA:12 7'" $(BUILD)/top_coverage_unparsed.log
+	scripts/top_coverage.py $(TOP_COVERAGE_CASE_ARGS) tests/cases/top_coverage_units_pass.info 90
+	scripts/top_coverage.py tests/cases/top_coverage_unit_below.info 90 > /dev/null
+	! scripts/top_coverage.py $(TOP_COVERAGE_CASE_ARGS) tests/cases/top_coverage_unit_below.info 90 \
+	  > $(BUILD)/top_coverage_unit_below.log
+	grep -q "unit registers and flash port line coverage 80.0% is below 90%" $(BUILD)/top_coverage_unit_below.log
+	! scripts/top_coverage.py $(TOP_COVERAGE_CASE_ARGS) tests/cases/top_coverage_unmapped.info 90 \
+	  2> $(BUILD)/top_coverage_unmapped.log
+	grep -q "rtl/core/timaru_spare.sv is not mapped to a unit" $(BUILD)/top_coverage_unmapped.log
+	! scripts/top_coverage.py --units --exclusions tests/cases/top_coverage_exclusions_bad.txt \
+	  tests/cases/top_coverage_units_pass.info 90 2> $(BUILD)/top_coverage_exclusions.log
+	grep -q ":2: unused exclusion, no coverage point in lines 40-45 of rtl/core/arbiter.sv" $(BUILD)/top_coverage_exclusions.log
+	grep -q ":3: line 500 not in rtl/core/arbiter.sv" $(BUILD)/top_coverage_exclusions.log
+	grep -q ":4: excluded line rtl/core/egress.sv:22 is reached" $(BUILD)/top_coverage_exclusions.log
+	grep -q ":5: cannot read 'rtl/core/egress.sv 21'" $(BUILD)/top_coverage_exclusions.log
+	grep -q ":6: rtl/core/spare.sv does not exist" $(BUILD)/top_coverage_exclusions.log
+	grep -q ":7: rtl/core/arbiter.sv line 11 is excluded twice" $(BUILD)/top_coverage_exclusions.log
+	! scripts/top_coverage.py --units tests/cases/top_coverage_pass.info 90 > $(BUILD)/top_coverage_no_unit.log
+	grep -q "unit link has no line in the coverage data" $(BUILD)/top_coverage_no_unit.log
 
 # The smoke test on the netlist that synthesis hands to place and route, with the logic cells
 # of the yosys ECP5 library and the I/O and clock primitives of sim/cells. The project's cells
