@@ -48,7 +48,7 @@ $(foreach image,0 1,$(eval $(call coverage_bench,registers_smoke$(image),registe
 $(foreach image,0 1,$(eval $(call coverage_data,registers_smoke$(image),\
   $(call COVERAGE_RUN,registers_smoke$(image),smoke,))))
 
-# front, arbiter and tag engine
+# front, arbiter, and the tag engine with the protocol model's counterexamples
 $(eval $(call coverage_bench,front,front_tb,--timescale 1ns/10ps -j 4 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC,\
   $(FRONT_RTL) tb/front/front_tb.sv))
 $(eval $(call coverage_data,front,$(call COVERAGE_RUN,front,all,)))
@@ -59,6 +59,12 @@ $(eval $(call coverage_data,arbiter,$(call COVERAGE_RUN,arbiter,all,)))
 $(eval $(call coverage_bench,tag_engine,tag_engine_tb,--timescale 1ns/1ps -j 4 -Itb/tag_engine,\
   $(TAG_ENGINE_RTL) tb/tag_engine/tag_engine_tb.sv))
 $(eval $(call coverage_data,tag_engine,$(call COVERAGE_RUN,tag_engine,all,)))
+
+$(eval $(call coverage_bench,murphi_replay,murphi_replay_tb,--timescale 1ns/1ps -j 4,\
+  $(TAG_ENGINE_RTL) tb/murphi/murphi_case_pkg.sv tb/tag_engine/murphi_replay_tb.sv))
+$(eval $(call coverage_data,murphi_replay,\
+  for case in $(MURPHI_PORT_CASES); do \
+    $(call COVERAGE_RUN,murphi_replay,$$$$case,+case=tests/cases/$$$$case.txt); done))
 
 # link: the package's functions, the layer against its stream bench, the far-end model alone
 # and at the pins
@@ -117,8 +123,8 @@ $(eval $(call coverage_data,nand,\
   $(call COVERAGE_RUN,nand,dqsre_max,); \
   $(call COVERAGE_RUN,nand,dqsre_min,+dqsre_min)))
 
-COVERAGE_BENCHES = registers registers_smoke0 registers_smoke1 front arbiter tag_engine link_crc link link_host \
-  link_pins $(addprefix sdram_,$(SDRAM_BUILDS)) $(addprefix fifo,$(FIFO_DEPTHS)) nand_crc nand_phy nand
+COVERAGE_BENCHES = registers registers_smoke0 registers_smoke1 front arbiter tag_engine murphi_replay link_crc link \
+  link_host link_pins $(addprefix sdram_,$(SDRAM_BUILDS)) $(addprefix fifo,$(FIFO_DEPTHS)) nand_crc nand_phy nand
 COVERAGE_DATA = $(addprefix $(TOP_BUILD)/coverage/,$(addsuffix .dat,$(TOP_COVERAGE_TESTS))) \
   $(addprefix $(COVERAGE_DIR)/,$(addsuffix .dat,$(COVERAGE_BENCHES)))
 
