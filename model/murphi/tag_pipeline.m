@@ -17,6 +17,7 @@ const
   BUG_HOST_REUSE_BEFORE_POST_DONE: false;
   BUG_FRAMES_DURING_WALK: false;
   BUG_NO_TAG_STALL: false;
+  BUG_DATA_WHILE_LOST: false;
 
 type
   Tag: 0..NUM_TAGS-1;
@@ -85,6 +86,7 @@ type
     out_post: boolean;
     out_data_in: boolean;
     append: boolean;
+    append_lost: boolean;
     issued: boolean;
     start: boolean;
     free_die: boolean;
@@ -180,7 +182,9 @@ var
   tm_cmd: CmdId;
   tm_tag: Tag;
 
-  -- front and host
+  -- front and host; a DATA OUT read to its end waits in the front for its event
+  data_pending: boolean;
+  data_event: Event;
   items: array [0..ITEMS-1] of Item;
   items_n: 0..ITEMS;
   sq: array [Qid] of array [Slot] of SqEntry;
@@ -293,6 +297,7 @@ begin
   w.out_post := false;
   w.out_data_in := false;
   w.append := false;
+  w.append_lost := false;
   w.issued := false;
   w.start := false;
   w.free_die := false;
@@ -355,11 +360,12 @@ begin
     endif;
 
   case EV_DATA:
-    if now.st = CS_WAIT_DATA & now.q = e.q & !lost() then
+    if now.st = CS_WAIT_DATA & now.q = e.q & (!lost() | BUG_DATA_WHILE_LOST) then
       assert now.cmd = e.cmd "a page reaches another command of the tag";
       w.ctx.st := CS_QUEUED;
       w.expect_clear := true;
       w.append := true;
+      w.append_lost := lost();
     endif;
 
   case EV_GRANT:
@@ -508,7 +514,7 @@ begin
     endif;
   endif;
 
-  if s4.append & (!lost() | BUG_APPEND_WHILE_LOST) then
+  if s4.append & (!lost() | BUG_APPEND_WHILE_LOST | s4.append_lost) then
     append(t, s4.ctx.die);
   endif;
   if s4.issued then
@@ -678,7 +684,7 @@ begin
     if busy[d] then return false; endif;
   endfor;
   return !s1.valid & !s2.valid & !s3.valid & !s4.valid & items_n = 0 & posts_n = 0
-         & !walk_active & !lost() & !tm_busy;
+         & !walk_active & !lost() & !tm_busy & !data_pending;
 end;
 
 startstate
@@ -733,6 +739,8 @@ begin
   undefine answer_code;
   undefine tm_cmd;
   undefine tm_tag;
+  data_pending := false;
+  undefine data_event;
   undefine items;
   items_n := 0;
   for q: Qid do
@@ -763,7 +771,7 @@ end;
 -- link loss QUEUE STATE, and so the host's first frame, waits for the link walk
 function front_free(): boolean;
 begin
-  return !src[EV_SUBMIT].valid & !src[EV_DATA].valid & !tm_busy & link_is_up
+  return !src[EV_SUBMIT].valid & !src[EV_DATA].valid & !data_pending & !tm_busy & link_is_up
          & (!link_lost | BUG_FRAMES_DURING_WALK);
 end;
 
@@ -807,9 +815,11 @@ ruleset t: Tag do
   ==>
   begin
     buffer[t] := host[t].cmd;
-    raise(EV_DATA, t);
-    src[EV_DATA].e.q := host[t].q;
-    src[EV_DATA].e.cmd := host[t].cmd;
+    data_pending := true;
+    undefine data_event;
+    data_event.t := t;
+    data_event.q := host[t].q;
+    data_event.cmd := host[t].cmd;
     host[t].got_rtt := false;
   end;
 
@@ -865,6 +875,19 @@ ruleset q: Qid do
     sq_head[q] := inc_ptr(sq_head[q]);
   end;
 endruleset;
+
+-- the front finishes a DATA OUT it has read to its end even when the link is
+-- lost meanwhile, so its data received event can come after link_down
+rule "front sends data received"
+  data_pending & !src[EV_DATA].valid
+==>
+begin
+  raise(EV_DATA, data_event.t);
+  src[EV_DATA].e.q := data_event.q;
+  src[EV_DATA].e.cmd := data_event.cmd;
+  data_pending := false;
+  undefine data_event;
+end;
 
 -- egress and completion writes
 rule "front takes tag_out item"
