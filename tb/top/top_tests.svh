@@ -129,6 +129,13 @@ function automatic void check_status(int tag, int status);
                    tag_opcode[tag], tag_target[tag] & 7, tag_target[tag] >> 3, tag_row[tag], tag_status[tag], status));
 endfunction
 
+// READs of rows never programmed, which end ERASED; the count closes every test's log
+int traffic_reads = 0;
+int traffic_erased_reads = 0;
+
+final $display("top_tb: traffic READs %0d, %0d of them of rows never programmed and ended ERASED", traffic_reads,
+               traffic_erased_reads);
+
 function automatic void retire(ref int program_tags[$], ref int read_tags[$], ref int erase_tags[$]);
   for (int i = erase_tags.size() - 1; i >= 0; i--)
     if (tag_done[erase_tags[i]]) begin
@@ -145,8 +152,11 @@ function automatic void retire(ref int program_tags[$], ref int read_tags[$], re
   for (int i = read_tags.size() - 1; i >= 0; i--)
     if (tag_done[read_tags[i]]) begin
       int tag = read_tags[i];
-      check_status(tag, known_pages.exists(page_key(tag_target[tag], tag_row[tag])) ? ST_SUCCESS : ST_ERASED);
+      bit erased = !known_pages.exists(page_key(tag_target[tag], tag_row[tag]));
+      check_status(tag, erased ? ST_ERASED : ST_SUCCESS);
       check_read(tag);
+      traffic_reads++;
+      if (erased && tag_status[tag] == ST_ERASED) traffic_erased_reads++;
       read_tags.delete(i);
     end
 endfunction
