@@ -81,31 +81,20 @@ module tag_engine_stall
   logic [NUM_SOURCES-1:0] kind_held;
   logic [NUM_SOURCES-1:0] kind_twice;
   logic [NUM_SOURCES-1:0] own_tag_held;
-  logic [NUM_SOURCES-1:0] tag_stalled;
-  logic [NUM_SOURCES-1:0] open_without_busy;
 
   always_comb
     for (int s = 0; s < NUM_SOURCES; s++) begin
       kind_held[s]    = 1'b0;
       kind_twice[s]   = 1'b0;
       own_tag_held[s] = 1'b0;
-      tag_stalled[s]  = 1'b0;
       for (int i = 0; i < 4; i++) begin
         if (stage_valid[i] && stage_kind[i] == event_kind_e'(s)) begin
           kind_twice[s] = kind_twice[s] || kind_held[s];
           kind_held[s]  = 1'b1;
           if (stage_tag[i] == dut.source_tag[s]) own_tag_held[s] = 1'b1;
         end
-        if (stage_valid[i] && stage_tag[i] == dut.source_tag[s]) tag_stalled[s] = 1'b1;
       end
-      open_without_busy[s] = dut.source_valid[s] && !tag_stalled[s];
     end
-
-  // the sources that set source_busy
-  localparam logic [NUM_SOURCES-1:0] BUSY_KINDS =
-    NUM_SOURCES'(1) << EV_DIE_DONE | NUM_SOURCES'(1) << EV_EGRESS_DONE | NUM_SOURCES'(1) << EV_ISSUE |
-    NUM_SOURCES'(1) << EV_DATA | NUM_SOURCES'(1) << EV_GRANT | NUM_SOURCES'(1) << EV_SUBMIT |
-    NUM_SOURCES'(1) << EV_ABORT;
 
   // port answers and held copies
   logic [NUM_SOURCES-1:0] answered;
@@ -131,11 +120,17 @@ module tag_engine_stall
     NUM_SOURCES'(1) << EV_DIE_DONE | NUM_SOURCES'(1) << EV_EGRESS_DONE | NUM_SOURCES'(1) << EV_DATA |
     NUM_SOURCES'(1) << EV_GRANT | NUM_SOURCES'(1) << EV_SUBMIT;
 
+  // the die of an issue event in each stage
+  logic [4:0] stage_die [4];
+
+  assign stage_die = '{dut.s1_die, dut.s2_die, dut.s3_die, dut.s4_die};
+
   always_ff @(posedge clk)
     if (started && rst_n) begin
-      // source_busy marks exactly the sources with an event in S1 to S4
-      assert (dut.source_busy == (kind_held & BUSY_KINDS));
-      assert ((kind_twice & BUSY_KINDS) == '0);
+      // no tag is held in two stages
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++)
+          assert (!(stage_valid[i] && stage_valid[j] && stage_tag[i] == stage_tag[j]));
 
       // a port is answered as its event reaches S4, and its held copy is the event until then
       for (int s = 0; s < NUM_SOURCES; s++)
@@ -151,14 +146,27 @@ module tag_engine_stall
         if (stage_valid[i] && stage_kind[i] == EV_ABORT) assert (dut.tm_state == 2'd1);
       if (dut.tm_state == 2'd1) assert (kind_held[EV_ABORT] && !(dut.s1_valid && dut.s1_kind == EV_ABORT));
 
-      // source_busy blocks no source that the tag stall would not block,
-      // the issue source excepted
+      // no port event or task management request is taken twice
       for (int s = 0; s < NUM_SOURCES; s++)
-        if (s != int'(EV_ISSUE)) assert (dut.source_open[s] == open_without_busy[s]);
-    end
+        if (PORT_KINDS[s] || s == int'(EV_ABORT)) begin
+          assert (!kind_twice[s]);
+          if (dut.source_pick[s]) assert (!kind_held[s]);
+        end
 
-  // the issue source is blocked by source_busy alone
-  always_ff @(posedge clk)
-    if (started && rst_n) cover (dut.source_open[EV_ISSUE] != open_without_busy[EV_ISSUE]);
+      // one issue event at a time, and the next one only as the last writes back,
+      // for a die on another channel
+      assert (!kind_twice[EV_ISSUE]);
+      if (dut.source_pick[EV_ISSUE]) begin
+        for (int i = 0; i < 3; i++) assert (!(stage_valid[i] && stage_kind[i] == EV_ISSUE));
+        if (dut.s4_valid && dut.s4_kind == EV_ISSUE) assert (dut.offer_die[2:0] != dut.s4_die[2:0]);
+      end
+      if (dut.die_queues.state == 3'b100) assert (dut.die_queues.claimed[dut.offer_die[2:0]]);
+      for (int i = 0; i < 4; i++)
+        if (stage_valid[i] && stage_kind[i] == EV_ISSUE) begin
+          assert (dut.die_queues.claimed[stage_die[i][2:0]]);
+          if (dut.die_queues.state == 3'b010) assert (dut.die_queues.picked_die[2:0] != stage_die[i][2:0]);
+          if (dut.die_queues.state == 3'b100) assert (dut.offer_die[2:0] != stage_die[i][2:0]);
+        end
+    end
 
 endmodule

@@ -224,11 +224,13 @@ module tag_engine
   // Each source holds one event at a time. A port is answered with ready when
   // its event reaches the write stage, so its fields stay still until then.
   logic [NUM_SOURCES-1:0] source_valid;
-  logic [NUM_SOURCES-1:0] source_busy;
   logic [NUM_SOURCES-1:0] source_open;
   logic [NUM_SOURCES-1:0] source_checked;
   logic [NUM_SOURCES-1:0] source_free;
+  // only the issue, post done and purge picks drive logic
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_SOURCES-1:0] source_pick;
+  /* verilator lint_on UNUSEDSIGNAL */
   tag_t                   source_tag [NUM_SOURCES];
   event_kind_e            pick_kind;
   tag_t                   pick_tag;
@@ -275,7 +277,7 @@ module tag_engine
     source_tag[EV_ABORT]       = tm_req_held.tag;
 
     for (int s = 0; s < NUM_SOURCES; s++)
-      source_open[s] = source_valid[s] && !source_busy[s] &&
+      source_open[s] = source_valid[s] &&
                        !(s1_valid && s1_tag == source_tag[s]) &&
                        !(s2_valid && s2_tag == source_tag[s]) &&
                        !(s3_valid && s3_tag == source_tag[s]) &&
@@ -283,11 +285,14 @@ module tag_engine
   end
 
   // registered stall check
-  // The busy and tag stall check is a cycle old when the selector uses it,
-  // and a pick is taken only while S1 is empty. The old check then covers
-  // every event now in S2 to S4. No source changes its tag while it stays
-  // valid, except the purge walk when it restarts, so a restart withholds
-  // the purge source for a cycle.
+  // The tag stall check is a cycle old when the selector uses it, and a pick
+  // is taken only while S1 is empty. The old check then covers every event
+  // now in S2 to S4. No source changes its tag while it stays valid, except
+  // the purge walk when it restarts, so a restart withholds the purge source
+  // for a cycle. A port's event stays valid until it reaches S4, so the
+  // stall alone keeps it from being taken twice. The next issue event can
+  // be taken while the last one is in S4, because the die queues keep the
+  // last one's die and channel reserved until its write-back.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) source_checked <= '0;
     else        source_checked <= source_open & ~(NUM_SOURCES'(walk_start) << EV_PURGE);
@@ -350,17 +355,6 @@ module tag_engine
     .not_empty (posted_any),
     .head      (posted_head)
   );
-
-  // posts and purge steps follow each other without waiting for write-back
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      source_busy <= '0;
-    end else begin
-      for (int s = 0; s < NUM_SOURCES; s++) begin
-        if (s4_valid && s4_kind == event_kind_e'(s)) source_busy[s] <= 1'b0;
-        if (source_pick[s] && s != int'(EV_PURGE) && s != int'(EV_POST_DONE)) source_busy[s] <= 1'b1;
-      end
-    end
 
   // S0 to S1 to S2 to S3
   always_ff @(posedge clk or negedge rst_n)
