@@ -51,7 +51,9 @@ properties also pass on the design with the flags.
 | second die command after the first, two channels released together (probe) | 6 cycles | 4 cycles |
 | no tag in two stages, no port event taken twice, issue events one at a time on distinct channels | proved, depth 10 | proved, depth 10, 12 s |
 | `test-formal-tag-stall-planted` (S2 left out of the stall check) | fails the flag property | fails "taken twice" |
-| `test-tag-engine` | passes | passes |
+| `test-tag-engine` | passes (clean-checkout CI run of a1a4fb9) | passes |
+| `test-mutants` | fault 8 survived, listed as equivalent | fault 8 retired, 7 caught, 0 survived (6 min 41 s) |
+| `test-top-smoke`, `test-top-abort` (`TOP_SEED` 1) | pass (clean-checkout CI run of a1a4fb9) | pass at a4b06a9 (1302.5 us and 3262.4 us simulated) |
 | plain out-of-context run, seeds 1 to 4 (MHz, 106 target) | 120.44, 122.96, 114.51, 120.61 (the out-of-context record, same RTL) | 118.82, 124.75, 124.89, 118.69 |
 
 Fault 8's line is gone with the flags, so `scripts/mutants.py` retires it.
@@ -66,4 +68,8 @@ memories make the proofs say nothing about context contents, which the
 benches and the Murphi models check. Only the plain out-of-context run
 (`flow/ooc.sh`, 3,745 LUT4 in nextpnr's count) was repeated after the
 change, not the run with registered ports. The die commands' earlier start
-was measured on the probe only, not at the pins.
+was measured on the probe only, not at the pins. `test-mutants` was run with
+`BUILD` in the environment. Given on the make command line instead, `BUILD`
+reaches the copies' own make runs through `MAKEFLAGS`, so every copy built
+into one folder. A first run made that way broke three clean checks with a
+killed compiler, a bus error and a front bench built from a planted copy.
