@@ -71,5 +71,7 @@ change, not the run with registered ports. The die commands' earlier start
 was measured on the probe only, not at the pins. `test-mutants` was run with
 `BUILD` in the environment. Given on the make command line instead, `BUILD`
 reaches the copies' own make runs through `MAKEFLAGS`, so every copy built
-into one folder. A first run made that way broke three clean checks with a
-killed compiler, a bus error and a front bench built from a planted copy.
+into one folder. A first run made that way failed three of the clean
+checks (a compiler killed, a compiler bus error and the front bench with 53
+errors), which the copies' shared folder can explain but which was not
+traced further.
