@@ -188,6 +188,9 @@ def run_one(row, files, git_dir):
     # the copy is not a checkout, so checks that read history (the frozen pin
     # list) are pointed at the repository's own history
     env = dict(os.environ, BUILD=os.path.join(root, "build"), GIT_DIR=git_dir)
+    # a BUILD given on the outer make's command line would reach every copy through MAKEFLAGS
+    for name in ("MAKEFLAGS", "MAKEOVERRIDES", "MFLAGS"):
+        env.pop(name, None)
     log = os.path.join(root, "check.log")
     with open(log, "w") as f:
         try:
