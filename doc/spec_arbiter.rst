@@ -109,10 +109,16 @@ the interval. The target is ``s_q`` over the set of queues backlogged for
 the whole interval. The run passes when, for each queue in that set,
 ``|share - s_q| <= 0.05 x s_q``, and fails when any queue in the set was not
 backlogged at the eligibility stage of any decision in the interval, or when
-any ``s_q x W`` reaches 31. The long share run uses the weights in the `test
-plan <test_plan.rst>`_ and keeps each SQ full, so each queue holds more
-commands than its weighted part of the window.
+any ``s_q x W`` reaches 31. Every decision counts, including one that finds
+the window full and ends without a grant. The long share run uses the
+weights in the `test plan <test_plan.rst>`_ and keeps a command waiting in
+every SQ, so each queue holds more tags than its weighted part of the
+window.
 
-Because grants follow the weights exactly round by round, the expected
-error over ``n`` grants is at most ``(w_q + 1)`` grants, well inside 5% for
-the run length above. The test finds faults of the arbiter, not noise.
+Grants follow the weights exactly round by round, so over ``n`` grants the
+count of queue ``q`` differs from ``n x s_q`` only by the partial rounds at
+the two ends of the interval, at most ``w_q + 1`` grants at each end.
+Relative to the expected count this is at most ``2S / n`` for every weight.
+With the test plan's weights ``S`` is 120, and 100,000 grants (833 rounds)
+bound it at 0.24%, a twentieth of the 5% allowed, so the test finds faults
+of the arbiter, not noise.
