@@ -39,11 +39,19 @@ function automatic void give_host_frame(longint unsigned words[$]);
   foreach (words[i]) ref_host_word(words[i], i == words.size() - 1);
 endfunction
 
+// DATA OUTs given to the model at a link loss, whose data event may still come before the relink
+held_frame given_at_loss[$];
+
 function automatic void release_held(byte unsigned frame_type, byte unsigned tag, byte unsigned qid);
   foreach (held[i])
     if (held[i].frame_type == frame_type && held[i].tag == tag && held[i].qid == qid) begin
       give_host_frame(held[i].words);
       held.delete(i);
+      return;
+    end
+  foreach (given_at_loss[i])
+    if (given_at_loss[i].frame_type == frame_type && given_at_loss[i].tag == tag && given_at_loss[i].qid == qid) begin
+      given_at_loss.delete(i);
       return;
     end
   fail($sformatf("the tag engine took a %s event for tag %0d queue %0d with no such frame read by the front",
@@ -90,6 +98,7 @@ always @(negedge probe.core_rst_n) begin
     ref_init();
   end
   held.delete();
+  given_at_loss.delete();
   reading.delete();
   link_up_seen = 1'b0;
 end
@@ -131,11 +140,15 @@ always @(posedge probe.core_clk) if (probe.core_rst_n) begin
   // frames the front read before the loss took effect before it
   if (probe.link_down) begin
     link_downs_seen++;
-    foreach (held[i]) give_host_frame(held[i].words);
+    foreach (held[i]) begin
+      give_host_frame(held[i].words);
+      given_at_loss.push_back(held[i]);
+    end
     held.delete();
     ref_link_down();
   end
   if (probe.link_up && !link_up_seen) begin
+    given_at_loss.delete();
     link_ups_seen++;
     link_up_seen_time = $realtime;
     ref_link_up();
