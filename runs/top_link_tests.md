@@ -1,0 +1,156 @@
+# Link-loss and relink tests at the pins
+
+The link area of the top-level testbench (`tb/top/top_link_tests.svh`) runs
+the test plan's rows `clock_glitch_short`, `linkloss_read_in_egress`,
+`relink_old_completion` and `relink_ignore_queue_state`, and
+`linkloss_data_race`, which places link_down around the data received event
+of a DATA OUT. The tag engine bench has the same race cycle by cycle ("data
+event around link_down"). The runs below are of the RTL of commit a4b06a9
+with the files of this area as committed with this record, on the short
+build (`TOP_SEED` 1), on a machine shared with other builds (load average
+15 to 19 on 15 cores). The bench took 29.5 minutes to build there.
+
+Every test starts with the link trained and one PROGRAM run to its end,
+because the first die command waits for the NAND channels' start-up and the
+first DATA OUT for the buffer's fill after reset, about 1.1 ms of simulated
+time. A DATA OUT sent before that holds the front in its page write, and a
+link loss then leaves the front in its pad state until the buffer is ready.
+The first data race run stopped there (no READY TO TRANSFER for the next
+trial within 200 us).
+
+| Target | Simulated | Run time | Result |
+|---|---|---|---|
+| `test-top-clock_glitch_short` | 2,275.9 us | 172 s | passes |
+| `test-top-clock_glitch_short_high` | 1,408.8 us | 110 s | fails, known miss |
+| `test-top-linkloss_read_in_egress` | 1,445.2 us | 104 s | passes |
+| `test-top-relink_old_completion` | 1,609.9 us | 92 s | passes |
+| `test-top-relink_ignore_queue_state` | 1,500.9 us | 88 s | passes |
+| `test-top-linkloss_data_race` | 2,975.7 us | 144 s | passes |
+| `test-top-clock-glitch-short-planted` | | 97 s | fails first on its check, as it must |
+| `test-top-linkloss-read-in-egress-planted` | | 114 s | fails first on its check |
+| `test-top-relink-old-completion-planted` | | 85 s | fails first on its check |
+| `test-top-relink-ignore-queue-state-planted` | | 85 s | fails first on its check |
+| `test-top-linkloss-data-race-planted` | | 72 s | fails first on its check |
+| `test-tag-engine` | 7 ms | 117 s with its build | passes |
+| `test-tag-engine-race-planted` | | 153 s with its build | both planted runs fail, the plain run passes |
+
+## Data received event around link_down
+
+In the tag engine bench the data event of a PROGRAM in WAIT_DATA is offered
+on each cycle from 20 before to 10 after link_down, once with the tag's die
+idle and once with the die running an ERASE. The engine takes it 6 cycles
+after it is offered, or 7 once the link-loss walk competes, so the taken
+offsets run from -14 to +17 cycles. The tag was ACTIVE at link_down for
+taken offsets up to -9 with the die idle, QUEUED up to -1, and WAIT_DATA
+from 0 on. In all 62 trials it ended once with ABORTED, `expect_data` fell, no
+die list was linked and no die command started from the second cycle after
+link_down until the relink, and the tag then ran a PROGRAM on the same die.
+
+```
+  die busy, data offered at -7, taken at -1 cycles from link_down, tag 90 QUEUED at link_down
+  die busy, data offered at -6, taken at 0 cycles from link_down, tag 90 WAIT_DATA at link_down
+  die busy, data offered at -5, taken at 1 cycles from link_down, tag 90 WAIT_DATA at link_down
+  data event taken before link_down 28 times, in its cycle 2, after it 32
+```
+
+At the pins the front reads a DATA OUT as it arrives, so a stop of the host's
+clock, which the module sees about 1 us later, could only fall before the
+data event. Three ABORT TASK SETs sent ahead of the DATA OUT hold the front
+for about 19 us while the whole frame lands in the receive buffer, and the
+front then reads it at its own pace. The stop is placed from the cycle the
+front takes the frame's header, first after the data event to measure the
+lead, then aimed at -6 to +6 cycles. link_down came 1,013.7 to 1,061.2 ns
+after each stop. The offsets are counted in core_clk cycles between the
+tag engine's data port transfer and the link_down pulse, both taken at the
+same edge.
+
+| Aimed at | -6 | -5 | -4 | -3 | -2 | -1 | 0 | 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Measured | -6 | -6 | -5 | -4 | -4 | 0 | -1 | 1 | 4 | 3 | 1 | 4 | 5 |
+
+Every trial's PROGRAM ended once with ABORTED after the relink, no die list
+was linked while the link was down, and the tag then programmed and read
+back a page on the same die. The RTL follows the rule at a4b06a9, and did
+at 0090543 (the run before), so the test is not a known miss.
+
+The scoreboard hands the model every DATA OUT the front has read when
+link_down pulses, and refuses a data event that finds no such frame held.
+A data event taken after link_down is therefore matched here to an empty
+entry placed after the scoreboard's link_down step, which feeds the model
+nothing and is removed after each trial.
+
+## Stops of 0.5 us
+
+The host model stops its clock after the next edge it makes and drives its
+data lanes to zero at that edge, so the last bit before each stop is lost
+and one to three frames are damaged. Each was NAKed and replayed, with no
+link-down, no stop of the module's clock, no link-loss walk and no QUEUE
+STATE:
+
+```
+glitch 1: 0.50 us stop from the clock low at word 195 of a DATA_OUT, 2 damaged bits at the restart, link-down 0, longest module clock stop 0.000 us, 3 frames damaged, 1 NAKs, 1 replays
+glitch 7: 1.05 us stop from the clock low at word 203 of a DATA_OUT, 0 damaged bits at the restart, link-down 1, longest module clock stop 4.025 us, 0 frames damaged, 0 NAKs, 0 replays
+clock_glitch_short: 2 link-downs, 9 frames damaged and replayed, host sent 354 frames and replayed 24
+```
+
+A stop that the host asks for while its clock is high ends that high phase
+with a falling edge of its own that carries no bit. Every lane then holds
+one bit more than was sent, the module's receiver keeps the link up a bit
+out of word alignment, and no host frame takes effect again. The module has
+no check of word alignment once the link is up, and the host retrains only
+when the module's clock stops, so the replays never recover. The first run,
+whose stops fell at either level, ran to its 30 ms limit (26 minutes of run
+time) with 13 PROGRAMs left waiting for their DATA OUT. The stops are now placed from a
+chosen clock level, and the high-level case is a test of its own.
+
+| Run | Stops | Outcome |
+|---|---|---|
+| first | six 0.5 us stops at either clock level, before the warm-up | time-out at 30 ms, link up at both ends, no host frame reached the front after the first stop at 118 us but a DATA OUT already in the receive buffer |
+| `clock_glitch_short` | six 0.5 us stops from the clock low, then 0.75, 1.05 and 1.2 us | passes, 9 frames replayed, link-down at 1.05 and 1.2 us only |
+| `clock_glitch_short_high` | 0.5 us from the clock high | fails: no link-down, and no REGISTER read answered for 150 us while the host replays |
+
+A stop of 0.95 us was dropped from `clock_glitch_short`, because the link
+monitor restarts a direction after 0.8 us without an edge and then holds the
+module's NAKs to an empty sequence ("module NAK ACKSEQ 288 is ahead of the
+last frame it could accept, 4095"), while the module still had the link.
+
+## Other results
+
+`linkloss_read_in_egress` loses the link 2 us into the first of three
+DATA INs (219 words handed to the link layer at link_down). All three tags
+were in EGRESS at link_down, each had one `egress_done` after it and ended
+with ABORTED, and the host received none of the three DATA INs. Each page
+then read back on the new link.
+
+In `relink_old_completion` the DOORBELLs of the queue lose their CQ head
+flag while they wait in the host, so the entry of tag 9's first command
+stays unconsumed when tag 9 is reused. The resend after the relink carried
+CQ POINTER 3 and was identical to the first RESPONSE, the new command's
+ABORTED RESPONSE carried 4, and the host dropped the copy. With both of
+tag 9's commands completed before the loss, both entries were resent
+unchanged and both dropped.
+
+In `relink_ignore_queue_state` two COMMANDs are lost with the link. The
+stale host then sends its own pointers: a CQ head counting the two resent
+entries as new is refused whole with BAD POINTER, and its SQ tail alone
+voids slots 5 and 6 with one UNWRITTEN SLOT each. Neither slot was granted,
+and 7 accepted commands gave 7 CQ entries.
+
+The planted glitch run holds the module's forwarded clock low for 2 us.
+The host sees a link loss and retrains, and the run failed first on "the
+module's forwarded clock stopped for 2.00 us at 1,245.3 us, before
+link_down at 1,247.5 us". The reference model then also refused its QUEUE STATE
+("QUEUE STATE queue 4: SQ tail 2, expected 3"): a DOORBELL that the front
+had taken from the link layer was still in its input skid buffer when
+link_down flushed it, so it never took effect, while the scoreboard had
+given it to the model as it crossed the link layer's port.
+
+## Not run or not checked
+
+The sweep `release-top-linkloss-data-race-sweep` (-12 to +12 cycles, twice)
+is a release target. The data race at the pins uses one queue, one die and
+an idle module; it does not place link_down in the front's page write, whose
+cut DATA OUT gives no event at all. The stale-host test refuses a DOORBELL
+only by its CQ head, and an SQ tail moved back is not sent. Module frames
+are checked as the front hands them to the link layer, not at the host's
+pins. Only `TOP_SEED` 1 was run.
