@@ -1,10 +1,15 @@
 # Line coverage of rtl/ over the top-level bench and the unit benches, against the release bar
 # of 90% for each unit and for the whole. This file is read after top.mk, whose coverage runs
 # it merges. Each unit bench is built again with line coverage and runs as its CI target runs
-# it; a run that fails gives no data.
+# it; a run that fails gives no data and fails the target. A run whose CI target is a known
+# miss is left out, and the report names it.
 COVERAGE_DIR = $(BUILD)/coverage
 COVERAGE_SIM = verilator --binary --timing --coverage-line
 COVERAGE_EXCLUSIONS = tests/coverage_exclusions.txt
+COVERAGE_MISSES := $(shell sed -n 's/^\(test-[^ ]*\) .*/\1/p' tests/known_misses.txt)
+COVERAGE_TOP_MISSES = $(filter $(patsubst test-top-%,%,$(filter test-top-%,$(COVERAGE_MISSES))),$(TOP_COVERAGE_TESTS))
+COVERAGE_REPLAY_MISSES = $(filter $(patsubst test-tag-engine-%,%,$(filter test-tag-engine-%,$(COVERAGE_MISSES))),\
+  $(MURPHI_PORT_CASES))
 
 RELEASE_TARGETS += release-coverage
 
@@ -63,7 +68,7 @@ $(eval $(call coverage_data,tag_engine,$(call COVERAGE_RUN,tag_engine,all,)))
 $(eval $(call coverage_bench,murphi_replay,murphi_replay_tb,--timescale 1ns/1ps -j 4,\
   $(TAG_ENGINE_RTL) tb/murphi/murphi_case_pkg.sv tb/tag_engine/murphi_replay_tb.sv))
 $(eval $(call coverage_data,murphi_replay,\
-  for case in $(MURPHI_PORT_CASES); do \
+  for case in $(filter-out $(COVERAGE_REPLAY_MISSES),$(MURPHI_PORT_CASES)); do \
     $(call COVERAGE_RUN,murphi_replay,$$$$case,+case=tests/cases/$$$$case.txt); done))
 
 # link: the package's functions, the layer against its stream bench, the far-end model alone
@@ -125,10 +130,12 @@ $(eval $(call coverage_data,nand,\
 
 COVERAGE_BENCHES = registers registers_smoke0 registers_smoke1 front arbiter tag_engine murphi_replay link_crc link \
   link_host link_pins $(addprefix sdram_,$(SDRAM_BUILDS)) $(addprefix fifo,$(FIFO_DEPTHS)) nand_crc nand_phy nand
-COVERAGE_DATA = $(addprefix $(TOP_BUILD)/coverage/,$(addsuffix .dat,$(TOP_COVERAGE_TESTS))) \
+COVERAGE_DATA = $(addprefix $(TOP_BUILD)/coverage/,$(addsuffix .dat,$(filter-out $(COVERAGE_TOP_MISSES),$(TOP_COVERAGE_TESTS)))) \
   $(addprefix $(COVERAGE_DIR)/,$(addsuffix .dat,$(COVERAGE_BENCHES)))
 
 release-coverage: $(COVERAGE_DATA)
 	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $^
+	echo "runs left out as known misses: $(or $(strip $(COVERAGE_TOP_MISSES) $(COVERAGE_REPLAY_MISSES)),none)" \
+	  > $(COVERAGE_DIR)/report.txt
 	status=0; scripts/top_coverage.py --units --exclusions $(COVERAGE_EXCLUSIONS) $(COVERAGE_DIR)/merged.info 90 \
-	  > $(COVERAGE_DIR)/report.txt || status=1; cat $(COVERAGE_DIR)/report.txt; exit $$status
+	  >> $(COVERAGE_DIR)/report.txt || status=1; cat $(COVERAGE_DIR)/report.txt; exit $$status
