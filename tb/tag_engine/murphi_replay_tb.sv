@@ -214,9 +214,16 @@ module murphi_replay_tb;
     if (!link_up || link_walk_busy) fail("host frames held off: the link is down or its walk never ends");
   endtask
 
+  // entries of a tag's last command that no expect took cannot answer for its next one
+  function automatic void retire(int tag);
+    foreach (items[i]) if (items[i].tag == tag) items[i].taken = 1'b1;
+    foreach (commands[i]) if (commands[i].tag == tag) commands[i].taken = 1'b1;
+  endfunction
+
   task automatic drive_submit(int q, int slot, int tag, int opcode, int die);
     @(negedge clk);
     wait_host_frames();
+    retire(tag);
     submit_valid  = 1'b1;
     submit.qid    = 5'(q);
     submit.slot   = 5'(slot);
@@ -534,9 +541,11 @@ module murphi_replay_tb;
     end
     settle(SETTLE);
     foreach (commands[i])
-      if (!commands[i].taken && commands[i].cycle >= since && (tag < 0 || commands[i].tag == tag))
+      if (!commands[i].taken && commands[i].cycle >= since && (tag < 0 || commands[i].tag == tag)) begin
         fail($sformatf("die command for tag %0d on %s at cycle %0d, the case expects none", commands[i].tag,
                        die_label(commands[i].die), commands[i].cycle));
+        commands[i].taken = 1'b1;
+      end
   endtask
 
   // each run takes a fresh copy of the line, so its words are checked each time

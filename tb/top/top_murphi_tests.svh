@@ -9,7 +9,7 @@ import murphi_case_pkg::response_name;
 import murphi_case_pkg::die_op_name;
 
 // limits, in ns
-real murphi_wait_ns   = 1.0e6;
+real murphi_wait_ns   = 500000.0;
 real murphi_settle_ns = 20000.0;
 real murphi_quiet_ns  = 20000.0;
 
@@ -217,6 +217,13 @@ task automatic murphi_prepare_pages();
   note($sformatf("%s: %0d page%s programmed for its READs", murphi_name, count, count == 1 ? string'("") : string'("s")));
 endtask
 
+// entries of a tag's last command that no expect took cannot answer for its next one
+function automatic void murphi_retire(int tag);
+  foreach (murphi_frames[i])
+    if (murphi_tagged(murphi_frames[i].frame_type) && murphi_frame_tag(murphi_frames[i]) == tag) murphi_frame_taken[i] = 1'b1;
+  foreach (murphi_commands[i]) if (murphi_commands[i].tag == tag) murphi_commands[i].taken = 1'b1;
+endfunction
+
 // host steps
 task automatic murphi_host_step();
   string what = murphi_now.name_at(0);
@@ -228,6 +235,7 @@ task automatic murphi_host_step();
       int opcode = murphi_now.opcode();
       int die = murphi_now.number("die");
       int row = murphi_read_row.exists(murphi_line_index) ? murphi_read_row[murphi_line_index] : 24'h000400 + tag;
+      murphi_retire(tag);
       tag_hold_data[tag] = 1'b1;
       command(q, tag, 8'(opcode), target(0, die), row, 1'b0);
       frame = host.new_frames.size() != 0 ? host.new_frames[$] : null;
@@ -495,9 +503,11 @@ task automatic murphi_expect_none();
       int on_die = die < 0 && murphi_now.has_key("die") ? murphi_now.number("die") : -1;
       foreach (murphi_commands[i])
         if (!murphi_commands[i].taken && (tag < 0 || murphi_commands[i].tag == tag) &&
-            (on_die < 0 || (murphi_commands[i].channel == 0 && murphi_commands[i].die == on_die)))
+            (on_die < 0 || (murphi_commands[i].channel == 0 && murphi_commands[i].die == on_die))) begin
           murphi_fail($sformatf("die command for tag %0d on channel %0d die %0d, the case expects none",
                                 murphi_commands[i].tag, murphi_commands[i].channel, murphi_commands[i].die));
+          murphi_commands[i].taken = 1'b1;
+        end
     end
     "NAK": begin
       if (murphi_now.value("to") != "host") murphi_fail("a NAK is checked only to=host");
@@ -509,8 +519,10 @@ task automatic murphi_expect_none();
                                  TYPE_TASK_RESPONSE;
       foreach (murphi_frames[i])
         if (!murphi_frame_taken[i] && murphi_frames[i].frame_type == frame_type &&
-            (tag < 0 || murphi_frame_tag(murphi_frames[i]) == tag))
+            (tag < 0 || murphi_frame_tag(murphi_frames[i]) == tag)) begin
           murphi_fail($sformatf("%s, the case expects none", murphi_frames[i].describe()));
+          murphi_frame_taken[i] = 1'b1;
+        end
     end
     default: murphi_fail($sformatf("unknown expect-none '%s'", what));
   endcase
