@@ -5,6 +5,8 @@ module link_control #(
   input  logic core_rst_n,
 
   input  logic watch_bit,
+  input  logic header_bit,
+  input  logic stray_bit,
   input  logic link_up,
 
   output logic rx_stop,
@@ -22,6 +24,9 @@ module link_control #(
   localparam int RETURN_EDGES = 256;
   localparam int SEQUENCE_END = 24;
   localparam int STOP_CYCLES  = 4 * CORE_MHZ;
+  localparam int STRAY_CYCLES = 500 * CORE_MHZ;
+  localparam int STRAY_MARKS  = 4;
+  localparam int STRAY_BITS   = $clog2(STRAY_CYCLES);
 
   // clock watch
   logic       watch_sync, watch_last, watch_edge;
@@ -69,9 +74,9 @@ module link_control #(
 
   watch_state_e state;
   logic [8:0]   edges;
-  logic         lost;
+  logic         lost, misaligned;
 
-  assign lost = state == W_RUN && gap_expired;
+  assign lost = state == W_RUN && (gap_expired || misaligned);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -117,6 +122,51 @@ module link_control #(
           end
         end
       endcase
+    end
+
+  // alignment watch
+  // A window opens at the first stray mark and closes after 500 us or at the
+  // next good header. Four stray marks in one window, at least seven stray
+  // words, take the link down.
+  logic [1:0]            marks_sync, marks_last;
+  logic                  header_edge, stray_edge;
+  logic                  stray_run, stray_end;
+  logic [STRAY_BITS-1:0] stray_timer;
+  logic [2:0]            stray_marks;
+
+  sync_level #(.WIDTH(2)) u_marks (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     ({header_bit, stray_bit}),
+    .q     (marks_sync)
+  );
+
+  assign header_edge = marks_sync[1] ^ marks_last[1];
+  assign stray_edge  = marks_sync[0] ^ marks_last[0];
+  assign misaligned  = stray_end && stray_marks >= 3'(STRAY_MARKS);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      marks_last  <= '0;
+      stray_run   <= 1'b0;
+      stray_end   <= 1'b0;
+      stray_timer <= '0;
+      stray_marks <= '0;
+    end else begin
+      marks_last <= marks_sync;
+      stray_end  <= stray_timer == STRAY_BITS'(STRAY_CYCLES - 2);
+
+      if (state != W_RUN || !link_up || header_edge || stray_end) begin
+        stray_run   <= 1'b0;
+        stray_timer <= '0;
+        stray_marks <= '0;
+      end else begin
+        if (stray_edge) begin
+          stray_run <= 1'b1;
+          if (stray_marks != 3'd7) stray_marks <= stray_marks + 3'd1;
+        end
+        if (stray_run) stray_timer <= stray_timer + STRAY_BITS'(1);
+      end
     end
 
   // forwarded clock stop

@@ -54,11 +54,15 @@ module link_core
   always_ff @(posedge rx_clk) watch_count <= watch_count + 3'd1;
 
   logic hold, tx_hold, clock_stop;
+  logic header_bit;
+  logic [1:0] stray_count;
 
   link_control #(.CORE_MHZ(CORE_MHZ)) u_control (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .watch_bit    (watch_count[2]),
+    .header_bit   (header_bit),
+    .stray_bit    (stray_count[1]),
     .link_up      (link_up),
     .rx_stop      (rx_stop),
     .rx_ddr_reset (rx_ddr_reset),
@@ -137,6 +141,7 @@ module link_core
   // deep buffer's pointers.
   logic                    buffer_valid;
   logic [66:0]             buffer_data;
+  logic                    header_seen, stray_word;
   logic                    rx_event_valid;
   link_event_t             rx_event;
   logic                    words_valid;
@@ -155,8 +160,23 @@ module link_core
     .credit_valid (credit_valid),
     .credit_words (credit_words),
     .event_valid  (rx_event_valid),
-    .event_data   (rx_event)
+    .event_data   (rx_event),
+    .header_seen  (header_seen),
+    .stray_word   (stray_word)
   );
+
+  // alignment marks into core_clk
+  // A good header flips header_bit and every second stray word flips the top
+  // bit of stray_count. Marks come at most every second word, so each level
+  // holds for four rx_clk cycles, as long as the clock watch bit.
+  always_ff @(posedge rx_clk or negedge rx_rst_n)
+    if (!rx_rst_n) begin
+      header_bit  <= 1'b0;
+      stray_count <= '0;
+    end else begin
+      if (header_seen) header_bit  <= !header_bit;
+      if (stray_word)  stray_count <= stray_count + 2'd1;
+    end
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(67), .DEPTH_LOG2(RX_WORDS_LOG2)) u_rx_words (

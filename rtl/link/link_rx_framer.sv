@@ -16,7 +16,10 @@ module link_rx_framer
   input  logic [RX_BUFFER_LOG2:0] credit_words,
 
   output logic                    event_valid,
-  output link_event_t             event_data
+  output link_event_t             event_data,
+
+  output logic                    header_seen,
+  output logic                    stray_word
 );
 
   localparam int BUFFER_DEPTH = 1 << RX_BUFFER_LOG2;
@@ -58,7 +61,7 @@ module link_rx_framer
   logic [31:0] crc, crc_half, crc_step;
 
   logic        hit_sof, hit_hcrc, hit_allowed, hit_ack, hit_nak, hit_in_order, hit_ahead;
-  logic        hit_empty, hit_room, crc_word_good;
+  logic        hit_empty, hit_room, hit_idle, crc_word_good;
   logic [9:0]  hit_words;
 
   // room in the receive buffer
@@ -93,6 +96,7 @@ module link_rx_framer
       hit_ahead     <= 1'b0;
       hit_empty     <= 1'b0;
       hit_room      <= 1'b0;
+      hit_idle      <= 1'b0;
       hit_words     <= '0;
       crc_word_good <= 1'b0;
       crc_half      <= '0;
@@ -107,6 +111,7 @@ module link_rx_framer
       hit_ahead     <= seq_distance < 12'd2048;
       hit_empty     <= len == 16'd0;
       hit_room      <= room >= (RX_BUFFER_LOG2 + 1)'(needed + 10'd2);
+      hit_idle      <= previous == 64'h0;
       hit_words     <= needed;
       crc_word_good <= current == crc_word(crc);
       crc_half      <= crc_step;
@@ -258,6 +263,30 @@ module link_rx_framer
             else                    current_free <= 1'b0;
           end
         endcase
+      end
+    end
+
+  // alignment evidence
+  // The word leaving the pair is stray when it is not idle, not part of a
+  // frame the receiver took or skipped, and not within the span of a good
+  // header that was hunted through (a duplicate or a frame ahead).
+  logic [9:0] explained;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      explained   <= '0;
+      header_seen <= 1'b0;
+      stray_word  <= 1'b0;
+    end else begin
+      header_seen <= 1'b0;
+      stray_word  <= 1'b0;
+      if (word_valid) begin
+        header_seen <= header_good;
+        stray_word  <= previous_free && !hit_idle && !header_good && explained == 0;
+        if (state == F_HUNT && header_good && !hit_ack && !hit_nak && !hit_in_order)
+          explained <= hit_empty ? 10'd1 : hit_words + 10'd2;
+        else if (explained != 0)
+          explained <= explained - 10'd1;
       end
     end
 

@@ -25,6 +25,10 @@ module link_channel
   end
 
   int unsigned random_state = SEED;
+
+  // A slip of one UI on every lane repeats one bit, which moves the
+  // receiver's words by one bit while its clock runs on.
+  int          slip_ps = 0;
   longint      column = 0;
   logic [7:0]  flips [longint];
 
@@ -62,7 +66,7 @@ module link_channel
     decode(n, bits);
     for (int lane = 0; lane < 8; lane++) begin
       automatic int l = lane;
-      automatic int d = BASE_PS - HALF_UI_PS + skew_of(lane) + jitter();
+      automatic int d = BASE_PS - HALF_UI_PS + skew_of(lane) + jitter() + slip_ps;
       fork
         emit_lane(l, n, bits[l], d);
       join_none
@@ -102,6 +106,7 @@ module link_channel
   corrupt_kind_e corrupt_kind = C_NONE;
   logic [3:0]    corrupt_type;
   int            corrupt_word;
+  int            corrupt_repeat = 0;
   realtime       corrupt_until;
   int            corrupted = 0;
 
@@ -183,7 +188,8 @@ module link_channel
         frame_seq  = word[27:16];
         if (corrupt_kind == C_HEADER && frame_type == corrupt_type) begin
           flip(first_column, 3, 2);
-          corrupt_kind = C_NONE;
+          if (corrupt_repeat > 1) corrupt_repeat--;
+          else corrupt_kind = C_NONE;
         end
         if (corrupt_kind == C_ACKS && frame_type == FT_ACK && $realtime < corrupt_until)
           flip(first_column, 1, 4);

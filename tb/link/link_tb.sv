@@ -129,6 +129,39 @@ module link_tb;
       u_up_wire.resync();
     end
 
+  // the host retrains after a loss the module declared
+  always @(posedge h_core_clk)
+    if (h_link_down) u_down_wire.resync();
+
+  // alignment watch probes
+  int      m_strays = 0, h_strays = 0, m_strays_before, h_strays_before;
+  int      m_marks_most = 0;
+  realtime m_window_longest = 0;
+
+  always @(posedge u_module.u_core.rx_clk)
+    if (u_module.u_core.stray_word) m_strays++;
+
+  always @(posedge u_host.u_core.rx_clk)
+    if (u_host.u_core.stray_word) h_strays++;
+
+  always @(posedge m_core_clk) begin
+    if (int'(u_module.u_core.u_control.stray_marks) > m_marks_most)
+      m_marks_most = int'(u_module.u_core.u_control.stray_marks);
+    if (u_module.u_core.u_control.stray_timer * 1.0e6 / 80.0 > m_window_longest)
+      m_window_longest = u_module.u_core.u_control.stray_timer * 1.0e6 / 80.0;
+  end
+
+  task automatic expect_no_strays(string phase, logic module_end, logic host_end);
+    if (module_end && m_strays != m_strays_before)
+      fail($sformatf("%s: module saw %0d stray words", phase, m_strays - m_strays_before));
+    if (host_end && h_strays != h_strays_before)
+      fail($sformatf("%s: host saw %0d stray words", phase, h_strays - h_strays_before));
+  endtask
+
+  // the alignment watch is forced off, and the slip test must fail
+  initial
+    if ($test$plusargs("plant_watch_off")) force u_module.u_core.u_control.misaligned = 1'b0;
+
   // no transfer while the logic behind the port is in reset
   always @(posedge m_core_clk)
     if (m_status.state == LS_DOWN && (m_tx_ready || m_rx_valid || m_link_up))
@@ -153,6 +186,17 @@ module link_tb;
 
   task automatic wait_cycles(int n);
     repeat (n) @(posedge m_core_clk);
+  endtask
+
+  task automatic wait_link_down(int before, realtime from, realtime limit, string missing, output realtime at);
+    while (module_link_downs == before) begin
+      @(posedge m_core_clk);
+      if ($realtime - from > limit) begin
+        fail(missing);
+        break;
+      end
+    end
+    at = $realtime;
   endtask
 
   task automatic wait_link_up(int limit_us, output realtime at);
@@ -208,12 +252,42 @@ module link_tb;
   link_status_t m_before, h_before;
 
   task automatic snapshot();
-    m_before = m_status;
-    h_before = h_status;
+    m_before        = m_status;
+    h_before        = h_status;
+    m_strays_before = m_strays;
+    h_strays_before = h_strays;
   endtask
 
   // test sequence
-  realtime up_at, clock_back_at, first_frame_at, down_at, stopped_at;
+  realtime up_at, clock_back_at, first_frame_at, down_at, stopped_at, slipped_at;
+  int      downs_before, corrupted_before;
+
+  // A slip is found within one 500 us window of the first stray word, and
+  // the queued frames bring stray words within a few microseconds of the slip.
+  task automatic slip_test();
+    snapshot();
+    downs_before = module_link_downs;
+    tx_clock_gap = 0;
+    for (int i = 0; i < 3; i++) u_down.queue_frame(FT_COMMAND, 64, 0, 0);
+    u_down.queue_frame(FT_DATA_OUT, 4096, 0, 0);
+    for (int i = 0; i < 3; i++) u_down.queue_frame(FT_REGISTER, 0, 0, 0);
+    while (!(u_down_wire.state == M_PAYLOAD && u_down_wire.payload_index > 100))
+      @(posedge h_core_clk);
+    u_down_wire.slip_ps = 2500;
+    slipped_at = $realtime;
+    wait_link_down(downs_before, slipped_at, 520us,
+                   "alignment watch: no link_down within 520 us of a one-bit slip on every lane", down_at);
+    if (module_link_downs == downs_before) return;
+    $display("%0t alignment watch: link_down %0.1f us after the slip, %0d stray words", $time,
+             (down_at - slipped_at) / 1.0e6, m_strays - m_strays_before);
+    wait_cycles(40 * 80);
+    if (tx_clock_gap < 3.9us) fail("alignment watch: module's forwarded clock not held low for 4 us");
+    wait_link_up(1000, up_at);
+    $display("%0t link up again %0.1f us after the alignment loss", $time, (up_at - down_at) / 1.0e6);
+    if (m_status.link_losses != m_before.link_losses + 1) fail("module link loss count did not step by one");
+    every_type(1);
+    drain("traffic after the alignment loss", 400);
+  endtask
 
   initial begin
     #(200ns);
@@ -225,9 +299,19 @@ module link_tb;
     $display("%0t link up after %0.1f us", $time, up_at / 1.0e6);
     if (m_status.lanes_aligned != 8'hFF) fail("module lanes not all aligned");
 
+    // a short run for the planted case
+    if ($test$plusargs("plant_watch_off")) begin
+      slip_test();
+      if (errors == 0) $display("PASS link_tb");
+      else $fatal(1, "link_tb: %0d errors", errors);
+      $finish;
+    end
+
     // frames of every length
+    snapshot();
     every_type(3);
     drain("every frame type", 400);
+    expect_no_strays("every frame type", 1'b1, 1'b1);
 
     // corrupted header: the receiver hunts, then NAKs the sequence gap
     snapshot();
@@ -261,6 +345,7 @@ module link_tb;
     drain("dropped ACK", 100);
     wait_cycles(200 * 80);
     u_up_wire.corrupt_kind = C_NONE;
+    expect_no_strays("dropped ACK with duplicates", 1'b1, 1'b0);
     expect_at_least("ACKs dropped on the wire", u_up_wire.corrupted, 1);
     expect_at_least("host replays after the time-out", int'(h_status.replays - h_before.replays), 1);
     snapshot();
@@ -285,6 +370,7 @@ module link_tb;
     wait_cycles(80 * 80);
     u_down.stall = 1'b0;
     drain("full receive buffer", 600);
+    expect_no_strays("full receive buffer", 1'b1, 1'b0);
     expect_at_least("module NAKs sent", int'(m_status.naks_sent - m_before.naks_sent), 1);
     if (!u_up_wire.nak_reasons[NAK_NO_ROOM]) fail("no NAK for a full receive buffer on the wire");
 
@@ -298,14 +384,7 @@ module link_tb;
     h_rst_n    = 1'b0;
     stopped_at = $realtime;
     u_down_wire.resync();
-    while (module_link_downs == 0) begin
-      @(posedge m_core_clk);
-      if ($realtime - stopped_at > 5us) begin
-        fail("no link_down 5 us after the clock stopped");
-        break;
-      end
-    end
-    down_at = $realtime;
+    wait_link_down(0, stopped_at, 5us, "no link_down 5 us after the clock stopped", down_at);
     $display("%0t link_down %0.2f us after the clock stopped", $time, (down_at - stopped_at) / 1.0e6);
     wait_cycles(20 * 80);
     if (m_status.state != LS_DOWN) fail("module not held while the clock is stopped");
@@ -333,6 +412,28 @@ module link_tb;
     // traffic again after relink
     every_type(1);
     drain("traffic after relink", 400);
+
+    // damaged DATA OUT headers back to back, then in their replays: a long
+    // run of stray words that every window ends with a good header
+    snapshot();
+    corrupted_before = u_down_wire.corrupted;
+    m_marks_most     = 0;
+    m_window_longest = 0;
+    u_down_wire.corrupt_type   = FT_DATA_OUT;
+    u_down_wire.corrupt_kind   = C_HEADER;
+    u_down_wire.corrupt_repeat = 10;
+    for (int i = 0; i < 4; i++) u_down.queue_frame(FT_DATA_OUT, 4096, 0, 0);
+    drain("damaged headers back to back", 600);
+    u_down_wire.corrupt_kind = C_NONE;
+    expect_at_least("DATA OUT headers damaged", u_down_wire.corrupted - corrupted_before, 10);
+    expect_at_least("module stray words", m_strays - m_strays_before, 4000);
+    expect_at_least("module stray marks in one window", m_marks_most, 4);
+    $display("%0t longest window without a good header %0.1f us (limit 500 us)", $time,
+             m_window_longest / 1.0e6);
+    if (m_status.link_losses != m_before.link_losses) fail("alignment watch took a healthy link down");
+
+    // one-bit slip on every lane
+    slip_test();
 
     // summary
     if (m_status.tx_underrun || h_status.tx_underrun) fail("transmit fifo ran empty inside a frame");
