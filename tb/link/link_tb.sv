@@ -188,8 +188,8 @@ module link_tb;
     repeat (n) @(posedge m_core_clk);
   endtask
 
-  task automatic wait_link_down(int before, realtime from, realtime limit, string missing, output realtime at);
-    while (module_link_downs == before) begin
+  task automatic wait_link_down(int count_then, realtime from, realtime limit, string missing, output realtime at);
+    while (module_link_downs == count_then) begin
       @(posedge m_core_clk);
       if ($realtime - from > limit) begin
         fail(missing);
