@@ -886,8 +886,12 @@ Link loss and relink
 --------------------
 
 The module declares its link lost when its forwarded receive clock has
-stopped for 1 us, and a reset of any of its link clock domains has the same
-effect (`Resets <spec_resets.rst>`_). Each end stops its forwarded clock
+stopped for 1 us, or when its receiver has found no good header for 500 us
+while receiving host words that are neither idle words nor part of a frame,
+which is how a receiver out of word alignment shows. The `Link layer
+<spec_link.rst>`_ part of the specification (Link loss) gives the rule. A
+reset of any of its link clock domains has the same effect (`Resets
+<spec_resets.rst>`_). Each end stops its forwarded clock
 only when its link goes from up to down. The module then holds its clock low
 for 4 us. A host retrains by stopping its clock for at least 2 us, and treats
 a stop of the module's clock for 1 us or more as a link loss. The time within

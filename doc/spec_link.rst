@@ -56,6 +56,10 @@ Idle words are sent whenever no frame is ready.
 Link loss
 ---------
 
+Two watches on core_clk take the link down: a clock watch, for a forwarded
+receive clock that stops, and an alignment watch, for a receiver that keeps
+its clock but has lost word alignment.
+
 The forwarded receive clock is watched by a free-running divide-by-8 counter
 on rx_clk that no reset touches. Its top bit toggles every four rx_clk
 cycles and is synchronized into core_clk with ``sync_level``. A core_clk
@@ -63,6 +67,62 @@ timer declares the link down when that bit has not changed for 1 us (80
 core_clk cycles). A stop of 1.1 us or more is always detected, and detection
 takes at most about 1.1 us. A stop shorter than 1 us may pass unnoticed, and
 the replay rules then recover any damaged frame.
+
+A stop of the forwarded clock can also add or drop a bit on every lane (a
+stop that begins with the clock high, for example). The receiver is then
+out of word alignment with its clock running. While the link is up, every
+word the receiver hunts through is an idle word, a word of a good header or
+a word that a good header accounts for (the payload and CRC words of a frame
+taken, skipped for lack of room, or hunted through as a duplicate or a frame
+ahead). Any other word is a stray word. A healthy receiver sees stray words
+only where a header was damaged, and the replay rules then bring a good
+header. A receiver out of word alignment sees every word of a host frame as
+stray and never finds a good header. Idle words prove nothing, because a run
+of zeros reads as zeros at any bit offset.
+
+The alignment watch opens a window at the first stray word and closes it at
+the next good header or after 500 us. The link is declared down when a
+window runs the full 500 us and at least seven stray words arrived in it.
+The framer marks each good header and every second stray word by toggling a
+bit on rx_clk, and both bits cross into core_clk with ``sync_level``. A mark
+comes at most every second word, so each level holds for four rx_clk
+cycles.
+
+The window length follows from the longest time a healthy link can go
+without a good header once a stray word has arrived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damaged frame
+     - Good header that follows
+     - Longest wait
+   * - sequenced frame
+     - the sender's replay, at most 50 us after ACKSEQ last advanced, after
+       the frame it is sending then (one DATA OUT, 515 words)
+     - 60.3 us
+   * - ACK or NAK
+     - the far end's replay after 50 us, then the ACK sent within 2 us of
+       the end of the replayed frame and of the frame in progress
+     - 83 us
+
+A window of 500 us therefore needs the headers of at least five replay
+rounds in a row to be damaged, with every frame in each round. A single bit
+error in an idle word of an idle link gives one stray word and no good header
+after it, which is why the window also needs seven stray words. A receiver
+out of alignment gets at least two stray words from every host frame, and
+the host replays its oldest unacknowledged frame at least every 61 us, so a
+window holds at least 16 stray words. The loss is declared at most 500 us
+after the first stray word. With the 4 us clock stop and the relink of about
+68 us (Relink time) the link carries frames again about 0.6 ms after the
+first stray word. A receiver out of alignment whose host has nothing to send
+is found only when the host sends its next frame, and no frame is lost
+before that.
+
+In the link testbench (link_tb, run on commit 6561f3f), ten DATA OUT
+headers damaged back to back and in their replays gave 5,150 stray words and
+a longest window of 170 us without a link-down, and a one-bit slip on every
+lane during a DATA OUT was declared a loss 508.6 us after the slip.
 
 When the link goes down, in this order:
 
@@ -91,7 +151,9 @@ blocks.
 Relink
 ~~~~~~
 
-The relink starts when the forwarded clock returns. The core_clk timer
+The relink starts when the forwarded clock returns. After an alignment loss
+the clock never stopped, and the host's own retraining stop, which follows
+the module's 4 us clock stop, restarts the clean-clock count. The core_clk timer
 counts transitions of the synchronized watch bit and restarts whenever the
 bit holds still for 1 us. After 256 transitions, which are 1,024 clean
 rx_clk cycles, core_clk runs the edge-clock start-up sequence and releases
