@@ -130,21 +130,23 @@ always @(posedge probe.core_clk) if (probe.core_rst_n) begin
 end
 
 // Each ERASE goes to the die with the fewest of the run's commands open (the
-// next in turn among equals). A die that serves a little slower than the rest
-// then takes fewer commands instead of falling behind, so the die queues and
-// the commands' latencies stay even.
+// next in turn among equals), so the die queues and the commands' latencies
+// stay even. The run uses two dies of each channel, 16 in all: with eight of
+// the 128 in flight on each die instead of four, a die's queue, and so a
+// command's latency, varies less against its mean.
 int share_tags [NUM_QUEUES][$];
+int share_dies = 16;
 int share_die_open [NUM_DIES];
 int share_next_die = 0;
 int share_tag_die [NUM_TAGS];
 
 function automatic byte unsigned share_die(int tag);
   int die = share_next_die;
-  for (int k = 1; k < NUM_DIES; k++) begin
-    int candidate = (share_next_die + k) % NUM_DIES;
+  for (int k = 1; k < share_dies; k++) begin
+    int candidate = (share_next_die + k) % share_dies;
     if (share_die_open[candidate] < share_die_open[die]) die = candidate;
   end
-  share_next_die = (die + 1) % NUM_DIES;
+  share_next_die = (die + 1) % share_dies;
   share_die_open[die]++;
   share_tag_die[tag] = die;
   return target(die % NUM_CHANNELS, die / NUM_CHANNELS);
@@ -186,6 +188,7 @@ task automatic test_long_share();
     void'($sscanf(tags_text, "%d,%d,%d,%d", tags_by_weight[0], tags_by_weight[1], tags_by_weight[2],
                   tags_by_weight[3]));
   void'($value$plusargs("plant_share_weight=%d", planted_weight));
+  void'($value$plusargs("share_dies=%d", share_dies));
 
   start_link();
   for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -210,12 +213,12 @@ task automatic test_long_share();
     finish_test();
   end
 
-  // The first command of each queue goes to a die of its own, and they are
-  // spaced over one erase time. Every die then stays busy with its phase
-  // spread over the erase, so completions come evenly instead of 32 at once.
+  // The first commands go to the dies in turn, spaced over one erase time.
+  // Every die then stays busy with its phase spread over the erase, so
+  // completions come evenly instead of all at once.
   for (int q = 0; q < NUM_QUEUES; q++) begin
     command(q, share_tags[q][0], OP_ERASE, share_die(share_tags[q][0]), share_block());
-    #(DIE_T_BERS / NUM_DIES);
+    if (q < share_dies) #(DIE_T_BERS / share_dies);
   end
   for (int q = 0; q < NUM_QUEUES; q++)
     for (int i = 1; i < share_tags[q].size(); i++)
@@ -225,8 +228,8 @@ task automatic test_long_share();
       automatic int queue = q;
       share_keep_busy(queue, share_tags[queue]);
     join_none
-  note($sformatf("%0d tags in use over 32 queues, %0d, %0d, %0d and %0d per queue of weight 0, 1, 3 and 7", next_tag,
-                 tags_by_weight[0], tags_by_weight[1], tags_by_weight[2], tags_by_weight[3]));
+  note($sformatf("%0d tags in use over 32 queues, %0d, %0d, %0d and %0d per queue of weight 0, 1, 3 and 7, on %0d dies",
+                 next_tag, tags_by_weight[0], tags_by_weight[1], tags_by_weight[2], tags_by_weight[3], share_dies));
 
   while (total_grants() < warmup) #(10000.0);
   start_counts = grants_by_queue;
@@ -265,7 +268,16 @@ task automatic test_long_share();
   note($sformatf("share run: grant to RESPONSE %0.1f us on average, %0.1f to %0.1f; RESPONSE to the next submit %0.2f us on average, at most %0.2f; at most %0d commands on one die",
                  share_latency_sum / share_latencies / 1000.0, share_latency_low / 1000.0, share_latency_high / 1000.0,
                  share_return_sum / share_returns / 1000.0, share_return_high / 1000.0, share_die_load_high));
-  note($sformatf("share run: erases by die %0d to %0d", share_die_erases.min()[0], share_die_erases.max()[0]));
+  begin
+    int fewest = 1 << 30;
+    int most = 0;
+    for (int die = 0; die < share_dies; die++) begin
+      int done = share_die_erases[die_of(target(die % NUM_CHANNELS, die / NUM_CHANNELS))];
+      if (done < fewest) fewest = done;
+      if (done > most) most = done;
+    end
+    note($sformatf("share run: erases by die %0d to %0d", fewest, most));
+  end
   note($sformatf("share run: cycles per grant in the arbiter's eligibility %0.1f, find %0.1f, credit %0.1f, commit %0.1f, wait %0.1f; in the fetch's peek %0.1f, read %0.1f, tag %0.1f, advance %0.1f, grant %0.1f, done %0.1f",
                  real'(share_stage_cycles[0]) / counted_total, real'(share_stage_cycles[1]) / counted_total,
                  real'(share_stage_cycles[2]) / counted_total, real'(share_stage_cycles[3]) / counted_total,

@@ -92,9 +92,9 @@ function automatic void soak_retire(int tag);
   soak_ends++;
   soak_ends_by_status[soak_status_bit(status)]++;
   if (!allowed)
-    fail($sformatf("soak: tag %0d (opcode %0d, queue %0d, channel %0d die %0d row %06h) ended with status %0d, not in its allowed set (own %0d%s, others %09b)",
+    fail($sformatf("soak: tag %0d (opcode %0d, queue %0d, channel %0d die %0d row %06h) ended with status %0d, not in its allowed set (own status %0d %0s, statuses allowed by disturbances %09b)",
                    tag, tag_opcode[tag], tag_qid[tag], tag_target[tag] & 7, tag_target[tag] >> 3, tag_row[tag],
-                   status, soak_own[tag], soak_must[tag] ? " excluded" : "", soak_extra[tag]));
+                   status, soak_own[tag], soak_must[tag] ? "excluded" : "allowed", soak_extra[tag]));
   // a row whose PROGRAM did not succeed is never read, since its content is unknown
   if (tag_opcode[tag] == OP_PROGRAM && status == ST_SUCCESS) know_page(tag_target[tag], tag_row[tag], tag_page_out[tag]);
   // a READ posting its completion at a link loss keeps SUCCESS, though its DATA IN may have gone with the link
