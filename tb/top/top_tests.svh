@@ -519,30 +519,51 @@ task automatic test_drift();
   note($sformatf("host clock at %0.1f ppm at the end", host.ppm));
 endtask
 
+// Every test runs in an initial block of its own, which waits for its name.
+// Each task is inlined into the process that calls it, and one process
+// holding every test took gcc over half an hour to compile.
+string test_wanted = "";
+int    tests_declined = 0;
+int    tests_known = 0;
+bit    test_ran = 1'b0;
+
+`define TOP_TEST(test, body) \
+  initial begin \
+    tests_known++; \
+    wait (test_wanted != ""); \
+    if (test_wanted == test) begin \
+      body; \
+      test_ran = 1'b1; \
+    end else tests_declined++; \
+  end
+
+`define TOP_AREA(dispatch) \
+  initial begin \
+    bit found; \
+    tests_known++; \
+    wait (test_wanted != ""); \
+    dispatch(test_wanted, found); \
+    if (found) test_ran = 1'b1; \
+    else tests_declined++; \
+  end
+
+// the picosecond lets every test's block count itself in first
 task automatic run_test(string name);
-  bit found;
-  case (name)
-    "smoke":   test_smoke();
-    "frames":  test_frames();
-    "abort":   test_abort();
-    "reset":   test_reset();
-    "drift":   test_drift();
-    default: begin
-      run_long_test(name, found);
-`ifndef TOP_NETLIST
-      if (!found) run_reset_test(name, found);
-      if (!found) run_link_test(name, found);
-      if (!found) run_abort_sweep_test(name, found);
-      if (!found) run_queue_test(name, found);
-      if (!found) run_soak_test(name, found);
-      if (!found) run_murphi_test(name, found);
-`endif
-      if (!found) fail({"no test named ", name});
-    end
-  endcase
+  #0.001;
+  test_wanted = name;
+  wait (test_ran || tests_declined == tests_known);
+  if (!test_ran) fail({"no test named ", name});
 endtask
 
+`TOP_TEST("smoke", test_smoke())
+`TOP_TEST("frames", test_frames())
+`TOP_TEST("abort", test_abort())
+`TOP_TEST("reset", test_reset())
+`TOP_TEST("drift", test_drift())
+
 `include "top_long_tests.svh"
+
+`TOP_AREA(run_long_test)
 
 // the tests below read names inside the design, which the netlist does not keep
 `ifndef TOP_NETLIST
@@ -552,4 +573,11 @@ endtask
 `include "top_queue_tests.svh"
 `include "top_soak_tests.svh"
 `include "top_murphi_tests.svh"
+
+`TOP_AREA(run_reset_test)
+`TOP_AREA(run_link_test)
+`TOP_AREA(run_abort_sweep_test)
+`TOP_AREA(run_queue_test)
+`TOP_AREA(run_soak_test)
+`TOP_AREA(run_murphi_test)
 `endif
