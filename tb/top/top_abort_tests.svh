@@ -584,23 +584,19 @@ task automatic abort_calibrate(int scenario, int tag);
   note($sformatf("%s die done at the selector %0.3f us", line, abort_done_at_selector[scenario] / 1000.0));
 endtask
 
-// Where each stage lies in each scenario's timeline, as times after its
-// anchor: the COMMAND, or for the stages that follow a die operation an
-// event before them in the trial's own command (the start of a READ's
-// transfer or of a PROGRAM's or ERASE's array time, and for a READ's post the
-// start of its DATA IN at the egress), because the time from the COMMAND
-// varies by more than these stages last. The die's ready line is sampled in
-// microsecond ticks, and a DATA IN waits behind the other tags' frames. The
-// windows start from the calibration and follow what each trial's own command
-// shows.
+// Each stage's window in each scenario, as times after its anchor: the
+// COMMAND, or for the stages after a die operation an earlier event of the
+// trial's own command, because the die's ready line is sampled in
+// microsecond ticks and a DATA IN waits behind other tags' frames. The
+// windows start from the calibration and follow each trial's own timeline.
 realtime abort_window_first [ABORT_SCENARIOS][ABORT_STAGES];
 realtime abort_window_last [ABORT_SCENARIOS][ABORT_STAGES];
 
-// The abort's frame takes its own time to the selector, longer early in a
-// command while the front still handles the COMMAND and DOORBELL. Each aim
-// moves the last delay by the distance between the window's middle and where
-// the last abort was taken, so a delay that the front holds back still
-// advances. Delays of ABORT TASK SET are kept as if the trial tag were tag 0
+// The first aim at a stage subtracts the abort's latency last measured early
+// or late in a command. Each later aim moves the last delay by the distance
+// from where the last abort was taken to the window's middle, which also
+// walks out of the time the front holds an abort behind the COMMAND and
+// DOORBELL. Delays of ABORT TASK SET are kept as if the trial tag were tag 0
 // of the walk.
 realtime abort_latency [2][2];
 realtime abort_last_delay [2][ABORT_STAGES][ABORT_SCENARIOS];
