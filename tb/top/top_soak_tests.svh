@@ -80,9 +80,15 @@ always @(negedge soak_nand_rst_n) if (soak_active && !soak_board_reset) begin
 end
 
 // a READ or PROGRAM open at an sdram_clk reset may have had its page in the buffer
-always @(negedge soak_sdram_rst_n) if (soak_active && !soak_board_reset)
+always @(negedge soak_sdram_rst_n) if (soak_active && !soak_board_reset) begin
+  automatic int count = 0;
   foreach (soak_pending[tag])
-    if (soak_pending[tag] && tag_opcode[tag] != OP_ERASE) soak_widen(tag, ST_DATA_INTEGRITY);
+    if (soak_pending[tag] && tag_opcode[tag] != OP_ERASE) begin
+      soak_widen(tag, ST_DATA_INTEGRITY);
+      count++;
+    end
+  note($sformatf("soak: sdram_clk in reset with %0d READs and PROGRAMs open", count));
+end
 
 // one end of one command, checked against its allowed set
 function automatic void soak_retire(int tag);
@@ -284,20 +290,42 @@ task automatic soak_board_reset_pulse();
   soak_set_registers();
 endtask
 
-// DOMAIN RESET of nand_clk (bit 0) or sdram_clk (bit 1). After a nand_clk
-// reset the next disturbance waits until the commands it failed have ended,
-// so that none of them is ended by a link loss first.
+// DOMAIN RESET of nand_clk (bit 0) or sdram_clk (bit 1), then a wait until
+// the commands open at the reset have ended, so that no later disturbance
+// ends them first. Its answer can wait behind a DATA IN whose page reads
+// stall until the poison fill ends, longer than the host tasks wait for a
+// REGISTER RESPONSE, so the soak waits for it itself.
 task automatic soak_domain_reset(int domain);
+  link_frame frame = new(TYPE_REGISTER, 0, 0, {16'h0, 16'h003C, 8'h00, 8'h01});
+  int value = 32'h5253_0000 | domain;
+  bit open_at_reset [NUM_TAGS] = soak_pending;
   realtime start;
-  soak_register_write(16'h003C, 32'h5253_0000 | domain);
+  soak_host_quiet();
+  frame.payload = {value[7:0], value[15:8], value[23:16], value[31:24], 8'h0, 8'h0, 8'h0, 8'h0};
+  host.send(frame);
   start = $realtime;
-  if (domain == 1)
-    while ($realtime - start < 2.0e6) begin
-      bit waiting = 1'b0;
-      foreach (soak_must[tag]) waiting |= soak_must[tag] && soak_pending[tag];
-      if (!waiting) break;
-      #(5000.0);
+  forever begin
+    int found = -1;
+    foreach (register_answers[i])
+      if ({register_answers[i].param_byte(11), register_answers[i].param_byte(10)} == 16'h003C) found = i;
+    if (found >= 0) begin
+      register_answers.delete(found);
+      break;
     end
+    if ($realtime - start > 3.0e6) begin
+      fail("soak: no REGISTER RESPONSE for DOMAIN RESET within 3 ms");
+      break;
+    end
+    #(5000.0);
+  end
+
+  start = $realtime;
+  while ($realtime - start < 3.0e6) begin
+    bit waiting = 1'b0;
+    foreach (open_at_reset[tag]) waiting |= open_at_reset[tag] && soak_pending[tag];
+    if (!waiting) break;
+    #(5000.0);
+  end
 endtask
 
 // Short frames: SCRATCH written and read back, the ID, NOPs, and a window
@@ -354,7 +382,7 @@ endtask
 
 // the disturbances in a fixed order, every one at least once however short the run
 string soak_order[$] = '{"nand_reset", "link_loss", "abort_task", "abort_task_set", "short_frames", "stall_frames",
-                         "link_errors", "stall_acks", "sdram_reset", "board_reset", "abort_task", "quiet"};
+                         "link_errors", "sdram_reset", "stall_acks", "abort_task", "board_reset", "quiet"};
 
 task automatic soak_disturb(realtime end_time, int episodes);
   int index = 0;
