@@ -5,7 +5,8 @@ of `rtl/` over every testbench of the design. It merges the runs of
 `release-top-coverage`, which builds the short top-level bench with
 `--coverage-line` and runs every short and long test (the long ones cut),
 with the unit benches built again with `--coverage-line` and run as their CI
-targets run them. A run that fails gives no data and fails the target.
+targets run them. A run that fails gives no data and fails the target,
+and a run whose CI target is a listed known miss is left out.
 `scripts/top_coverage.py --units` then applies the bar of 90% to each unit
 and to the whole, after removing the lines of `tests/coverage_exclusions.txt`.
 
@@ -53,36 +54,50 @@ Verilator folds the function into the condition that calls it: the
 generated code registers its six points and increments none, so no run can
 count them.
 
-## Results on 9f80645
+## Results on e8025af
+
+`make -j2 -k release-coverage` passes on e8025af from an empty build
+folder. The top-level list then held 24 tests, of which three are listed
+known misses (`clock_glitch_short_high`, `murphi_queued_abort_set`,
+`murphi_sq_head_after_abort`), and the tag engine's replays five cases, one
+a known miss (`murphi_pipe_append_while_lost`). Those four runs were left
+out and every other run passed.
 
 | Unit | Top-level bench alone | All benches, exclusions applied |
 |---|---|---|
-| link | 97.8% (801 of 819) | 98.5% (805 of 817) |
-| queue manager and front | 92.8% (659 of 710) | 99.4% (696 of 700) |
+| link | 97.6% (799 of 819) | 98.5% (805 of 817) |
+| queue manager and front | 95.6% (679 of 710) | 99.4% (696 of 700) |
 | arbiter | 97.8% (44 of 45) | 100.0% (44 of 44) |
-| tag engine | 95.0% (513 of 540) | 98.9% (531 of 537) |
+| tag engine | 95.3% (508 of 533) | 98.9% (524 of 530) |
 | NAND channel | 96.0% (953 of 993) | 98.8% (971 of 983) |
 | mover | 99.4% (179 of 180) | 100.0% (180 of 180) |
 | SDRAM controller | 98.8% (416 of 421) | 100.0% (425 of 425) |
-| registers and flash port | 70.4% (373 of 530) | 100.0% (528 of 528) |
+| registers and flash port | 71.1% (377 of 530) | 100.0% (528 of 528) |
 | top level and common cells | 100.0% (113 of 113) | 100.0% (113 of 113) |
-| whole | 93.1% (4,051 of 4,351) | 99.2% (4,293 of 4,327) |
+| whole | 93.6% (4,068 of 4,344) | 99.2% (4,286 of 4,320) |
 
-Without exclusions the merged data reach 98.6% (4,293 of 4,356), and every
+Without exclusions the merged data reach 98.6% (4,286 of 4,349), and every
 unit is above 90%. The unit benches add the register block's flash
 commands, guard and boot check, the front's refusals and DATA OUT cases, and
 the SDRAM PHY's other read captures (five more points, so the whole has
-4,356 points where the top level alone has 4,351). The four files below 90%
-in the top-level bench alone now stand as follows:
+4,349 points where the top level alone has 4,344). The four files below 90%
+in the top-level bench of 9f80645 now stand as follows:
 
 ```
+runs left out as known misses: clock_glitch_short_high murphi_queued_abort_set murphi_sq_head_after_abort murphi_pipe_append_while_lost
  100.0%    196 of   196  rtl/core/flash_port.sv (registers and flash port, 2 excluded)
   98.6%    273 of   277  rtl/core/ingress.sv (queue manager and front, 1 excluded)
  100.0%    332 of   332  rtl/core/registers.sv (registers and flash port)
      -      0 of     0  rtl/core/transport_front_crc32c.sv (queue manager and front, 8 excluded)
-  99.2%   4293 of  4327  rtl/ in all, bar 90% for each unit and in all
+  99.2%   4286 of  4320  rtl/ in all, bar 90% for each unit and in all
 coverage points excluded: 29, listed in tests/coverage_exclusions.txt
 ```
+
+The first run, on 9f80645 with the ten top-level tests of that commit, gave
+the same merged figures but for the tag engine, which had seven points more
+before `source_busy` was removed (99.2%, 4,293 of 4,327 in all). The
+top-level bench alone gave 93.1% there, with `flash_port.sv` at 70.7%, `registers.sv` at
+70.2%, `ingress.sv` at 86.7% and `transport_front_crc32c.sv` at 0%.
 
 No directed test was added, since no unit is below the bar. The 34 points
 left are reachable and not reached:
@@ -90,7 +105,7 @@ left are reachable and not reached:
 | File | Lines | What would reach them |
 |---|---|---|
 | `ingress.sv` | 335, 350-351, 369 | a frame at the front's port of another type with a payload, a REGISTER frame longer than one word, a taken DATA OUT shorter than a page; the link layer's length checks keep these from the pins, so only the front bench can send them |
-| `tag_engine.sv` | 861-866 | a link loss while an ABORT TASK SET walk is running |
+| `tag_engine.sv` | 855-860 | a link loss while an ABORT TASK SET walk is running |
 | `link_control.sv` | 106 | the host's clock stopping again while the link settles after its return |
 | `link_retry.sv` | 347-348 | an ACK during a replay that acknowledges frames not yet sent again, which moves the send point |
 | `link_rx_align.sv` | 130, 272, 357, 383, 389 | a lane that needs a delay of three words, a pattern word matching at more than one rotation, time-outs of the marker search and of the check, a marker missing in the check and a skew over three words |
@@ -101,27 +116,33 @@ left are reachable and not reached:
 
 ## Run times
 
-`make -j2 -k release-coverage` from a clean build folder took 49.2 minutes
-on a machine loaded to 10 to 20 on 15 cores. The unit benches were built
-and run first (15.3 minutes, the NAND back end and the register bench the
-longest), then the top-level bench was built (7 minutes) and its ten tests
-ran two at a time (27.5 minutes, `long_share` the longest at 601 s). The
-unit benches' runs themselves take 3.6 minutes together.
+On e8025af the run took 107.2 minutes on a machine loaded to 14 to 28 on 15
+cores. The unit benches were built and run first (22 minutes), then the
+top-level bench was built (33 minutes, most of them one generated C++ file),
+and its 21 runs went two at a time (52 minutes). The unit benches' runs
+themselves took 4.0 minutes together, the NAND back end 88 s and the SDRAM
+bench 57 s of it. The longest top-level runs were the throughput runs (638
+to 747 s), `long_share` (478 s), `linkloss_data_race_sweep` (452 s) and
+`drift` (426 s). On 9f80645, with ten top-level tests and less load, the
+whole run took 49.2 minutes.
 
 ## What failed or went unchecked
 
-At 9f80645 the tag engine's replay of `murphi_pipe_append_while_lost` fails
-at 8 of its 13 offsets (no POST for tag 1, and a die command the case does
-not expect), in the coverage build and in the plain build of
-`test-tag-engine-murphi_pipe_append_while_lost` alike. `release-coverage`
-therefore stopped without its report, and the figures above come from the
-same script run on the merged data of every other bench. The replays' own
-lines are all reached elsewhere, so the figures do not depend on them.
+The replay of `murphi_pipe_append_while_lost` failed at 8 of its 13
+offsets on 9f80645, in the coverage build and in the plain build of its CI
+target alike, and again in the coverage build of 189d06a. It stopped
+`release-coverage` before its report both times, and the figures of
+9f80645 come from the same script run on the data of every other bench. It has
+since been listed as a known miss, which led to leaving such runs out.
+
+`release-top-coverage` still runs every top-level test, the three known
+misses too, and a failing run stops it. It was not run on e8025af. Its check
+of the whole of `rtl/` against the top-level bench alone passes on these
+data at 93.6% and leaves the register block at 71.1%.
 
 Verilator counts no point in package functions or continuous assignments,
 so `timaru_pkg.sv`, the other packages, `link_layer.sv`, `nand_crc32c.sv`
 and `timaru_clocks.sv` have no coverage point. `sync_pulse.sv` is
 instantiated nowhere and no bench elaborates it. The report lists these
-files. `release-top-coverage` keeps its own check of the whole of `rtl/`
-against the top-level bench alone, which passes at 93.1% and leaves the
-register block below 90%.
+files. A unit bench added later counts only once it is listed in
+`COVERAGE_BENCHES` with its own build flags and runs.
