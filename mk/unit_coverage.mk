@@ -23,7 +23,7 @@ $(COVERAGE_DIR)/$(1)/bench: $(4)
 	  > $(COVERAGE_DIR)/$(1)/build.log 2>&1 || { grep -m 20 "%Error" $(COVERAGE_DIR)/$(1)/build.log; exit 1; }
 endef
 
-# $(call coverage_run,BENCH,RUN,PLUSARGS)
+# $(call COVERAGE_RUN,BENCH,RUN,PLUSARGS)
 COVERAGE_RUN = \
   $(COVERAGE_DIR)/$(1)/bench $(3) +verilator+coverage+file+$(COVERAGE_DIR)/$(1)/runs/$(2).dat \
   > $(COVERAGE_DIR)/$(1)/runs/$(2).log 2>&1 || { tail -20 $(COVERAGE_DIR)/$(1)/runs/$(2).log; exit 1; }
