@@ -26,8 +26,8 @@ TOP_LONG_TESTS = $(TOP_RELEASE_TESTS) long_share $(TOP_MORE_LONG_TESTS)
 
 TEST_TARGETS += test-top-link-loop test-top-link-pins $(addprefix test-top-,$(TOP_SHORT_TESTS)) test-top-planted \
   test-top-xcheck
-RELEASE_TARGETS += $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS))) release-top-coverage \
-  release-top-netlist-smoke
+# release-coverage (mk/unit_coverage.mk) merges the top-level coverage runs with the unit benches'
+RELEASE_TARGETS += $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS))) release-top-netlist-smoke
 
 .PHONY: test-top test-top-link-loop test-top-link-pins top-short-build top-release-build test-top-planted test-top-xcheck release-top-coverage \
   release-top-netlist-smoke $(addprefix test-top-,$(TOP_SHORT_TESTS)) $(addprefix release-top-,$(subst _,-,$(TOP_LONG_TESTS)))
