@@ -56,9 +56,10 @@ Idle words are sent whenever no frame is ready.
 Link loss
 ---------
 
-Two watches on core_clk take the link down: a clock watch, for a forwarded
-receive clock that stops, and an alignment watch, for a receiver that keeps
-its clock but has lost word alignment.
+Three sources on core_clk take the link down: a clock watch, for a
+forwarded receive clock that stops, an alignment watch, for a receiver that
+keeps its clock but has lost word alignment, and a reset of the rx_clk or
+tx_clk part of the link layer alone.
 
 The forwarded receive clock is watched by a free-running divide-by-8 counter
 on rx_clk that no reset touches. Its top bit toggles every four rx_clk
@@ -123,6 +124,16 @@ In the link testbench (link_tb, run on commit 6561f3f), ten DATA OUT
 headers damaged back to back and in their replays gave 5,150 stray words and
 a longest window of 170 us without a link-down, and a one-bit slip on every
 lane during a DATA OUT was declared a loss 508.6 us after the slip.
+
+The output of each of the rx_clk and tx_clk reset synchronizers is carried
+into core_clk with ``sync_level``. Its assertion is asynchronous, so a domain
+whose clock is stopped still reports its reset. The link is declared down
+when either level asserts while the link is training or up, that is, after
+the rx_clk and core_clk parts were released for the relink. The link layer's
+own reset of both parts after a loss comes when the link is already down, so
+it never starts a second loss. Every reset of either part is seen, because
+``reset_sync`` holds its output for three cycles of its own clock after the
+source ends (30 ns at 100 MHz), longer than two core_clk cycles.
 
 When the link goes down, in this order:
 

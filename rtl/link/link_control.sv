@@ -8,6 +8,8 @@ module link_control #(
   input  logic header_bit,
   input  logic stray_bit,
   input  logic link_up,
+  input  logic rx_rst_n,
+  input  logic tx_rst_n,
 
   output logic rx_stop,
   output logic rx_ddr_reset,
@@ -47,6 +49,26 @@ module link_control #(
   assign watch_edge  = watch_sync ^ watch_last;
   assign gap_expired = gap >= 8'(GAP_LIMIT);
 
+  // link domain resets
+  // A reset of rx_clk or tx_clk alone is taken as a link loss. The level is the
+  // reset_sync output, which asserts without its clock, and only its fall while
+  // the watch runs counts, so the link layer's own reset after a loss is ignored.
+  logic [1:0] running_sync, running_last;
+  logic       domain_reset;
+
+  sync_level #(.WIDTH(2)) u_running (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     ({rx_rst_n, tx_rst_n}),
+    .q     (running_sync)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) running_last <= '0;
+    else             running_last <= running_sync;
+
+  assign domain_reset = |(running_last & ~running_sync);
+
   // edge-clock start-up
   // Each side runs stop, divider and gearbox reset, release and restart, so the
   // divider and every gearbox start on the same edge-clock cycle. The transmit
@@ -76,7 +98,7 @@ module link_control #(
   logic [8:0]   edges;
   logic         lost, misaligned;
 
-  assign lost = state == W_RUN && (gap_expired || misaligned);
+  assign lost = state == W_RUN && (gap_expired || misaligned || domain_reset);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

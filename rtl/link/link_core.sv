@@ -56,6 +56,7 @@ module link_core
   logic hold, tx_hold, clock_stop;
   logic header_bit;
   logic [1:0] stray_count;
+  logic core_link_rst_n, tx_rst_n, rx_rst_n, tx_base_rst_n;
 
   link_control #(.CORE_MHZ(CORE_MHZ)) u_control (
     .core_clk     (core_clk),
@@ -64,6 +65,8 @@ module link_core
     .header_bit   (header_bit),
     .stray_bit    (stray_count[1]),
     .link_up      (link_up),
+    .rx_rst_n     (rx_rst_n),
+    .tx_rst_n     (tx_rst_n),
     .rx_stop      (rx_stop),
     .rx_ddr_reset (rx_ddr_reset),
     .tx_stop      (tx_stop),
@@ -77,8 +80,6 @@ module link_core
   // domain resets
   // The receive and core parts are held until the forwarded clock has run
   // cleanly, the transmit part only through the clock stop.
-  logic core_link_rst_n, tx_rst_n, rx_rst_n, tx_base_rst_n;
-
   reset_sync u_core_reset (.clk(core_clk), .arst_n(core_rst_n && !hold), .rst_n(core_link_rst_n));
   reset_sync u_rx_reset   (.clk(rx_clk),   .arst_n(!hold),               .rst_n(rx_rst_n));
   reset_sync u_tx_reset   (.clk(tx_clk),   .arst_n(!tx_hold),            .rst_n(tx_rst_n));
