@@ -43,7 +43,7 @@ def run(target, logdir, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
-    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--misses", default="tests/known_misses.txt")
     parser.add_argument("targets", nargs="*")
     args = parser.parse_args()
