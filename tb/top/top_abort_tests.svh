@@ -300,7 +300,10 @@ realtime abort_current_seen [ABORT_MARKS];
 realtime abort_current_last [ABORT_MARKS];
 event    abort_stage_event;
 
-always @(posedge probe.core_clk) if (probe.core_rst_n) begin
+// the sweep's own bookkeeping, off in every other test
+bit abort_sweep_on = 1'b0;
+
+always @(posedge probe.core_clk) if (probe.core_rst_n && abort_sweep_on) begin
   abort_cycle++;
   if (abort_current_tag >= 0) begin
     abort_current_stage = abort_classify(abort_current_tag, abort_current_queue, 1'b1);
@@ -1163,5 +1166,6 @@ endfunction
 task automatic run_abort_sweep_test(string name, output bit found);
   found = name == "abort_sweep" || name == "abort_sweep_task" || name == "abort_sweep_set" ||
           name == "abort_sweep_long";
+  abort_sweep_on = found;
   if (found) test_abort_sweep(name == "abort_sweep_long", name != "abort_sweep_set", name != "abort_sweep_task");
 endtask
