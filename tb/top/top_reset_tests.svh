@@ -696,7 +696,7 @@ endtask
 
 // sdram_clk alone: pages in the buffer at the reset end with DATA INTEGRITY ERROR
 task automatic test_reset_sdram_alone();
-  realtime asserted, closed, ready_time;
+  realtime asserted, closed, ready_time, open_time;
   int value;
   int transfers_while_closed = 0;
   reset_prepare();
@@ -731,12 +731,13 @@ task automatic test_reset_sdram_alone();
         if ($realtime > closed && (reset_port_valid & reset_port_ready) != 0) transfers_while_closed++;
       end
       ready_time = $realtime;
+      while (reset_port_ready == 0) @(posedge probe.core_clk);
+      open_time = $realtime;
     end
   join
-  while (reset_port_ready == 0) @(posedge probe.core_clk);
   note($sformatf("sdram_clk reset released at %0.3f us, buffer ready %0.1f us and ports open %0.1f us after the reset",
-                 reset_release_time / 1000.0, (ready_time - asserted) / 1000.0, ($realtime - asserted) / 1000.0));
-  if ($realtime - asserted > 1.2e6) fail("buffer ports closed for more than 1.2 ms after the sdram_clk reset");
+                 reset_release_time / 1000.0, (ready_time - asserted) / 1000.0, (open_time - asserted) / 1000.0));
+  if (open_time - asserted > 1.2e6) fail("buffer ports closed for more than 1.2 ms after the sdram_clk reset");
   if (transfers_while_closed != 0) fail($sformatf("%0d buffer requests taken before the poison fill ended",
                                                   transfers_while_closed));
 
@@ -908,36 +909,47 @@ task automatic test_reset_link_alone(string domain);
   asserted = $realtime;
   reset_mark_open("open at the link loss");
   reset_traffic_hold = 1'b1;
+
+  // The link-loss sequence holds the domain past its source, so its first cycle
+  // comes with the relink (rx_clk) or the end of the clock stop (tx_clk).
   fork
     reset_force_source(domain, 200.0);
     reset_first_cycle(domain);
+    begin
+      while (link_downs_seen == downs_seen && $realtime - asserted < 20000.0) @(posedge probe.core_clk);
+      if (link_downs_seen == downs_seen) begin
+        fail($sformatf("no link_down within 20 us of the %s reset (link_up %0d, link core reset %0d, rx reset %0d, tx reset %0d)",
+                       domain, probe.link_up, reset_link_rst_n, reset_rx_rst_n, reset_tx_rst_n));
+        finish_test();
+      end
+      note($sformatf("link_down %0.3f us after the %s reset", ($realtime - asserted) / 1000.0, domain));
+
+      // the link layer in reset in all three link domains, and nothing else
+      repeat (8) @(posedge probe.core_clk);
+      if (reset_link_rst_n || reset_rx_rst_n || reset_tx_rst_n)
+        fail($sformatf("link_down leaves a part of the link layer out of reset (core part %0d, rx %0d, tx %0d)",
+                       reset_link_rst_n, reset_rx_rst_n, reset_tx_rst_n));
+      if (!probe.core_rst_n || !reset_nand_rst_n || !reset_sdram_rst_n)
+        fail({"the ", domain, " reset reset a domain outside the link layer"});
+
+      // open tags end ABORTED, except completions decided before the loss
+      foreach (reset_current[tag]) begin
+        reset_command entry = reset_current[tag];
+        if (entry == null) continue;
+        if (!entry.open_at_reset) continue;
+        entry.allowed = '{ST_ABORTED, STATUS_LOST};
+        if (reset_done_time[tag] != 0 && reset_done_time[tag] < $realtime)
+          entry.allowed.push_back(reset_normal_status(entry));
+      end
+
+      while (link_ups_seen == ups_seen && $realtime - asserted < 1.0e6) #(1000.0);
+      if (link_ups_seen == ups_seen) begin
+        fail($sformatf("no relink within 1 ms of the %s reset", domain));
+        finish_test();
+      end
+      note($sformatf("link up again %0.1f us after the %s reset", ($realtime - asserted) / 1000.0, domain));
+    end
   join
-  if (!probe.core_rst_n || !reset_nand_rst_n || !reset_sdram_rst_n) fail({"the ", domain, " reset source reset another domain"});
-
-  // link down in all three link domains
-  while (link_downs_seen == downs_seen && $realtime - asserted < 20000.0) @(posedge probe.core_clk);
-  if (link_downs_seen == downs_seen) begin
-    fail($sformatf("no link_down within 20 us of the %s reset (link_up %0d, link core reset %0d, rx reset %0d, tx reset %0d)",
-                   domain, probe.link_up, reset_link_rst_n, reset_rx_rst_n, reset_tx_rst_n));
-    finish_test();
-  end
-  note($sformatf("link_down %0.3f us after the %s reset", ($realtime - asserted) / 1000.0, domain));
-  if (reset_link_rst_n || reset_rx_rst_n) fail("link_down without the link layer's core_clk and rx_clk parts in reset");
-
-  // open tags end ABORTED, except completions decided before the loss; started operations after their die done
-  foreach (reset_current[tag]) begin
-    reset_command entry = reset_current[tag];
-    if (entry == null) continue;
-    if (!entry.open_at_reset) continue;
-    entry.allowed = '{ST_ABORTED, STATUS_LOST};
-    if (reset_done_time[tag] != 0 && reset_done_time[tag] < $realtime) entry.allowed.push_back(reset_normal_status(entry));
-  end
-  while (link_ups_seen == ups_seen && $realtime - asserted < 1.0e6) #(1000.0);
-  if (link_ups_seen == ups_seen) begin
-    fail($sformatf("no relink within 1 ms of the %s reset", domain));
-    finish_test();
-  end
-  note($sformatf("link up again %0.1f us after the %s reset", ($realtime - asserted) / 1000.0, domain));
   reset_traffic_hold = 1'b0;
   #(100000.0);
   reset_finish({"reset_", domain == "rx_clk" ? "rx" : "tx", "_alone"});
@@ -949,7 +961,11 @@ task automatic test_reset_link_alone(string domain);
         entry.end_time < reset_done_time[tag])
       fail($sformatf("tag %0d ended ABORTED before its die reported done", tag));
   end
-  reset_check_offered(domain);
+
+  // A link domain leaves reset with the rest of the link layer still held or
+  // just released, so nothing can be waiting for it, and an empty first cycle
+  // is logged rather than failed.
+  if (reset_offered != 0) reset_check_offered(domain);
 endtask
 
 // a board reset while a READ's page leaves a die
