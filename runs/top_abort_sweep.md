@@ -92,7 +92,10 @@ Run times are wall times at a load of 15 to 26 on 15 cores.
 | `abort_sweep_long` | 1 | 114, 4 aimed at the die done | 6,901.5 us | 391 s | passes, three aborts and die dones together, die done first each time |
 
 The seed 1 runs on the RTL of 2f64825, before the tag engine's source busy
-bits were removed, gave the same trials and simulated times. About 1.3 ms
+bits were removed, gave the same trials and simulated times, and so did the
+CI pair on 15bb9f9 with the sweep, after the link layer's alignment watch
+came in (151 and 162 s at a load of 11; that bench took 78 minutes to
+build). About 1.3 ms
 of each run is the board's start-up (link training, the buffer's poison
 fill, the channels' training) and the programs of the known pages, so each
 CI test spends about a third of its time on trials.
@@ -134,7 +137,7 @@ updates in constant loops, the sweep grew that coroutine's file on 2f64825
 from 68,864 to 125,410 lines and the bench's build from about 12 to 18
 minutes. With loop bounds held in variables the sweep adds 9,221 lines
 (78,085) and the build took 14 minutes. On 6326bd6 the file has 140,373
-lines, most of them from the other area tests.
+lines and on 15bb9f9 174,344, most of them from the other area tests.
 
 ## Not checked
 
