@@ -33,14 +33,14 @@ release-top-soak-planted-status: top-short-build
 
 # the weight-7 queues get 6 tags, fewer than their part of the window
 test-top-share-planted-backlog: top-short-build
-	! $(TOP_BUILD)/short/top_tb +test=long_share +share_tags=3,5,8,6 +warmup_grants=500 +interval_grants=1500 \
+	! $(TOP_BUILD)/short/top_tb +test=long_share +share_tags=3,5,8,6 +warmup_grants=300 +interval_grants=700 \
 	  +limit_us=30000 +verilator+seed+$(TOP_SEED) > $(TOP_BUILD)/short/share-planted-backlog.log 2>&1
 	grep -q "error: a queue was not backlogged at" $(TOP_BUILD)/short/share-planted-backlog.log
 	grep -q "top_tb: test long_share FAILED" $(TOP_BUILD)/short/share-planted-backlog.log
 
 # queue 3 is written with weight 3 while the check expects 7
 test-top-share-planted-weight: top-short-build
-	! $(TOP_BUILD)/short/top_tb +test=long_share +plant_share_weight=3 +warmup_grants=500 +interval_grants=2400 \
+	! $(TOP_BUILD)/short/top_tb +test=long_share +plant_share_weight=3 +warmup_grants=300 +interval_grants=700 \
 	  +limit_us=30000 +verilator+seed+$(TOP_SEED) > $(TOP_BUILD)/short/share-planted-weight.log 2>&1
 	grep -q "error: queue 3 share off its weight by" $(TOP_BUILD)/short/share-planted-weight.log
 	grep -q "top_tb: test long_share FAILED" $(TOP_BUILD)/short/share-planted-weight.log

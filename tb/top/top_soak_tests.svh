@@ -287,6 +287,10 @@ task automatic soak_board_reset_pulse();
   board_rst_n = 1'b1;
   wait_link();
   soak_board_reset = 1'b0;
+
+  // A DATA OUT holds the front until the buffer's poison fill ends, at most
+  // 1.2 ms, which is longer than the host tasks wait for a REGISTER RESPONSE.
+  #(1.2e6);
   soak_set_registers();
 endtask
 
