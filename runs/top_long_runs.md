@@ -34,6 +34,38 @@ machine loaded to 10 to 35 on 15 cores.
 | `release-top-netlist-smoke` | passes, `smoke` ends at 1,302.5 us | |
 | `release-top-long-share` | passes: 100,003 grants measured after 10,000 of warm-up, every share within 0.08% of its weight share, every queue backlogged at every grant, 32 in flight at the peak, 288.9 ms simulated | 100.4 minutes |
 
+## Runs after the release
+
+The throughput, relink and netlist smoke runs were repeated from clean
+exports of 3bc8836 (the RTL of a4b06a9, without the tag engine's
+`source_busy` flags) and of 2601e0e (with the link layer's alignment watch),
+each with `make -k -j6` into an empty build folder, beside other jobs on a
+machine loaded to 15 to 28. c11b0de, which turns a reset of one link part
+into a link loss, came after them and changes nothing these runs reach.
+
+| Run | 3bc8836 | 2601e0e |
+|---|---|---|
+| `release-top-long-throughput-read` | passes, 377.7 MB/s (103 minutes) | passes, 377.7 MB/s (104 minutes) |
+| `release-top-long-throughput-mix` | passes, 449.7 MB/s (106 minutes) | passes, 449.7 MB/s (110 minutes) |
+| `release-top-long-throughput-program` | 306.7 MB/s (73 minutes) | 306.7 MB/s (83 minutes) |
+| `release-top-relink` | passes, first frame 84.7 us after the clock returned | the same |
+| `release-top-netlist-smoke` | passes, `smoke` ends at 1,302.5 us | the same |
+
+```
+top_tb: long_throughput_read: 377.7 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: long_throughput_mix: 449.7 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: long_throughput_program: 306.7 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: relink: link down 1.05 us after the stop, module clock stopped 4.01 us, first frame accepted 84.7 us after the clock returned
+```
+
+The mix gains 2.6 MB/s over the release run of 6813ece (447.1) and the
+reads 0.9 (376.8), with die commands leaving two cycles sooner after the
+flags' removal; the two designs of this table give the same figures to the
+tenth, since the watch only counts words. The release build of 2601e0e's
+bench took 60 minutes, almost all of it gcc on one coroutine of 132,000
+lines holding every test, which 3a1b129 split into one initial block per
+test and area.
+
 ## The tRR stop
 
 At 4dadb15 the mix run stopped at 3.266 ms and the program run at 11.65 ms
