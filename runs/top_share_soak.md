@@ -16,7 +16,7 @@ arbiter part of the specification defines a decision.
 By Little's law each queue holds on average its share of the window in
 granted commands, 128 x s_q = 1.07, 2.13, 4.27 and 8.53 for weights 0, 1, 3
 and 7, plus its grant rate times the time from a RESPONSE to the next submit
-of the tag (9 to 12 us on average on 32 dies, 6.4 us on 16, at most 0.5 for a weight-7
+of the tag (9 to 12 us on average on 32 dies and 6.4 us on 16, about half a command for a weight-7
 queue). On top of that come the credit rounds: with every queue backlogged a
 round is 120 grants, a command's grant-to-end time is 128/120 of a round, and
 a weight-7 queue gets four of its eight grants in the last 32 of the round.
