@@ -70,6 +70,10 @@ Resets
        in the buffer send DATA IN and end with DATA INTEGRITY ERROR, ports
        are not ready until the poison fill ends (at most 1.2 ms), later
        commands succeed
+   * - ``reset_board_read``
+     - a board reset while a die sends a page
+     - the first frame after link up is answered, QUEUE STATE is all
+       zeros, RESET EVENTS bit 0 is set, traffic continues
    * - ``reset_first_cycle``, once per domain (rx, tx, core, nand, sdram)
      - a transfer offered on each port of the domain and on each crossing
        into it in the first cycle after its reset ends
@@ -101,6 +105,11 @@ Link
      - link loss while a DATA IN is half sent
      - the READ ends with ABORTED, the dropped DATA IN gets its
        ``egress_done``
+   * - ``linkloss_data_race``
+     - link_down placed on each cycle around the data received event of a
+       DATA OUT whose tag waits for its data
+     - the tag ends once with ABORTED, no die list is linked while the link
+       is down, and the tag is then reused on its die
    * - ``relink_old_completion``
      - the host receives tag 9's RESPONSE, reuses tag 9 on the same queue
        before moving CQ head, then the link is lost
@@ -271,10 +280,11 @@ Long runs are release targets, made from a clean checkout in Verilator.
      - Passes when
    * - ``long_share``
      - 32 queues, weight of queue ``q`` is ``2^(q mod 4) - 1`` (shares of
-       1/120 to 8/120, largest share times window 2.1), window 32, queue
-       ``q`` keeping ``2^(q mod 4) + 4`` tags busy with ERASEs to random
-       dies, die model at the short build's 40 us tBERS, 10,000 grants
-       warm-up, then 100,000 grants
+       1/120 to 8/120, largest share times window 8.5), window 128 and full,
+       queues of weight 0, 1, 3 and 7 keeping 3, 5, 9 and 15 tags busy (256
+       in all) with ERASEs, each sent to the least loaded of two dies of
+       each channel, die model at the short build's 40 us tBERS, 10,000
+       grants warm-up, then 100,000 grants
      - each queue's share is within 5% of its weight share as defined in
        the arbiter part, each queue was backlogged at each decision, and
        every ERASE ends with SUCCESS
@@ -297,27 +307,29 @@ Long runs are release targets, made from a clean checkout in Verilator.
 The share run keeps its queues full with ERASEs because the arbiter never
 sees a command's opcode, so the share does not depend on it, while the run
 time does. With READs of erased pages the four movers held the design to
-about 250 grants per millisecond, and the die model's bit-level page output
-took four fifths of the simulation's time steps, so the run would have
-taken six to nine hours. An ERASE moves no page, so the grant rate follows
-the dies' erase time alone. At the short build's tBERS and a window of 32
-the design grants about 380 commands per millisecond, and the simulation
-runs two and a half to three times faster than with READs. The run then
-takes 108 minutes on a machine shared with other jobs, and about 83 at the
-58 us of simulated time per second seen with less load.
+about 250 grants per millisecond and the run would have taken six to nine
+hours.
 
-The window of 128 that the run first had could not keep every queue
-backlogged. With four commands per die on average and dies chosen at
-random, a die's queue and so a command's latency vary severalfold, and a
-queue of weight 7 receives five of its eight grants per round in a burst
-at the round's end. Its 12 tags were then at times all granted or on their
-way back, and the full run on commit bfa5f2b found a queue without a
-waiting command at 54,394 of its 100,017 measured grants, although every
-share was within 1.9% of its target. The 256 tags leave no room to give
-such a queue many more. With a window of 32 each queue keeps most of its
-tags in its SQ. The window still fills, so every grant waits for a
-completion. How the window was chosen is kept in the top-level long runs
-record.
+At window 128 each queue holds on average its share of the window in
+granted commands (1.07 to 8.53), plus the commands on their way back, plus
+the commands a weight-7 queue is granted in a burst at a round's end. A
+queue keeps its backlog only while it has one more tag than the most it
+ever has out, and the 256 tags leave one spare for the two larger weights.
+The latency spread decides it. On 32 dies with four commands each a
+command's grant-to-end time ranged from a quarter to 1.7 times its mean, and
+the full run on 3043b16 lost the backlog of weight-7 queues at 505 of
+4,360,813 decisions with every share within 0.08%. Two dies of each channel,
+with eight commands each, and each ERASE sent to the die with the fewest of
+the run's commands open keep the spread to about half the mean. The
+derivation and the trials are in the run record *Share run at window 128
+and the soak*.
+
+Over ``n`` grants a queue's count differs from ``n x s_q`` by at most
+``w_q + 1`` grants at each end of the interval, so the error is at most
+``2S / n`` of its expected count for every weight, with ``S = 120`` grants a
+round. The 100,000 grants of the interval bound it at 0.24%, a twentieth of
+the 5% allowed, so the measurement finds faults of the arbiter and not its
+granularity.
 
 Two more release targets complete the list of release checks:
 
@@ -327,11 +339,15 @@ Two more release targets complete the list of release checks:
    * - Target
      - Set-up
      - Passes when
-   * - ``release-top-coverage``
-     - the short build with line coverage, every short and long test, the
-       throughput runs cut to 2 ms after 2 ms of warm-up and the share run
-       to 5,000 grants after 1,000
-     - every test passes and the lines of ``rtl/`` reached reach 90%
+   * - ``release-coverage``
+     - the short top-level build with line coverage running every short and
+       long test (the throughput runs cut to 2 ms after 2 ms of warm-up, the
+       share run to 5,000 grants after 1,000), merged with every unit bench
+       built with line coverage; the runs of listed known misses are left
+       out
+     - every run passes, and each unit of the size table and the whole of
+       ``rtl/`` reach 90% of their lines after the exclusions list, whose
+       every entry names unreached points and gives its reason
    * - ``release-top-netlist-smoke``
      - ``smoke`` on the netlist that synthesis hands to place and route,
        written from its JSON, with the yosys ECP5 logic cell models and the
@@ -377,310 +393,226 @@ Each counterexample a model finds becomes a directed test named after it.
 Status
 ------
 
-The results below are from one run of every CI target with
-``scripts/run_tests.py`` on a clean checkout of commit 7e4283f, in a build
-folder of its own. All 26 targets passed, none failed, and the run took
-15 min 19 s. The list of known misses is empty at that commit. The top-level
-short tests ran with ``TOP_SEED`` 1 and with the die model's tR, tPROG and
-tBERS shortened to 5, 20 and 40 us. Their bench took 543 s to build, once
-for all six. How their earlier failures were found and fixed is kept in the
-run record *Top-level tests against the connected design*.
+The results below come from one run of every CI target with
+``scripts/run_tests.py`` on a clean checkout of commit 543265b in an empty
+build folder (``.ci/run``), in which 73 of 78 targets passed and the five listed known misses
+failed, in 29 min 6 s beside the share and soak release runs, and from the release runs that each
+row names. The top-level tests ran with ``TOP_SEED`` 1 and the short build's
+die timing (tR 5 us, tPROG 20 us, tBERS 40 us), the throughput and relink runs
+with the die model's assumed 35 us, 350 us and 1.5 ms. Every top-level test
+applies the common checks, the reset port rule included. A target listed in
+``tests/known_misses.txt`` fails and is reported with its reason. Each run
+record named below keeps the figures, run times and what failed on the way.
 
-Each top-level test runs in the target of its name, ``test-top-smoke`` for
-``smoke`` and so on, and ``test-top-planted`` runs ``smoke`` with one RESPONSE
-status changed before the reference model sees it.
-
-.. list-table:: Top-level short tests on commit 7e4283f
-   :header-rows: 1
-
-   * - Test
-     - Contents
-     - Simulated
-     - Run time
-     - Result
-   * - ``smoke``
-     - an ID read, one PROGRAM and the READ of its page
-     - 1,293.9 us
-     - 68 s
-     - passes
-   * - ``frames``
-     - short frames back to back, traffic while the host pauses and then
-       withholds its ACKs, injected CRC errors and dropped ACKs, and a false
-       frame start
-     - 2,504.6 us
-     - 169 s
-     - passes
-   * - ``abort``
-     - ABORT TASK at several stages and swept over eight delays, ABORT TASK
-       SET, each aborted tag reused at once
-     - 3,246.3 us
-     - 114 s
-     - passes
-   * - ``reset``
-     - a board reset in mid-traffic, 3 us into a die's data input, then the
-       relink and reused tags
-     - 2,876.3 us
-     - 158 s
-     - passes, with the reset in channel 6's data input
-   * - ``drift``
-     - the reference clock 150 ppm slow and the host's clock starting
-       250 ppm fast and drifting, under 180 commands of traffic
-     - 2,608.4 us
-     - 228 s
-     - passes, with the host's clock at 55.6 ppm at the end
-   * - ``smoke``, planted
-     - as ``smoke``, with the changed status
-     - as ``smoke``
-     - not printed
-     - fails on the model's STATUS error, as it must
-
-In ``frames`` the host sent 519 frames, 128 of them replays, and received 69
-NAKs, with no replay time-out of its own. The module counted 109 header and
-one payload CRC errors where the link monitor saw 58 and one. The test
-allows the higher count, because the module also hunts through frames it
-refused for room. The RTL and the bench are unchanged from commit 5c99874
-to 7e4283f. The same run record, section "Results after these fixes", has
-``frames``, ``reset`` and ``drift`` passing on that design with ``TOP_SEED``
-2 as well, from a build that differed by one unused probe wire.
-
-Every top-level test applies the scoreboard, the link monitor, the window
-check, the die model's checks and the final check. A second end of a tag
-shows as a RESPONSE for a tag that the host model does not hold open, and a
-tag that has not ended 5 ms after the test starts waiting for it fails the
-test. The reset port rule has no assertion in the top-level bench.
-
-Where a unit bench carries a case, the table below names the bench test by
-its title in the bench or by its ``+test`` name. A unit bench checks its
-unit against its own stand-ins for the neighbouring units instead of the
-common checks, so it covers the unit's part of the case only. Every target
-named in the table passed in the run above.
+Where a unit bench also carries a case, the bench test is named by its title
+or ``+test`` name. A unit bench checks its unit against its own stand-ins for
+the neighbouring units, so it covers the unit's part of the case only.
 
 .. list-table:: Directed tests
    :header-rows: 1
 
    * - Test
-     - Where it runs
+     - Target
      - Result
    * - ``reset_rx_alone``, ``reset_tx_alone``
-     - nowhere
-     - not written
+     - ``test-top-reset_rx_alone``, ``test-top-reset_tx_alone``
+     - pass on 543265b: link_down 54 ns after the reset, relink 85 us
+       after it, every open tag ABORTED or lost with its COMMAND; the first
+       cycle after the domain's release is logged only, because the
+       link-loss sequence holds the whole link layer until the relink
    * - ``reset_core_alone``
-     - "core reset in mid-traffic" of the tag engine bench, "core_clk reset
-       in mid-traffic" of the front bench, ``reset_core`` of the SDRAM bench,
-       ``core_reset_program``, ``core_reset_erase`` and ``core_reset_read``
-       of the register bench, the three core_clk resets of the back-end
-       bench, and the top-level ``reset`` test
-     - passes for each unit alone in ``test-tag-engine``, ``test-front``,
-       ``test-sdram``, ``test-registers`` and ``test-nand``. The back-end
-       bench shows a confirmed program finishing on its die and no done
-       event for the commands cut by the reset. ``reset`` passes in
-       ``test-top-reset``, but its board reset resets every domain at once.
-       After it QUEUE STATE is all zeros, RESET EVENTS bit 0 is set, a
-       REGISTER read sent as soon as the link is up is answered, a page
-       programmed before the reset reads back and the reused tags complete.
-       A core_clk reset alone is not run at the pins
+     - ``test-top-reset_core_alone``, and the core_clk resets of the tag
+       engine, front, SDRAM, register and back-end benches
+     - fails, a listed known miss: a done event that channel 6 had handed
+       on at the reset reached the tag engine for a tag the reset had freed
+       (STALE EVENTS 1); every other check passes (run record *Resets of one
+       domain alone at the pins*)
    * - ``reset_nand_alone``
-     - ``reset_nand`` of the SDRAM bench, "nand reset" of the back-end bench
-     - the SDRAM ports' part passes in ``test-sdram``. The back end's part
-       passes in ``test-nand``, where the program on the die at the reset
-       finishes and reads back, and its tag's done reports a failure.
-       Queued commands and ``die_cmd`` during the reset are not checked
-       there. Not written at the pins
+     - ``release-top-reset-nand-alone``, "nand reset" of the back-end bench
+     - passes on the RTL of c11b0de: 5 PROGRAM FAIL, 5 ERASE FAIL and 6
+       READ FAIL for the commands the back end held, 24 queued commands
+       succeed
    * - ``reset_sdram_alone``
-     - ``reset_sdram`` of the SDRAM bench
-     - passes in ``test-sdram`` for the controller, whose ports stay quiet
-       until the poison fill ends. The statuses of the open commands need
-       the top level, not written
+     - ``release-top-reset-sdram-alone``, ``reset_sdram`` of the SDRAM bench
+     - passes on the RTL of c11b0de: 8 DATA INTEGRITY ERROR, 7 of them
+       READs with their DATA IN, ports open again 1,111 us after the reset
+   * - ``reset_board_read``
+     - ``release-top-reset-board-read``
+     - passes on the RTL of c11b0de. The three release runs of this
+       part ran from a build of the bench with the other areas' tests left
+       out
    * - ``reset_first_cycle``
-     - the first-cycle accesses of the front, tag engine and SDRAM benches,
-       ``first_cycle_after_reset``, ``boot_first_cycle`` and
-       ``offered_through_reset`` of the register bench, the READ offered
-       after the nand_clk reset of the back-end bench
-     - the core domain passes in ``test-front``, ``test-tag-engine``,
-       ``test-sdram`` and ``test-registers``, and the sdram domain and the
-       nand side of the SDRAM ports pass in ``test-sdram``. In ``test-nand``
-       the back end holds the READ offered from the first cycle after its
-       reset until training ends, then carries it out. The rx and tx domains
-       are not written
+     - the five domain tests above, and the first-cycle accesses of the
+       front, tag engine, SDRAM, register and back-end benches
+     - the die command offered after the nand_clk reset and the requests
+       of ports 0, 3 and 5 after the sdram_clk reset were held off and then
+       carried out once; core_clk's done crossing was held off, then met the
+       known miss above; rx_clk and tx_clk log their first cycle only
+   * - reset port rule
+     - ``tb/top/reset_port_rule.sv`` in every RTL build of the top-level
+       bench, ``test-top-reset-port-planted``
+     - 116 handshakes watched in every top-level test; the planted transfer
+       during the board reset fails the run as it must (run record *Resets
+       of one domain alone at the pins*)
    * - ``clock_stop_mid_frame``
-     - "clock loss in the middle of a DATA OUT" of the link bench, the
-       3 us clock stop of ``link_pins_tb``, and ``relink`` of the top-level
-       bench
-     - passes in ``test-link`` for the link layer alone (link down after
-       1.08 us, module clock stopped 4.01 us, first frame 82.2 us after the
-       return), and in ``test-top-link-pins`` with the I/O cell models
-       (relink 81.2 us after the return). ``relink`` of
-       ``release-top-relink`` passes on 4dadb15 with the assumed die timing,
-       the first frame accepted 84.8 us after the return (top-level long
-       runs record)
+     - ``release-top-relink``, the link bench, ``test-top-link-pins``
+     - passes on 3bc8836: link down 1.05 us after the stop, first frame
+       accepted 84.7 us after the clock returned (top-level long runs
+       record)
    * - ``clock_glitch_short``
-     - nowhere
-     - not written
+     - ``test-top-clock_glitch_short``, ``test-top-clock_glitch_short_high``
+     - ``clock_glitch_short`` passes: stops of 0.5 us from the clock low
+       at headers, in payloads and between frames give no link-down and the
+       damaged frames are replayed, and stops about the 1 us limit give no
+       link-down or the whole sequence. ``clock_glitch_short_high`` fails,
+       a listed known miss: a stop from the clock high slips every lane by a
+       bit, and the test wants a frame within 150 us where the alignment
+       watch takes the link down after 500 us
    * - ``linkloss_read_in_egress``
-     - "link loss during DATA IN" of the front bench, "link-down purge" of
-       the tag engine bench
-     - passes in ``test-front`` and ``test-tag-engine``. Not run at the pins
+     - ``test-top-linkloss_read_in_egress`` and its planted run
+     - passes; the planted run fails on its own check (run record
+       *Link-loss and relink tests at the pins*)
+   * - ``linkloss_data_race``
+     - ``test-top-linkloss_data_race``, ``release-top-linkloss-data-race-sweep``,
+       "data event around link_down" of the tag engine bench and
+       ``test-tag-engine-race-planted``
+     - passes: link_down placed from 4 cycles before to 4 after the data
+       received event at the pins, every PROGRAM ends once with ABORTED, no
+       die list linked while the link is down, the tag then reused on its
+       die; in the tag engine bench the event is taken from 14 cycles before
+       to 17 after link_down in 62 trials
    * - ``relink_old_completion``
-     - nowhere
-     - not written. The front's resend with each entry's CQ POINTER passes
-       in ``test-front``, and the model's unit test
-       ``relink_resends_old_completion_of_reused_tag`` in ``test-refmodel``
+     - ``test-top-relink_old_completion`` and its planted run
+     - passes
    * - ``relink_ignore_queue_state``
-     - nowhere
-     - not written. BAD POINTER and UNWRITTEN SLOT outside a relink pass in
-       ``test-front``
+     - ``test-top-relink_ignore_queue_state`` and its planted run
+     - passes
    * - ``link_replay``
-     - corrupted header, corrupted payload, dropped ACK and false frame
-       start steps of the link bench, the host model against the link layer
-       in ``link_host_tb`` and ``link_pins_tb``, and the top-level
-       ``frames`` test
-     - passes in ``test-link`` and ``test-top-link-pins``, and ``frames``
-       passes in ``test-top-frames``. In ``frames`` the page of the DATA OUT
-       with the damaged header and the false frame starts reads back
-       intact. Of the logs, only the link bench's dropped ACK step shows a
-       replay after the 50 us timer
+     - ``test-top-frames``, the link bench, ``test-top-link-pins``
+     - passes
    * - ``retry_buffer_full``
-     - the top-level ``frames`` test, which withholds ACKs for 60 us
-     - passes in ``test-top-frames``. No bench checks the 16 KiB limit
+     - ``test-top-retry_buffer_full``, ``test-top-queues-planted-retry``
+     - passes: at most 12,400 unacknowledged bytes at the pins, the module
+       stalls with a 4,120-byte DATA IN waiting, every page read back after
+       the ACKs resume (run record *Queue, window, arbiter and back-end tests
+       at the pins*)
    * - ``receive_full_nak``
      - "full receive buffer" of the link bench
      - passes in ``test-link``
    * - ``abort_sweep``
-     - "abort at every stage", "abort swept around die done", "abort task
-       set", "link-down purge" and 20,000 random steps of the tag engine
-       bench, and the top-level ``abort`` test
-     - passes in ``test-tag-engine`` for ABORT TASK at every stage and swept
-       over 11 cycle offsets around a die done (abort won 15 times, the
-       completion 18). ``abort`` passes in ``test-top-abort``, with every
-       frame checked by the model. It places ABORT TASK in the SQ, while
-       waiting for DATA OUT, at delays meant to fall in tR and in tBERS,
-       after the end, and at eight delays over a READ, a PROGRAM and an
-       ERASE. ABORT TASK SET and link loss are not swept
+     - ``test-top-abort_sweep_task``, ``test-top-abort_sweep_set``,
+       ``test-top-abort-sweep-planted``, ``release-top-abort-sweep-long``,
+       and the tag engine bench's sweeps
+     - passes: ABORT TASK and ABORT TASK SET each meet every stage the tag
+       engine part names, counted per stage at the selector, each outcome
+       checked against the stage's row and every aborted tag reused at once;
+       the planted run without tBERS fails naming it; the long run passes in
+       114 trials on 4dd695f (run record *Abort sweep at the pins*). Link
+       loss against each stage is not swept at the pins
    * - ``abort_same_cycle``
-     - "abort and die done together" of the tag engine bench
-     - passes in ``test-tag-engine``
+     - the abort sweep, "abort and die done together" of the tag engine bench
+     - passes; at the pins one abort and die done reached the selector
+       together and the die done was taken first
    * - ``abort_queued_reuse``
-     - "aborted queued tag reused" and ``murphi_queued_abort`` of the tag
-       engine bench, and the top-level ``abort`` test
-     - passes in ``test-tag-engine``. The bench checks each die's command
-       order, and no assertion watches the next-tag RAM. ``abort`` aborts a
-       READ sent behind a PROGRAM to the same die and reuses its tag at once
-       on that die and on another, and passes in ``test-top-abort``. Its log
-       does not show whether the READ was still queued when the abort came
+     - ``test-top-murphi_queued_abort``, the abort sweep, the tag engine bench
+     - passes
    * - ``abort_read_reuse``
-     - "abort at every stage" of the tag engine bench, and the top-level
-       ``abort`` test
-     - passes in ``test-tag-engine``, which checks the reused tag's status
-       and CRC but not its page. ``abort`` passes in ``test-top-abort``. It
-       aborts a READ 1.5 us after its COMMAND, meant to fall in tR, and
-       reuses the tag at once for a READ of another page, whose DATA IN is
-       compared with that page. No abort is placed in a mover transfer at the
-       pins, and the log does not show the stage each abort met
+     - the abort sweep, ``test-top-abort``
+     - passes, every reused READ's DATA IN carrying its own page
    * - ``abort_egress``
-     - "abort at every stage" of the tag engine bench
-     - passes in ``test-tag-engine``
+     - the abort sweep, the tag engine bench
+     - passes
    * - ``abort_task_set_walk``
-     - "abort task set" of the tag engine bench, and the top-level ``abort``
-       test
-     - passes in ``test-tag-engine``. In ``test-top-abort`` ABORT TASK SET
-       on a queue with a PROGRAM waiting for its DATA OUT, two READs and an
-       ERASE submitted and one COMMAND not yet rung answers FUNCTION
-       COMPLETE, and the test passes
-   * - ``tag_open_reject``
-     - "TAG OPEN refusal" of the front bench, "refused submit then grant" of
-       the tag engine bench
-     - passes in ``test-front`` and ``test-tag-engine``
-   * - ``refusal_then_doorbell``
-     - "CQ FULL, refused slot never granted" of the front bench, "refused
-       submit then grant" of the tag engine bench
-     - passes in ``test-front`` and ``test-tag-engine``
-   * - ``doorbell_unwritten_slot``
-     - "DOORBELL over unwritten slots, BAD POINTER" of the front bench
-     - passes in ``test-front``
+     - ``test-top-abort_sweep_set``, ``test-top-abort``
+     - passes
+   * - ``tag_open_reject``, ``refusal_then_doorbell``,
+       ``doorbell_unwritten_slot``
+     - the front and tag engine benches, ``test-top-relink_ignore_queue_state``
+     - pass; not run at the pins outside a relink
    * - ``unexpected_data``
-     - "DATA OUT expected, unexpected" of the front bench, and the top-level
-       ``abort`` test
-     - passes in ``test-front``. In ``test-top-abort`` the DATA OUT of an
-       aborted PROGRAM gets REJECT ``UNEXPECTED DATA``. The buffer slot is
-       not checked at the pins
+     - the front bench, the abort sweep
+     - passes
    * - ``weight_zero_alone``
      - "weight 0 alone" of the arbiter bench
      - passes in ``test-arbiter``
    * - ``weight_zero_among``
-     - "weight 0 among others" and "weight range" of the arbiter bench
-     - passes in part in ``test-arbiter``. The share is checked within 5%,
-       one grant per round is not
+     - ``test-top-weight_zero_among``, ``test-top-queues-planted-round``
+     - passes: three rounds of 513 grants, one grant per round for the
+       weight-0 queue, every queue backlogged at every decision
    * - ``share_bound``
-     - nowhere
-     - not written
+     - ``release-top-share-bound``
+     - fails: queue 0 at 22.86%, 5.62% below 31/128, the other seven equal
+       within 0.01%, over 100,017 grants after 10,000 on 4fced8c
    * - ``window_limit``
-     - "the window stops grants" of the arbiter bench
-     - passes in part in ``test-arbiter``, at windows of 4 and 8 and with
-       every grant checked at 128 and 256. Windows of 1 and 2 and a write
-       below ``inflight`` are not run
+     - ``test-top-window_limit``
+     - passes at windows of 1 and 2 and a write from 48 in flight down to 4;
+       windows of 128 and 256 are not run under traffic
    * - ``programs_one_die_129``
      - "129 programs to one die" of the tag engine bench
-     - passes in ``test-tag-engine``, without the window
+     - passes, without the window
    * - ``erased_page_read``
-     - "status mapping" of the tag engine bench, "erased read" of the
-       back-end bench, and the READs of rows never programmed in the
-       top-level traffic
-     - the tag engine's part passes in ``test-tag-engine`` and the mover's
-       part in ``test-nand``. The traffic of ``frames``, ``reset`` and
-       ``drift`` requires ERASED for each READ of a row never programmed,
-       and the model refuses a DATA IN for it. The logs do not count these
-       READs. The programmed ``0xFF`` page and the damaged CRC are not
-       written on the RTL, and pass only in the model's unit tests in
-       ``test-refmodel``
+     - ``test-top-erased_page_read``
+     - passes: ERASED with no DATA IN and DATA CRC ``0x25C1FE13``, SUCCESS
+       for the all-``0xFF`` page, DATA INTEGRITY ERROR with DATA IN for a
+       damaged stored CRC; every top-level log counts its erased-page reads
    * - ``crc_fault_program``
-     - "crc mismatch" of the back-end bench, "status mapping" of the tag
-       engine bench
-     - the status passes in ``test-tag-engine``. In ``test-nand`` the die
-       never receives the confirm and the row still reads erased. Not
-       written at the pins
+     - ``test-top-crc_fault_program``
+     - passes: DATA INTEGRITY ERROR, no confirm to the die, the row still
+       reads ERASED
    * - ``crc_fault_read``
-     - "read crc error" of the back-end bench (a flipped stored bit),
-       "status mapping" of the tag engine bench
-     - the DATA IN and status pass in ``test-tag-engine``, and the mover's
-       check in ``test-nand``. Not written at the pins
+     - ``test-top-crc_fault_read``
+     - passes
    * - ``invalid_command``
-     - "invalid command" of the tag engine bench
-     - passes in ``test-tag-engine``
-   * - ``flash_guard``
-     - ``flash_guard`` and ``flash_guard_update`` of the register bench
-     - passes in ``test-registers``
-   * - ``update_sequence``
-     - ``update_sequence`` of the register bench
-     - passes in ``test-registers``
-   * - ``update_unconfirmed_fallback``
-     - ``update_unconfirmed_fallback`` of the register bench, with the
-       watchdog shortened to 40,000 cycles
-     - passes in ``test-registers``
-   * - ``update_corrupt``
-     - ``update_corrupt`` of the register bench
-     - passes in ``test-registers``
-   * - ``boot_record_power_loss``
-     - ``boot_record_power_loss`` of the register bench
-     - passes in ``test-registers``
+     - "invalid command" of the tag engine bench, ``test-top-weight_zero_among``
+     - passes
+   * - ``flash_guard``, ``update_sequence``, ``update_unconfirmed_fallback``,
+       ``update_corrupt``, ``boot_record_power_loss``
+     - the register bench
+     - pass in ``test-registers``, the watchdog shortened to 40,000 cycles
+   * - protocol-model counterexamples
+     - ``test-tag-engine-murphi_*`` (five cycle-model cases at the tag
+       engine's ports), ``test-top-murphi_*`` (seven message-level cases at
+       the pins), each case file read line by line, and two planted runs
+     - nine pass; ``murphi_pipe_append_while_lost``,
+       ``murphi_queued_abort_set`` and ``murphi_sq_head_after_abort`` fail on
+       premises of their cases and are listed known misses (run record
+       *Protocol-model counterexamples replayed on the design*)
 
-The long runs ``long_share``, ``long_throughput_read``,
-``long_throughput_mix`` and ``long_throughput_program`` are written in the
-top-level bench as release targets. ``long_throughput_mix`` passes with
-447.4 MB/s of payload over 50 ms at 128 commands in flight, on eb04fee with
-the die model of 6687a94, and on 6687a94 ``long_throughput_read`` passes with
-377.7 MB/s and ``long_throughput_program`` gives 312.4 MB/s, which no rate
-holds it to (top-level long runs record). On 4fdab6e ``long_share`` passes
-with 100,031 grants measured after 10,000 of warm-up, every share within
-0.07% of its target and every queue backlogged at every grant, in 108
-minutes of run time on a machine shared with other jobs. On the same commit
-``release-top-coverage`` passes with 93.0% of the lines of ``rtl/`` (4,009
-of 4,309) in 45 minutes, and on 863c555 ``smoke`` passes on the
-synthesized netlist in ``release-top-netlist-smoke`` in 40 minutes, most of
-them synthesis and the netlist bench's build (the same run record).
-``long_soak`` is not written. The arbiter bench's own long share run, with
-the weights of ``long_share`` and every queue always backlogged, passes
-within 5% in ``test-arbiter``, but it has no tags and so cannot show the
-bound of ``share_bound``.
+.. list-table:: Release runs
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``long_share``
+     - passes on 1f5c47a: 100,016 grants after 10,000 of warm-up, every
+       share within 0.06% of its target, every queue backlogged at every one
+       of 9,371,755 decisions, 127.34 in flight on average and 128 for 86.8%
+       of the interval, in 129.4 minutes; on 32 dies (3043b16) the backlog
+       was lost at 505 decisions
+   * - ``long_throughput_read``
+     - passes: 377.7 MB/s of payload over 50 ms at 128 in flight on 3bc8836
+       and on 2601e0e
+   * - ``long_throughput_mix``
+     - passes: 449.7 MB/s on 3bc8836 and on 2601e0e
+   * - ``long_throughput_program``
+     - 306.7 MB/s on 3bc8836 and on 2601e0e, against the budgets'
+       estimate of 284 MB/s and below 340 MB/s, as expected
+   * - ``relink``
+     - passes on 3bc8836 and on 2601e0e: first frame 84.7 us after the
+       clock returned
+   * - ``long_soak``
+     - fails on b7e6390 (the RTL of 1f5c47a), 21.9 ms simulated: each of
+       2,511 commands ended exactly once with a status in its allowed set,
+       and the reference model refused the frames after the link loss at
+       5,914 us, because DATA INs and READY TO TRANSFERs waiting in
+       ``tag_out`` at ``link_down`` were sent after the relink (run record
+       *Share run at window 128 and the soak*)
+   * - ``release-coverage``
+     - passes on e8025af: every unit at 98.5% or more, the whole at 99.2%
+       (4,286 of 4,320) with 29 points excluded (run record *Line coverage
+       per unit*)
+   * - ``release-top-netlist-smoke``
+     - passes on 3bc8836 and on 2601e0e
 
 .. list-table:: Protocol model runs
    :header-rows: 1
@@ -705,15 +637,9 @@ bound of ``share_bound``.
      - ``pipe_bug_post_queued_abort``, ``pipe_bug_grant_ignores_slot``,
        ``pipe_bug_append_while_lost``, ``pipe_bug_no_tag_stall``,
        ``pipe_bug_frames_during_walk``,
-       ``pipe_bug_host_reuse_before_post_done``
+       ``pipe_bug_host_reuse_before_post_done``, ``pipe_bug_data_while_lost``
      - each stops with its named error, as it must
 
-These results are from the full ``make model`` run on commit e5ff8bc, whose
-times and state counts are kept in the run record *Protocol model runs*.
-The models are unchanged from that commit to 7e4283f. ``make model`` runs
-outside CI and was not repeated for this status. Four of the twelve
-counterexamples are directed tests of the tag engine bench
-(``murphi_queued_abort``, ``murphi_queued_abort_set``,
-``murphi_sq_head_after_abort`` and ``murphi_read_data_lost_at_relink``),
-which pass in ``test-tag-engine``. The other eight are written as case files
-that no target runs.
+These are from the full ``make model`` run on commit 09b2edb (24 min 28 s,
+times and state counts in the run record *Protocol model runs*), which runs
+outside CI.

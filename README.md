@@ -63,67 +63,75 @@ on the development machine; any folder works, set `BUILD=`).
 
 Release 1.0 is commit 6813ece. `make release` ran from a clean checkout of
 it into an empty build folder (release run of 6813ece, `runs/pnr_full_routed.md`,
-`runs/top_long_runs.md`). Later commits change no pin, constraint or synthesized logic:
-`ooc-sdram` and the I/O cell check were mended after that run stopped on
-them (e5c39aa, a8d5499) and both were run again on the release's RTL and
-routed design; cfca9db removes from the SDRAM PHY a wire that only the
-testbenches read and nothing in the design loads (synthesis was not run
-again on it); the rest are run records, documents, checks and bench
-reporting.
+`runs/top_long_runs.md`). Timing is the release's open item. nextpnr meets
+every clock on the committed seed 1, but on none of seeds 2 to 4, and the
+project's routed timing check, which adds an assumed 0.45 ns of clock
+uncertainty, passes no seed (known issues 1 to 3).
 
-Timing is the release's open item. nextpnr meets every clock on the
-committed seed 1, but on none of seeds 2 to 4, and the project's routed
-timing check, which adds an assumed 0.45 ns of clock uncertainty, passes no
-seed (known issues 1 to 3).
+Since the release the RTL changed in three places, none of them on a pin
+or constraint: the tag engine's `source_busy` flags are removed (a4b06a9,
+with a k-induction proof), the link layer has an alignment watch that takes
+the link down when the receiver has lost word alignment (2601e0e), and a
+reset of the rx_clk or tx_clk domain alone now starts the link-loss sequence
+(c11b0de). Place and route was not run again on them; the link
+layer alone meets its clocks out of context after the watch (seeds 1 and 2,
+below), and the tag engine alone after the removal.
 
 ## Status
 
-The figures below name the commit and the run record they come from.
+The figures below name the commit and the run record they come from. The
+CI figures are from the clean-checkout run of 543265b (`.ci/run`).
 
 ### Met
 
 | Item | Figure | Where it comes from |
 |---|---|---|
 | pin and bank plan, frozen | 284 pins of 365, one VCCIO per bank, every rule of the plan checked against the package database | `make test-pins`, plan frozen at 9982628 (`doc/pins.rst`) |
-| every interface flop in its I/O cell | all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock (SDRAM DQ with input, output and tristate registers), 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on 6813ece seed 1 (`make io-cells`), `doc/io_timing.rst` |
+| every interface flop in its I/O cell | all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on 6813ece seed 1 (`make io-cells`), `doc/io_timing.rst` |
 | clock plan check (DR11) | every FREQUENCY line matches the PLL and divider settings in the RTL | `make test-pins` (`scripts/check_clocks.py`) |
-| clock crossings | every crossing of `doc/crossings.csv` is synchronized, and every data crossing of every seed is within its bound; largest on seed 1 nand_clk to core_clk 6.15 ns of 10 (with the assumed 4.0 ns insertion of the nand_clk reset global) and nand_clk to sdram_clk 5.85 ns of 7.5 | `scripts/routed_timing.py` in `make pnr`, release run of 6813ece |
-| nextpnr timing on the committed seed | seed 1: core_clk 87.02 MHz (80), nand_clk 100.49 (100), sdram_clk 138.79 (133.33), nand_dqs_clk 133.80 (100), rx_clk 118.89 (100), tx_clk 246.73 (100); the 200 MHz edge clocks rx_eclk and tx_eclk drive only the I/O gearing and time no fabric path, which the routed check lists as a checked fact; nextpnr lists no hold violation | release run of 6813ece, `runs/pnr_full_routed.md` |
+| clock crossings | every crossing of `doc/crossings.csv` is synchronized, and every data crossing of every seed is within its bound; largest on seed 1 nand_clk to core_clk 6.15 ns of 10 and nand_clk to sdram_clk 5.85 ns of 7.5 | `scripts/routed_timing.py` in `make pnr`, release run of 6813ece |
+| nextpnr timing on the committed seed | seed 1: core_clk 87.02 MHz (80), nand_clk 100.49 (100), sdram_clk 138.79 (133.33), nand_dqs_clk 133.80 (100), rx_clk 118.89 (100), tx_clk 246.73 (100); nextpnr lists no hold violation | release run of 6813ece, `runs/pnr_full_routed.md` |
 | bitstream | every seed routed and packed | release run of 6813ece |
-| protocol models | 23 configurations of two Murphi models give their expected result, 12 planted protocol bugs each caught | `make model`, `runs/model.md` |
-| reference model | 97 unit tests written from the specification pass | `make test-refmodel` |
-| arbiter out of context | 174.0 to 181.9 MHz on seeds 1 to 4, 118.1 to 129.3 with every port behind a register at the die's edge (target 106) | release run of 6813ece, `runs/ooc_arbiter.md` |
-| tag engine out of context | 114.5 to 123.0 MHz on seeds 1 to 4, 110.3 to 118.8 with every port registered (106) | release run of 6813ece, `runs/ooc_tag_engine.md` |
-| transport front out of context | 126.1 to 137.2 MHz on seeds 1 to 4 (106) | release run of 6813ece, `runs/ooc_front.md` |
-| link layer out of context | core_clk 142.6 to 151.2 MHz (106), rx_clk 150.2 to 157.4 (133), tx_clk 249.5 to 275.1 (133), seeds 1 to 4 | release run of 6813ece, `runs/ooc_link.md` |
-| SDRAM controller out of context | sdram_clk 202.7 to 213.0 MHz (178), core_clk 212.1 to 232.6 (106), nand_clk 191.8 to 209.6 (133), seeds 1 to 4 | `make ooc-sdram` on e5c39aa (RTL of 6813ece), `runs/ooc_sdram.md` |
-| registers out of context | 144.8 to 153.8 MHz, both images, seeds 1 to 4 (106) | release run of 6813ece, `runs/ooc_registers.md` |
-| NAND channel and mover out of context | channel 145.0 to 145.2 MHz, mover 183.4 MHz on seeds 1 and 2 (133) | 91b8af6, `runs/ooc_nand.md` |
-| SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required), 501 MB/s per link port | `runs/sdram_efficiency.md` |
-| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.7 us after the clock returned (2 ms limit), link down 1.05 us after the host's clock stopped | release run of 6813ece, `runs/top_long_runs.md` |
-| 340 MB/s with 128 outstanding | 4 KiB reads 376.8 MB/s and the 70/30 mix 447.1 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 306.7 MB/s (known issue 4) | release run of 6813ece, `runs/top_long_runs.md` |
-| share within 5% of weight | 100,003 grants after 10,000 of warm-up over 32 queues at window 32: every share within 0.08% of its weight share and every queue backlogged at every grant | `make release-top-long-share`, release run of 6813ece, `runs/top_long_runs.md` |
-| line coverage | 93.1% of the RTL's lines (4,051 of 4,351) over the short and long tests, bar 90% | `make release-top-coverage`, release run of 6813ece |
-| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (Verilator, yosys cell models) | `make release-top-netlist-smoke`, release run of 6813ece |
+| protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
+| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | 543265b, `runs/murphi_replays.md` |
+| reference model | 98 unit tests written from the specification pass | `make test-refmodel` |
+| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 114.5 to 123.0 on 6813ece and 118.7 to 124.9 after a4b06a9 (106), front 126.1 to 137.2 (106), link core_clk 142.6 to 151.2 on 6813ece and 147.6 to 150.2 after 2601e0e (106), registers 144.8 to 153.8 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 145.0, mover 183.4 (133) | release run of 6813ece and the `runs/ooc_*.md` records |
+| SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.7 us after the clock returned (2 ms limit), link down 1.05 us after the host's clock stopped | `release-top-relink` on 3bc8836 and on 2601e0e, `runs/top_long_runs.md` |
+| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 449.7 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 306.7 MB/s (known issue 4) | release runs of 3bc8836 (the RTL of a4b06a9) and of 2601e0e (with the alignment watch), the same figures on both, `runs/top_long_runs.md` |
+| share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval (127.34 in flight on average): every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
+| line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded, each with its reason; the top-level bench alone reaches 93.6%; the four runs of listed known misses are left out | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
+| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (Verilator, yosys cell models); a release target, since synthesis and the netlist bench's build take about 40 minutes | `release-top-netlist-smoke` on 3bc8836 and on 2601e0e |
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
-| planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9, 10); 4 and 7 retired when their lines changed, 8 judged equivalent and replaced by 10 | `make test-mutants`, `tests/mutants.tsv` |
-| top-level testbench against the reference model | `smoke`, `frames`, `abort`, `reset`, `drift` at the pins pass and the planted wrong expectation fails as it must | `make test`, `runs/top_tests.md` |
-| four-state run after reset | no unknown control output in 40,000 samples over 20 us, from 20 us after the board reset, on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
-| CI | clean-checkout `.ci/run` of a1a4fb9: 32 targets passed, 0 failed, 14 min 55 s | `.ci/run` |
+| planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9, 10); 4, 7 and 8 retired when their lines went, 8 with the `source_busy` flags it inverted (`runs/tag_engine_fault8.md`) | `make test-mutants`, `tests/mutants.tsv` |
+| tag engine stall proof | k-induction at depth 10: no tag in two stages, no port event or task management request taken twice, issue events one at a time on distinct channels; a planted copy fails | `test-formal-tag-stall`, `test-formal-tag-stall-planted` |
+| top-level tests against the reference model | smoke, frames, abort, reset, drift, the reset, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | 543265b, `doc/test_plan.rst` |
+| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET, a board reset in a die's page output, each in mid-traffic with each command's status checked against the reset rules and the first-cycle transfers followed | `test-top-reset_rx_alone`, `test-top-reset_tx_alone` on 543265b; `release-top-reset-nand-alone`, `-sdram-alone` and `-board-read` on the RTL of c11b0de; `reset_core_alone` fails (known issue 26), `runs/top_reset_tests.md` |
+| reset port rule | an assertion bound into every RTL build on 116 handshakes between units of different reset domains; its planted run fails | `test-top-reset-port-planted`, `runs/top_reset_tests.md` |
+| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state` and `linkloss_data_race` (link_down placed on the cycles around a DATA OUT's data event, both sides and its own cycle hit) pass, each with a planted run | 543265b, `runs/top_link_tests.md` |
+| aborts at every stage | ABORT TASK and ABORT TASK SET each met every stage of the tag engine part's table at the pins, the log counting the stage of each, with the outcome checked per stage and every aborted tag reused at once; the planted run missing tBERS fails | `test-top-abort_sweep_task`, `test-top-abort_sweep_set`, `release-top-abort-sweep-long` (114 trials), `runs/top_abort_sweep.md` |
+| back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm); every log counts erased-page reads | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
+| window, weight 0 and retry buffer at the pins | windows of 1 and 2 and a WINDOW write below `inflight`, exactly one grant per round for weight 0 among weight 255, the retry buffer stopping below 16 KiB outstanding | `test-top-window_limit`, `test-top-weight_zero_among`, `test-top-retry_buffer_full`, `runs/top_queue_tests.md` |
+| four-state run after reset | no unknown control output in 40,000 samples over 20 us on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
+| CI | clean-checkout `.ci/run` of 543265b: 73 of 78 targets passed and the 5 listed known misses failed, 29 min 6 s beside the share and soak release runs; of the later commits, 7dcb0ed shortens the share and soak planted runs, which pass on 50be413 (12 to 13 minutes each with the bench build), and the rest are records and documents | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| every clock met on the committed seed and one other | nextpnr meets every clock on seed 1 only; seed 2 misses nand_clk (98.41 MHz), seeds 3 and 4 sdram_clk (131.25, 123.84); with 0.45 ns of assumed uncertainty the routed check passes no seed (known issue 1, release run of 6813ece) |
-| hold | nextpnr lists none, and cannot see hold on a global clock; the routed check misses 15 checks of seed 1 by at most 0.048 ns, all in its assumed skew class for neighbouring tiles on two spines (known issue 2) |
-| whole-design LUTs | 54,147 LUT4 in nextpnr's count, 64% of the device, against the estimate of 49,500 (59%); 82 EBRs against 114 (known issue 5) |
-| all-program throughput | below 340 MB/s at the die model's tPROG (known issue 4) |
+| every clock met on the committed seed and one other | nextpnr meets every clock on seed 1 only (release run of 6813ece); seed 2 misses nand_clk (98.41 MHz), seeds 3 and 4 sdram_clk (131.25, 123.84); the routed check with 0.45 ns of assumed uncertainty passes no seed; the RTL changes since were not placed and routed (known issue 1) |
+| hold | nextpnr cannot see hold on a global clock; the routed check misses 15 checks of seed 1 by at most 0.048 ns in its assumed skew class (known issue 2) |
+| whole-design LUTs | 54,147 LUT4 in nextpnr's count, 64% of the device, against the estimate of 49,500 (known issue 5) |
+| all-program throughput | 306.7 MB/s, below 340 at the die model's tPROG (known issue 4) |
+| share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (known issue 29) |
+| long soak | every command ends exactly once with an allowed status over 21.9 ms of mixed traffic with aborts, link losses, domain resets and a board reset, and the run fails on frames the front sends after a relink (known issue 28) |
+| failing tests | the listed known misses (known issues 11, 26 and 27) and the release runs `share_bound` and `long_soak` (known issues 28 and 29) |
 
 ## Known issues
 
-No CI target is a listed known miss at present (`tests/known_misses.txt`
-holds only its header).
+The CI targets listed in `tests/known_misses.txt` fail and are allowed to
+(known issues 11 and 26 to 28); `scripts/run_tests.py` reports each with its
+reason.
 
 1. Timing of the whole device is met by nextpnr on the committed seed only.
    In the release run of 6813ece seed 1 meets every clock; seed 2 misses
@@ -192,9 +200,16 @@ holds only its header).
     is not confirmed. The boot check's flops take inputs from logic cleared
     by core_clk's asynchronous reset, which is not proven safe.
 11. The Murphi models are cut down: three commands with an abort and a link
-    loss together were not run, liveness is checked with two commands, and
-    8 of the 12 counterexample case files are not replayed by any
-    testbench.
+    loss together were not run, and liveness is checked with two commands.
+    Every counterexample case file is replayed in CI, and three fail on
+    premises that the design at its sizes and timing cannot give: in
+    `murphi_pipe_append_while_lost` the held die has already started its
+    READ at offsets 5 to 12, in `murphi_queued_abort_set` the idle die takes
+    the READ microseconds before ABORT TASK SET can arrive, and the REJECT
+    SQ FULL of `murphi_sq_head_after_abort` follows from the model's SQ of
+    two entries where the design's holds 32 (`runs/murphi_replays.md`). The
+    counterexample of the planted bug `pipe_bug_data_while_lost` has no case
+    file, because the replay bench has no step for a data received event.
 12. The reference model tolerates some orders that internal timing hides
     (SQ HEAD one fetch ahead, CQ tail ranges in QUEUE STATE, places of
     ABORTED entries from walks), listed in `doc/verification.rst`, and
@@ -203,19 +218,23 @@ holds only its header).
     reset, so acknowledgements cross through `async_fifo` instead.
 14. The top-level short tests draw their traffic from Verilator's random
     seed (`TOP_SEED`, default 1), so a given seed fixes the traffic for one
-    build only. Only a board reset in the middle of a data input is tested
-    at the pins; a reset in a read and a nand_clk reset alone are not.
-15. The tests `reset_rx_alone`, `reset_tx_alone`, `clock_glitch_short`,
-    `relink_old_completion`, `relink_ignore_queue_state`, `share_bound` and
-    `long_soak` of the test plan are not written (`doc/test_plan.rst`).
+    build only. A reset of rx_clk, tx_clk or core_clk alone has no source at
+    the pins or in a register, so its test holds the domain's reset
+    synchronizer input from the bench.
+15. `window_limit` does not run windows of 128 and 256 under traffic, and
+    forces the bench's copy of the window during the drain after a WINDOW
+    write below `inflight`, because the common window check does not allow
+    for the drain. The erased-page and CRC-fault statuses and the window
+    drain have no planted run of their own (`runs/top_queue_tests.md`).
 16. sdram_clk at 133.33 MHz equals the assumed -75 SDRAM part's minimum
     clock period, so a reference oscillator running fast breaks the SDRAM's
     tCK; the budget has no allowance for oscillator tolerance, and the
     `drift` test runs the module 150 ppm slow for that reason.
-17. The share run keeps its queues full with ERASEs at window 32 rather than
-    with READs at window 128: with READs it would take about nine hours, and
-    at window 128 a weight-7 queue at times had all its tags out and lost its
-    backlog (`doc/test_plan.rst`). The netlist smoke test runs two-state and
+17. The share run keeps its queues full with ERASEs rather than READs, which
+    would take about nine hours, and sends them to 16 of the 32 dies, two
+    per channel, because on 32 dies the latency spread let the weight-7
+    queues lose their backlog at 505 of 4,360,813 decisions
+    (`runs/top_share_soak.md`). The netlist smoke test runs two-state and
     with the reference model off, because the tag engine's handshake signals
     do not keep their names through synthesis; it rests on its own checks
     and the link monitor.
@@ -224,9 +243,10 @@ holds only its header).
 19. The four-state run simulates a word-level netlist, not the mapped one:
     its multiplexers and conditions pass on a known select as Verilog
     does, which can hide an unknown value that the LUTs would spread.
-20. Planted fault 8 (the tag engine's `source_busy` reset inverted) survives
-    its bench and is listed as equivalent by reasoning, not by proof; fault
-    10 was drawn in its place and is caught.
+20. The specification names only the tag and die-queue stalls, so the
+    removal of `source_busy` (a4b06a9) rests on the k-induction proof, whose
+    base case covers only the 256-cycle context clear after reset
+    (`runs/tag_engine_fault8.md`).
 21. Frames that the link layer accepted, and may have acknowledged, but the
     front had not yet read are lost at a link loss, because the receive
     buffer is reset; hosts rely on QUEUE STATE, not on ACK, after a relink
@@ -238,6 +258,11 @@ holds only its header).
     snapshot timing of `doc/spec_queues.rst`, the model differences section
     of `doc/protocol_models.rst` and four rows of the model decisions in
     `doc/verification.rst`, which `doc/interface.rst` now specifies.
+    `doc/protocol_models.rst` does not describe the cycle model's own step
+    for a DATA OUT finished after `link_down`, its planted bug
+    `pipe_bug_data_while_lost`, or how the replays read a case file (offset
+    origin, die numbering, holds armed at the start at the pins), which
+    `runs/murphi_replays.md` and `runs/model.md` record.
 23. yosys 0.69's abc9 rejects a top-level inout pin driven straight from a
     register with an asynchronous reset, so every bidirectional pin goes
     through an explicit buffer (`OB`, `BB`) or a tristate cell.
@@ -248,9 +273,9 @@ holds only its header).
     aligner's have bench assertions, and the NAND ones no planted case; the
     link aligner's observation step may still be about six LUT levels deep;
     the channel's worst path out of context is its bus engine's read-room
-    check; no bench checks the 16 KiB retry-buffer limit; the top-level
-    logs do not count erased-page reads or show which stage each abort met;
-    the ECP5 cell models have not been checked for races at same-time
+    check; the retry buffer holds back any frame once less than a
+    full-size frame of room is left, so a RESPONSE waits at about 12.3 KiB
+    outstanding; the ECP5 cell models have not been checked for races at same-time
     edges; the floorplan names cells by source file, own net and neighbour
     vote, so a few cells of a unit can float outside its region, and the
     placement picture colours cells by name, so the arbiter appears as the
@@ -259,3 +284,52 @@ holds only its header).
     (core_clk 104.48 MHz of 106) and `ooc-sdram-ports` on seed 4 (125.22 of
     133); seeds 1 to 3 of both met. Out-of-context runs do not cover the I/O
     cells or hold.
+26. The reset tests at the pins found two differences from the reset
+    rules. A done event that a channel had handed on when a core_clk reset
+    came waits in the back end's nand_clk done queue, crosses once the
+    FIFO's reset handshake ends and reaches the tag engine for a tag the
+    reset had cleared, where the specification drops every done event of
+    an orphaned operation (`test-top-reset_core_alone`, a listed miss).
+    The reset source timing (each domain held 16 cycles of its
+    own clock) is not checked, and the first-cycle outcome of the rx_clk
+    and tx_clk resets is not followed (`runs/top_reset_tests.md`).
+27. `clock_glitch_short_high` fails: a 0.5 us stop of the host's clock that
+    begins with the clock high adds one bit on every lane. In the link
+    testbench the alignment watch (2601e0e) takes such a link down 508.6 us
+    after the slip and the link retrains, which the specification allows,
+    but the test wants a frame to take effect within 150 us with the link
+    up, and was not run to the watch's end at the pins. A slip is found only once the host sends a frame, so
+    an idle host is not watched, and the LINK LOSSES counter does not tell
+    the three causes apart.
+28. The long soak fails on two link-loss faults of the front: DATA INs and
+    READY TO TRANSFERs waiting in `tag_out` when the link went down were
+    sent after the relink, in the middle of the resend, where the tag engine
+    part requires the front to drop it and return its `egress_done`; and a
+    DOORBELL that the front had taken from the link layer 4.6 us before
+    `link_down`, while the ingress still handled a DATA OUT, did not take
+    effect, because the ingress flushes its input skid buffer at
+    `link_down`. Completions queued behind such DATA INs are written after
+    the QUEUE STATE snapshot (`runs/top_share_soak.md`). Until they are
+    fixed, `release-coverage`, which also runs `long_soak` cut short, can
+    stop on it.
+29. `share_bound` fails: queue 0 at weight 255 against seven queues of
+    weight 0 settles at 22.86% of the grants at window 128, 5.62% below
+    31/128, while the others share the rest within 0.01% (100,017 grants
+    after 10,000 on 4fced8c). Queue 0 keeps 29.3 of the 128 window slots on
+    average, because each of its commands waits 18.9 us in the SQ while a
+    reload's rotation serves the weight-0 queues first, and 6.7 us pass
+    between the host's COMMAND and the tag engine's submit. The arbiter
+    behaves as specified; the 5% criterion of the test plan and the "about
+    31/W" of the arbiter part do not agree (`runs/top_queue_tests.md`).
+30. Weaknesses of the top-level bench: the scoreboard feeds the model where
+    words leave the link layer, so a frame still in the front's input skid
+    buffer at `link_down` counts as taken (known issue 28); the link
+    monitor restarts a direction after 0.8 us without a clock edge, before
+    the module's 1 us, so stops between the two are not run; `traffic`
+    requires a DATA IN for every READ that ends SUCCESS, which a link loss
+    may legally withhold; the link-loss tests' traffic is kept away from
+    the stops where this matters (`runs/top_link_tests.md`).
+31. The top-level bench inlines every task into the process that calls it,
+    so each test and each area runs from an initial block of its own to
+    keep gcc's compile of the bench to minutes (3a1b129). A test that
+    calls another area's tasks grows its own block.
