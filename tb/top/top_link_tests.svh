@@ -66,15 +66,12 @@ logic [2:0] link_state_at_down [NUM_TAGS];
 
 // the tag of the data race and its events
 int      link_race_tag = -1;
-byte unsigned link_race_queue = 0;
 realtime link_race_sof_time = 0;
-bit      link_race_read_done = 1'b0;
 bit      link_race_taken = 1'b0;
 longint  link_race_data_cycle = 0;
 bit      link_race_down_seen = 1'b0;
 longint  link_race_down_cycle = 0;
 realtime link_race_down_time = 0;
-bit      link_race_entry_due = 1'b0;
 bit      link_rx_in_race = 1'b0;
 
 always @(posedge probe.core_clk) if (probe.core_rst_n && link_watch) begin
@@ -137,7 +134,6 @@ always @(posedge probe.core_clk) if (probe.core_rst_n && link_watch) begin
       link_rx_in_race = probe.rx_data[15:8] == TYPE_DATA_OUT && int'(probe.rx_data[63:56]) == link_race_tag;
       if (link_rx_in_race) link_race_sof_time = $realtime;
     end
-    if (probe.rx_eof && probe.rx_good && link_rx_in_race) link_race_read_done = 1'b1;
   end
   if (probe.data_taken && int'(probe.data_rx.tag) == link_race_tag && !link_race_taken) begin
     link_race_taken = 1'b1;
@@ -147,31 +143,10 @@ always @(posedge probe.core_clk) if (probe.core_rst_n && link_watch) begin
     link_race_down_seen = 1'b1;
     link_race_down_cycle = link_cycle;
     link_race_down_time = $realtime;
-    link_race_entry_due = link_race_read_done && !link_race_taken;
   end
 
   link_cycle++;
 end
-
-// The scoreboard gives the model every DATA OUT the front has read when the
-// link goes down, and matches each later data event to a frame it still
-// holds. A data event taken after link_down therefore finds an empty entry
-// put in its place here, which feeds the model nothing; removed after each
-// trial.
-always @(negedge probe.core_clk) if (link_race_entry_due) begin
-  held_frame entry;
-  entry = new();
-  entry.frame_type = TYPE_DATA_OUT;
-  entry.qid = link_race_queue;
-  entry.tag = 8'(link_race_tag);
-  entry.taken = $realtime;
-  held.push_back(entry);
-  link_race_entry_due = 1'b0;
-end
-
-function automatic void link_drop_empty_entries();
-  for (int i = held.size() - 1; i >= 0; i--) if (held[i].words.size() == 0) held.delete(i);
-endfunction
 
 // the module's forwarded clock, for its stops of 100 ns or more
 realtime link_tx_edge_last = 0;
@@ -811,9 +786,7 @@ task automatic link_race_trial(int trial, int aim, bit calibrate, output bit tak
   link_wait_tag_ready(tag);
 
   link_race_tag = tag;
-  link_race_queue = q;
   link_race_sof_time = 0;
-  link_race_read_done = 1'b0;
   link_race_taken = 1'b0;
   link_race_down_seen = 1'b0;
   link_stall_front(3);
@@ -852,7 +825,6 @@ task automatic link_race_trial(int trial, int aim, bit calibrate, output bit tak
   wait_link();
   wait_tag(tag);
   expect_status(tag, ST_ABORTED);
-  link_drop_empty_entries();
   link_race_tag = -1;
   for (int i = task_answers.size() - 1; i >= 0; i--)
     if (task_answers[i].param_byte(9) >= 200) task_answers.delete(i);

@@ -42,18 +42,25 @@ endfunction
 // DATA OUTs given to the model at a link loss, whose data event may still come before the relink
 held_frame given_at_loss[$];
 
+function automatic int frame_index(ref held_frame frames[$], input byte unsigned frame_type, byte unsigned tag,
+                                  byte unsigned qid);
+  foreach (frames[i])
+    if (frames[i].frame_type == frame_type && frames[i].tag == tag && frames[i].qid == qid) return i;
+  return -1;
+endfunction
+
 function automatic void release_held(byte unsigned frame_type, byte unsigned tag, byte unsigned qid);
-  foreach (held[i])
-    if (held[i].frame_type == frame_type && held[i].tag == tag && held[i].qid == qid) begin
-      give_host_frame(held[i].words);
-      held.delete(i);
-      return;
-    end
-  foreach (given_at_loss[i])
-    if (given_at_loss[i].frame_type == frame_type && given_at_loss[i].tag == tag && given_at_loss[i].qid == qid) begin
-      given_at_loss.delete(i);
-      return;
-    end
+  int index = frame_index(held, frame_type, tag, qid);
+  if (index >= 0) begin
+    give_host_frame(held[index].words);
+    held.delete(index);
+    return;
+  end
+  index = frame_index(given_at_loss, frame_type, tag, qid);
+  if (index >= 0) begin
+    given_at_loss.delete(index);
+    return;
+  end
   fail($sformatf("the tag engine took a %s event for tag %0d queue %0d with no such frame read by the front",
                  type_name(frame_type), tag, qid));
 endfunction
