@@ -113,7 +113,7 @@ CI figures are from the clean-checkout run of 543265b (`.ci/run`).
 | back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm); every log counts erased-page reads | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
 | window, weight 0 and retry buffer at the pins | windows of 1 and 2 and a WINDOW write below `inflight`, exactly one grant per round for weight 0 among weight 255, the retry buffer stopping below 16 KiB outstanding | `test-top-window_limit`, `test-top-weight_zero_among`, `test-top-retry_buffer_full`, `runs/top_queue_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
-| CI | clean-checkout `.ci/run` of 543265b: 73 of 78 targets passed and the 5 listed known misses failed, 29 min 6 s beside the share and soak release runs; of the later commits, 7dcb0ed shortens the share and soak planted runs, which pass on 50be413 (12 to 13 minutes each with the bench build), and the rest are records and documents | `.ci/run` |
+| CI | clean-checkout `.ci/run` of 543265b: 73 of 78 targets passed and the 5 listed known misses failed, 29 min 6 s beside the share and soak release runs; of the later commits, 7dcb0ed shortens the share and soak planted runs, which pass on 50be413 (12 to 13 minutes each with the bench build); 2800346 drops the data race test's stand-in frame now that the scoreboard matches a late data event itself (`linkloss_data_race`, its planted run, `smoke` and `relink_old_completion` run again and pass); the rest are records and documents | `.ci/run` |
 
 ### Open
 

@@ -85,10 +85,11 @@ it, so the test now gives that side up to ten extra trials, aimed at 0, -1
 and +1 in turn.
 
 The scoreboard hands the model every DATA OUT the front has read when
-link_down pulses, and refuses a data event that finds no such frame held.
-A data event taken after link_down is therefore matched here to an empty
-entry placed after the scoreboard's link_down step, which feeds the model
-nothing and is removed after each trial.
+link_down pulses. The test first put an empty frame in the scoreboard's
+list for a data event taken after link_down; since 4fced8c the scoreboard
+keeps the frames it gave at the loss and matches such an event itself, and
+2800346 removed the stand-in. The test passes there with four of nine
+events after link_down.
 
 ## Stops of 0.5 us
 
