@@ -11,11 +11,22 @@ TEST_TARGETS += test-lint test-synth-pack
 test-lint:
 	verilator --lint-only -Wall --top-module $(TOP) -y sim/cells flow/lint.vlt $(RTL_FILES)
 
+# $(call synth_top,OUTPUT,FOLDER,UPDATE_IMAGE)
+define synth_top
+	mkdir -p $(2)
+	TMPDIR=/tmp yosys -q -l $(2)/synth.log -p "read_verilog -lib $(ECP5_CELLS)/cells_ff.vh $(ECP5_CELLS)/cells_io.vh; \
+	  read_slang -v $(ECP5_CELLS)/cells_bb.v $(RTL_FILES) --top $(TOP) -G UPDATE_IMAGE=$(3); \
+	  hierarchy -check -top $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $(1); tee -q -o $(2)/stat.txt stat"
+endef
+
+# the golden image, which every CI target uses, and the update image for the release
+SYNTH_UPDATE_DIR = $(BUILD)/synth-update
+
 $(SYNTH_DIR)/$(TOP).json: $(RTL_FILES)
-	mkdir -p $(SYNTH_DIR)
-	TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -p "read_verilog -lib $(ECP5_CELLS)/cells_ff.vh $(ECP5_CELLS)/cells_io.vh; \
-	  read_slang -v $(ECP5_CELLS)/cells_bb.v $(RTL_FILES) --top $(TOP); \
-	  hierarchy -check -top $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(SYNTH_DIR)/stat.txt stat"
+	$(call synth_top,$@,$(SYNTH_DIR),0)
+
+$(SYNTH_UPDATE_DIR)/$(TOP).json: $(RTL_FILES)
+	$(call synth_top,$@,$(SYNTH_UPDATE_DIR),1)
 
 synth: $(SYNTH_DIR)/$(TOP).json
 

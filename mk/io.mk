@@ -25,14 +25,19 @@ test-io-cells:
 	@echo "test-io-cells: good case passed, 5 bad cases failed as expected"
 
 # release.mk is read after this file, so the committed seed is expanded a second time,
-# when it is known
+# when it is known. Each image is checked on its committed seed.
 .SECONDEXPANSION:
 
-io-cells: pnr-seed-$$(COMMITTED_SEED)
-	scripts/check_io_cells.py $(PNR_DIR)/seed$(COMMITTED_SEED)/routed.json > $(PNR_DIR)/io_cells.log; \
-	  status=$$?; cat $(PNR_DIR)/io_cells.log; exit $$status
+io-cells: pnr-golden-seed-$$(COMMITTED_SEED) pnr-update-seed-$$(COMMITTED_SEED)
+	status=0; for image in golden update; do \
+	  echo "== $$image image"; \
+	  scripts/check_io_cells.py $(PNR_DIR)/$$image/seed$(COMMITTED_SEED)/routed.json \
+	    > $(PNR_DIR)/$$image/io_cells.log || status=1; cat $(PNR_DIR)/$$image/io_cells.log; \
+	done; exit $$status
 
-io-budget: pnr-seed-$$(COMMITTED_SEED)
-	scripts/io_budget.py $(PNR_DIR)/seed$(COMMITTED_SEED)/routed.json $(PNR_DIR)/seed$(COMMITTED_SEED)/timaru.sdf \
-	  --report $(PNR_DIR)/seed$(COMMITTED_SEED)/report.json > $(PNR_DIR)/io_budget.log; \
-	  status=$$?; cat $(PNR_DIR)/io_budget.log; exit $$status
+io-budget: pnr-golden-seed-$$(COMMITTED_SEED) pnr-update-seed-$$(COMMITTED_SEED)
+	status=0; for image in golden update; do \
+	  echo "== $$image image"; seed=$(PNR_DIR)/$$image/seed$(COMMITTED_SEED); \
+	  scripts/io_budget.py $$seed/routed.json $$seed/timaru.sdf --report $$seed/report.json \
+	    > $(PNR_DIR)/$$image/io_budget.log || status=1; cat $(PNR_DIR)/$$image/io_budget.log; \
+	done; exit $$status

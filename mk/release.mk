@@ -5,12 +5,21 @@ PNR_THREADS ?= 2
 # router2 has no iteration limit, so a seed that does not converge is stopped
 PNR_TIMEOUT ?= 3600
 
+IMAGES = golden update
+PNR_SEEDS = $(foreach image,$(IMAGES),$(addprefix pnr-$(image)-seed-,$(SEEDS)))
+
 RELEASE_TARGETS += pnr
 
-.PHONY: pnr pnr-png $(addprefix pnr-seed-,$(SEEDS))
+.PHONY: pnr pnr-png $(PNR_SEEDS) $(addprefix pnr-,$(IMAGES))
 
-pnr: $(addprefix pnr-seed-,$(SEEDS))
-	scripts/pnr_summary.py $(PNR_DIR) $(COMMITTED_SEED) $(SEEDS)
+# Each image must meet every clock on the committed seed and one other.
+pnr: $(addprefix pnr-,$(IMAGES))
+	status=0; for image in $(IMAGES); do \
+	  echo "== $$image image"; scripts/pnr_summary.py $(PNR_DIR)/$$image $(COMMITTED_SEED) $(SEEDS) || status=1; \
+	done; \
+	scripts/check_boot_address.py --golden $(PNR_DIR)/golden/seed$(COMMITTED_SEED)/timaru.bit \
+	  --update $(PNR_DIR)/update/seed$(COMMITTED_SEED)/timaru.bit || status=1; \
+	exit $$status
 
 # The heap placer leaves room for router2 to finish at 80% of the slices, where the static
 # placer's denser result never routed. The release lets nextpnr fail on timing; for a study
@@ -18,16 +27,62 @@ pnr: $(addprefix pnr-seed-,$(SEEDS))
 FLOORPLAN = constraints/floorplan.py
 PNR_TIMING ?=
 
-$(addprefix pnr-seed-,$(SEEDS)): pnr-seed-%: $(SYNTH_DIR)/$(TOP).json $(FLOORPLAN)
-	mkdir -p $(PNR_DIR)/seed$*
-	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) \
-	  --placer heap --router router2 --threads $(PNR_THREADS) $(PNR_TIMING) --seed $* \
-	  --pre-place $(FLOORPLAN) --report $(PNR_DIR)/seed$*/report.json --write $(PNR_DIR)/seed$*/routed.json \
-	  --sdf $(PNR_DIR)/seed$*/timaru.sdf \
-	  --textcfg $(PNR_DIR)/seed$*/timaru.config \
-	  --log $(PNR_DIR)/seed$*/pnr.log > /dev/null 2>&1; echo $$? > $(PNR_DIR)/seed$*/exit_code
-	-ecppack --compress $(PNR_DIR)/seed$*/timaru.config $(PNR_DIR)/seed$*/timaru.bit \
-	  > $(PNR_DIR)/seed$*/ecppack.log 2>&1; echo $$? > $(PNR_DIR)/seed$*/ecppack_exit_code
+# $(call pnr_image,IMAGE,NETLIST,BOOT_ADDRESS)
+define pnr_image
+pnr-$(1): $(addprefix pnr-$(1)-seed-,$(SEEDS))
 
-pnr-png: pnr-seed-$(COMMITTED_SEED)
-	scripts/placement_png.py $(PNR_DIR)/seed$(COMMITTED_SEED)/routed.json $(PNR_DIR)/placement.png
+$(addprefix pnr-$(1)-seed-,$(SEEDS)): pnr-$(1)-seed-%: $(2) $(FLOORPLAN)
+	mkdir -p $(PNR_DIR)/$(1)/seed$$*
+	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $$< --lpf $(LPF) \
+	  --placer heap --router router2 --threads $(PNR_THREADS) $(PNR_TIMING) --seed $$* \
+	  --pre-place $(FLOORPLAN) --report $(PNR_DIR)/$(1)/seed$$*/report.json \
+	  --write $(PNR_DIR)/$(1)/seed$$*/routed.json --sdf $(PNR_DIR)/$(1)/seed$$*/timaru.sdf \
+	  --textcfg $(PNR_DIR)/$(1)/seed$$*/timaru.config \
+	  --log $(PNR_DIR)/$(1)/seed$$*/pnr.log > /dev/null 2>&1; echo $$$$? > $(PNR_DIR)/$(1)/seed$$*/exit_code
+	-ecppack --compress --bootaddr $(3) $(PNR_DIR)/$(1)/seed$$*/timaru.config $(PNR_DIR)/$(1)/seed$$*/timaru.bit \
+	  > $(PNR_DIR)/$(1)/seed$$*/ecppack.log 2>&1; echo $$$$? > $(PNR_DIR)/$(1)/seed$$*/ecppack_exit_code
+endef
+
+# The golden image's next boot address is the update region, which begins at the flash
+# guard limit, and the update image's is 0.
+$(eval $(call pnr_image,golden,$(SYNTH_DIR)/$(TOP).json,0x400000))
+$(eval $(call pnr_image,update,$(SYNTH_UPDATE_DIR)/$(TOP).json,0))
+
+pnr-png: pnr-golden-seed-$(COMMITTED_SEED)
+	scripts/placement_png.py $(PNR_DIR)/golden/seed$(COMMITTED_SEED)/routed.json $(PNR_DIR)/placement.png
+
+# The boot address check on bitstreams of a small design packed both ways and swapped, and
+# the flow's own commands for the two images
+TEST_TARGETS += test-boot-address
+BOOT_DIR = $(BUILD)/boot_address
+
+.PHONY: test-boot-address
+test-boot-address:
+	mkdir -p $(BOOT_DIR)
+	TMPDIR=/tmp yosys -q -p "synth_ecp5 -top toggle -json $(BOOT_DIR)/toggle.json" tests/cases/boot_address/toggle.v
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 -q --json $(BOOT_DIR)/toggle.json \
+	  --textcfg $(BOOT_DIR)/toggle.config --log $(BOOT_DIR)/pnr.log
+	ecppack --compress --bootaddr 0x400000 $(BOOT_DIR)/toggle.config $(BOOT_DIR)/golden.bit
+	ecppack --compress --bootaddr 0 $(BOOT_DIR)/toggle.config $(BOOT_DIR)/update.bit
+	ecppack --compress $(BOOT_DIR)/toggle.config $(BOOT_DIR)/plain.bit
+	ecppack --compress --bootaddr 0x3F0000 $(BOOT_DIR)/toggle.config $(BOOT_DIR)/low.bit
+	scripts/check_boot_address.py --golden $(BOOT_DIR)/golden.bit --update $(BOOT_DIR)/update.bit
+	scripts/check_boot_address.py --golden $(BOOT_DIR)/golden.bit --update $(BOOT_DIR)/plain.bit
+	! scripts/check_boot_address.py --golden $(BOOT_DIR)/plain.bit --update $(BOOT_DIR)/update.bit \
+	  > $(BOOT_DIR)/plain.log 2>&1
+	grep -qF "boot address none, the update region is 0x400000" $(BOOT_DIR)/plain.log
+	! scripts/check_boot_address.py --golden $(BOOT_DIR)/low.bit --update $(BOOT_DIR)/golden.bit \
+	  > $(BOOT_DIR)/swapped.log 2>&1
+	grep -qF "boot address 0x3F0000, the update region is 0x400000" $(BOOT_DIR)/swapped.log
+	grep -qF "update image $(BOOT_DIR)/golden.bit: boot address 0x400000, expected 0" $(BOOT_DIR)/swapped.log
+	! scripts/check_boot_address.py --golden $(BOOT_DIR)/absent.bit --update $(BOOT_DIR)/update.bit \
+	  > $(BOOT_DIR)/absent.log 2>&1
+	grep -qF "no such bitstream" $(BOOT_DIR)/absent.log
+	$(MAKE) --no-print-directory -n BUILD=$(BOOT_DIR)/dry pnr-golden-seed-1 > $(BOOT_DIR)/golden-flow.txt
+	$(MAKE) --no-print-directory -n BUILD=$(BOOT_DIR)/dry pnr-update-seed-1 > $(BOOT_DIR)/update-flow.txt
+	grep -qF -- "-G UPDATE_IMAGE=0" $(BOOT_DIR)/golden-flow.txt
+	grep -qF -- "--bootaddr 0x400000 " $(BOOT_DIR)/golden-flow.txt
+	grep -qF -- "-G UPDATE_IMAGE=1" $(BOOT_DIR)/update-flow.txt
+	grep -qF -- "--bootaddr 0 " $(BOOT_DIR)/update-flow.txt
+	! grep -qF -- "UPDATE_IMAGE=0" $(BOOT_DIR)/update-flow.txt
+	@echo "test-boot-address: good pairs met, 3 bad cases failed, both images' flows build and pack as set"

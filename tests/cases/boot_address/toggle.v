@@ -1,0 +1,8 @@
+module toggle (
+  input  wire clk,
+  output reg  q
+);
+
+  always @(posedge clk) q <= ~q;
+
+endmodule
