@@ -315,7 +315,10 @@ Crossings
 Every crossing between unrelated clocks uses a cell from ``rtl/common``. The
 crossings and their bounds are kept in one table, ``doc/crossings.csv``, which
 is shown here and which ``scripts/routed_timing.py`` and
-``scripts/pnr_summary.py`` read. A bound applies to the routed delay of every
+``scripts/pnr_summary.py`` read. Each row names the synchronizer instance that
+carries it as module and instance, or none where the crossing has no
+synchronizer, and ``scripts/check_crossings.py`` fails unless every instance
+of a crossing cell in the RTL has a row. A bound applies to the routed delay of every
 data path of its pair of clocks, from the launching register's clock-to-out to
 the capturing register's setup time. Where a pair has several rows, the
 smallest bound applies. A multi-bit crossing (Gray-coded FIFO pointers) must
@@ -325,7 +328,7 @@ is in flight. A single-bit level must arrive within the destination period.
 .. csv-table::
    :file: crossings.csv
    :header-rows: 1
-   :widths: 13 13 30 18 13 13
+   :widths: 11 11 28 12 18 10 10
 
 The transfer from nand_clk to nand_dqs_clk is the one timed crossing. Both
 clocks come from the VCO of PLL A, so the capturing edge follows the launching

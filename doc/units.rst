@@ -55,7 +55,7 @@ Common cells
 ------------
 
 Every crossing between unrelated clocks uses ``async_fifo`` (Gray-coded
-pointers) or ``sync_level`` and ``sync_pulse`` from ``rtl/common``. Resets use
+pointers) or ``sync_level`` from ``rtl/common``. Resets use
 ``reset_sync`` (asynchronous assertion, synchronous release). While either
 side of an ``async_fifo`` is in reset, its write side shows full and its read
 side shows empty, and both pointer sets are cleared before either side runs

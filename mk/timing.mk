@@ -32,3 +32,26 @@ test-routed-timing:
 	! $(ROUTED_TIMING) --lpf $(TIMING_CASES)/unknown_clock.lpf > $(TIMING_BUILD)/unknown_clock.log
 	grep "clk_b', which no FREQUENCY line reaches" $(TIMING_BUILD)/unknown_clock.log
 	flow/hold_probe/run.sh $(TIMING_BUILD)/hold_probe
+
+# the crossing table against the RTL's synchronizer instances, then a table without a row, with
+# a row for an instance the RTL lacks, with a wrong cell, and no table, each of which must fail
+TEST_TARGETS += test-crossings
+CROSSINGS_BUILD = $(BUILD)/crossings
+
+.PHONY: test-crossings
+test-crossings:
+	mkdir -p $(CROSSINGS_BUILD)
+	scripts/check_crossings.py
+	grep -v "link_core.u_credits" doc/crossings.csv > $(CROSSINGS_BUILD)/missing.csv
+	! scripts/check_crossings.py --table $(CROSSINGS_BUILD)/missing.csv > $(CROSSINGS_BUILD)/missing.log
+	grep -qF "miss: link_core.u_credits (async_fifo) has no row" $(CROSSINGS_BUILD)/missing.log
+	{ cat doc/crossings.csv; echo "rx_clk,tx_clk,ACK and NAK requests,async_fifo,link_core.u_acks,link layer,10.0 ns"; } \
+	  > $(CROSSINGS_BUILD)/extra.csv
+	! scripts/check_crossings.py --table $(CROSSINGS_BUILD)/extra.csv > $(CROSSINGS_BUILD)/extra.log
+	grep -qF "link_core.u_acks is not an instance of a crossing cell in the RTL" $(CROSSINGS_BUILD)/extra.log
+	sed 's/sync_level,link_core.u_rx_up/sync_pulse,link_core.u_rx_up/' doc/crossings.csv > $(CROSSINGS_BUILD)/cell.csv
+	! scripts/check_crossings.py --table $(CROSSINGS_BUILD)/cell.csv > $(CROSSINGS_BUILD)/cell.log
+	grep -qF "link_core.u_rx_up is a sync_level, the row says sync_pulse" $(CROSSINGS_BUILD)/cell.log
+	! scripts/check_crossings.py --table $(CROSSINGS_BUILD)/absent.csv > $(CROSSINGS_BUILD)/absent.log 2>&1
+	grep -qF "No such file" $(CROSSINGS_BUILD)/absent.log
+	@echo "test-crossings: table met, 4 bad cases failed as expected"

@@ -25,7 +25,7 @@ TRELLIS_GLOBALS = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json
 # both tools add the same integer picosecond delays, so this only covers report.json's floats
 CROSS_CHECK_TOLERANCE_NS = 0.002
 
-SYNCHRONIZER_SOURCES = ("rtl/common/reset_sync.sv", "rtl/common/sync_level.sv", "rtl/common/sync_pulse.sv")
+SYNCHRONIZER_SOURCES = ("rtl/common/reset_sync.sv", "rtl/common/sync_level.sv")
 SEQUENTIAL_TYPES = {"TRELLIS_FF", "TRELLIS_COMB", "DP16KD", "IOLOGIC", "SIOLOGIC"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK", "ECLK"}
 CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO"), "ECLKSYNCB": ("ECLKI", "ECLKO")}
@@ -152,7 +152,7 @@ def read_crossings(path):
     rows = []
     with open(path, newline="") as table:
         reader = csv.DictReader(table)
-        need = ["From", "To", "Signals", "Cell", "Owner", "Bound"]
+        need = ["From", "To", "Signals", "Cell", "Instance", "Owner", "Bound"]
         if reader.fieldnames != need:
             raise CheckError(f"{path}: columns must be {','.join(need)}")
         for number, row in enumerate(reader, 2):
@@ -165,7 +165,8 @@ def read_crossings(path):
             else:
                 raise CheckError(f"{path}:{number}: unparsed bound '{text}'")
             rows.append({"from": row["From"].strip(), "to": row["To"].strip(), "signals": row["Signals"].strip(),
-                         "cell": row["Cell"].strip(), "bound": bound, "related": bool(m and m.group(2))})
+                         "cell": row["Cell"].strip(), "instance": row["Instance"].strip(), "bound": bound,
+                         "related": bool(m and m.group(2))})
     if not rows:
         raise CheckError(f"{path}: no rows")
     return rows
