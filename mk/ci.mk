@@ -46,3 +46,16 @@ TEST_TARGETS += test-mutants
 .PHONY: test-mutants
 test-mutants:
 	scripts/mutants.py run
+
+# fault 3 given a line away from its text, which stands on three lines of the arbiter, must fail
+TEST_TARGETS += test-mutants-lost
+MUTANTS_LOST = $(BUILD)/mutants_lost
+
+.PHONY: test-mutants-lost
+test-mutants-lost:
+	mkdir -p $(MUTANTS_LOST)
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 || $$1 == 3 { if (NR > 1) $$3 = 1; print }' tests/mutants.tsv \
+	  > $(MUTANTS_LOST)/table.tsv
+	! MUTANTS_TABLE=$(MUTANTS_LOST)/table.tsv BUILD=$(MUTANTS_LOST) scripts/mutants.py run > $(MUTANTS_LOST)/run.log
+	grep -qF "lost      rtl/core/arbiter.sv:1 invert_if -> test-arbiter: text moved and found on lines 66, 97, 106" \
+	  $(MUTANTS_LOST)/run.log

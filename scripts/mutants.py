@@ -4,8 +4,10 @@
   mutants.py draw COUNT SEED PATH...   append COUNT new rows drawn from PATH files
   mutants.py run [ID...]               plant each row in a copy and expect its check to fail
 
-The table (tests/mutants.tsv) only grows. A row whose line is gone is
-reported as retired and is not counted. A row marked equivalent stays listed.
+The table (tests/mutants.tsv) only grows. A row is planted on its own line, or on the one line
+that holds its original text when lines above it have moved. A row whose text is gone is
+reported as retired and is not counted. A row whose text has moved to several lines fails the
+run unless its note marks it retired. A row marked equivalent stays listed.
 """
 import concurrent.futures
 import csv
@@ -17,7 +19,7 @@ import shutil
 import subprocess
 import sys
 
-TABLE = "tests/mutants.tsv"
+TABLE = os.environ.get("MUTANTS_TABLE", "tests/mutants.tsv")
 FIELDS = ["id", "path", "line", "operator", "original", "mutated", "check", "note"]
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
@@ -164,15 +166,29 @@ def draw(count, seed, paths):
     write_table(rows)
 
 
+def locate(row, lines):
+    """Line index of the row's original text: its own line, else the one line that holds the text.
+    Returns (index, None), or (None, reason) when the text is gone or found on several lines."""
+    index = int(row["line"]) - 1
+    if index < len(lines) and lines[index] == row["original"]:
+        return index, None
+    hits = [i for i, line in enumerate(lines) if line == row["original"]]
+    if len(hits) == 1:
+        return hits[0], None
+    if not hits:
+        return None, "text gone"
+    return None, "text moved and found on lines " + ", ".join(str(i + 1) for i in hits)
+
+
 def plant(row, root):
     src = os.path.join(root, row["path"])
     lines = open(src).read().split("\n")
-    index = int(row["line"]) - 1
-    if index >= len(lines) or lines[index] != row["original"]:
-        return False
+    index, reason = locate(row, lines)
+    if index is None:
+        return None, reason
     lines[index] = row["mutated"]
     open(src, "w").write("\n".join(lines))
-    return True
+    return index + 1, None
 
 
 def run_one(row, files, git_dir):
@@ -183,8 +199,14 @@ def run_one(row, files, git_dir):
         os.makedirs(os.path.dirname(os.path.join(root, name)) or root, exist_ok=True)
         if os.path.isfile(name):
             shutil.copy2(name, os.path.join(root, name))
-    if not baseline and not plant(row, root):
-        return row, "retired", "line gone"
+    planted_at = None
+    if not baseline:
+        planted_at, reason = plant(row, root)
+        if planted_at is None:
+            # several matches cannot be told apart, so only a row noted as retired may leave that way
+            if reason == "text gone" or (reason.startswith("text moved") and row["note"].startswith("retired")):
+                return row, "retired", reason
+            return row, "lost", reason + "; give the row its line"
     # the copy is not a checkout, so checks that read history (the frozen pin
     # list) are pointed at the repository's own history
     env = dict(os.environ, BUILD=os.path.join(root, "build"), GIT_DIR=git_dir)
@@ -200,9 +222,10 @@ def run_one(row, files, git_dir):
             rc = "timeout"
     if baseline:
         return row, ("clean" if rc == 0 else "broken"), f"exit {rc}, log {log}"
+    moved = "" if planted_at == int(row["line"]) else f", planted at line {planted_at}"
     if rc == 0:
-        return row, "survived", log
-    return row, "caught", f"exit {rc}"
+        return row, "survived", log + moved
+    return row, "caught", f"exit {rc}{moved}"
 
 
 def run(ids):
@@ -217,7 +240,7 @@ def run(ids):
     git_dir = subprocess.run(["git", "rev-parse", "--absolute-git-dir"], capture_output=True,
                              text=True, check=True).stdout.strip()
     jobs = max(1, (os.cpu_count() or 2) // 2)
-    caught = survived = retired = broken = 0
+    caught = survived = retired = broken = lost = 0
     constraint_caught = False
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         for row, verdict, detail in pool.map(lambda row: run_one(row, files, git_dir), rows):
@@ -226,6 +249,8 @@ def run(ids):
                   f"-> {row['check']}: {detail}{note}")
             if verdict == "broken":
                 broken += 1
+            if verdict == "lost":
+                lost += 1
             if verdict == "caught":
                 caught += 1
                 constraint_caught |= row["path"].startswith(("constraints/", "flow/"))
@@ -233,10 +258,10 @@ def run(ids):
                 survived += 1
             elif verdict == "retired":
                 retired += 1
-    print(f"planted faults: {caught} caught, {survived} survived, {retired} retired, "
+    print(f"planted faults: {caught} caught, {survived} survived, {retired} retired, {lost} not found, "
           f"{broken} checks failing without a fault")
-    if broken or survived or caught < 3 or not constraint_caught:
-        print("fault check failed: every fault must be caught, at least three, "
+    if broken or survived or lost or caught < 3 or not constraint_caught:
+        print("fault check failed: every fault must be found and caught, at least three, "
               "one of them in constraints or flow settings")
         return 1
     return 0
