@@ -13,8 +13,10 @@ $(REGISTERS_TESTS_BIN): $(REGISTERS_RTL) $(REGISTERS_TESTS_TB) tb/registers/regi
 	  $(REGISTERS_RTL) $(REGISTERS_TESTS_TB) > $(REGISTERS_TESTS_BUILD)/build.log
 
 # Every test runs in its own process and all of them run before the target
-# fails. The two planted runs, a wrong ID expectation and a CHIP ERASE sent
-# to the flash model, must fail with their own messages.
+# fails. Each planted run must fail with its own message: a wrong ID
+# expectation, a CHIP ERASE sent to the flash model, a golden sector erased
+# through address bit 23 in either image, and CONFIRMED programmed under a new
+# boot record.
 test-registers: $(REGISTERS_TESTS_BIN)
 	mkdir -p $(REGISTERS_TESTS_BUILD)/logs
 	$(REGISTERS_TESTS_BIN) +list | sed -n 's/^test //p' > $(REGISTERS_TESTS_BUILD)/tests.txt
@@ -29,4 +31,13 @@ test-registers: $(REGISTERS_TESTS_BIN)
 	! $(REGISTERS_TESTS_BIN) +test=flash_model +plant > $(REGISTERS_TESTS_BUILD)/logs/planted_instruction.log 2>&1 || status=1; \
 	grep -q "instruction 0xc7 is not one the port may send" \
 	  $(REGISTERS_TESTS_BUILD)/logs/planted_instruction.log || { echo "FAIL planted CHIP ERASE not caught"; status=1; }; \
+	for test in flash_guard_alias flash_guard_alias_update; do \
+	  ! $(REGISTERS_TESTS_BIN) +test=$$test +plant > $(REGISTERS_TESTS_BUILD)/logs/planted_$$test.log 2>&1 || status=1; \
+	  grep -q "flash byte 0x123400 changed from 0x02 to 0xff" $(REGISTERS_TESTS_BUILD)/logs/planted_$$test.log || \
+	    { echo "FAIL planted alias erase not caught by $$test"; status=1; }; \
+	done; \
+	! $(REGISTERS_TESTS_BIN) +test=confirm_erased_record +plant > $(REGISTERS_TESTS_BUILD)/logs/planted_confirmed.log 2>&1 || \
+	  status=1; \
+	grep -q "CONFIRMED of the new record reads 0x00000000" $(REGISTERS_TESTS_BUILD)/logs/planted_confirmed.log || \
+	  { echo "FAIL planted CONFIRMED under a new record not caught"; status=1; }; \
 	exit $$status

@@ -957,6 +957,79 @@
     flash_guard(UPDATE);
   endtask
 
+  // flash_guard_alias: the golden region and CONFIRMED page again through address bit 23, which
+  // a 64 Mbit part ignores
+
+  task automatic alias_case(logic [31:0] code, int address, int length);
+    int first;
+    logic [31:0] status;
+    answer_t answer;
+    string what = code == OP_FLASH_PROGRAM ? $sformatf("PROGRAM of %0d bytes at 0x%06x", length, address)
+                                           : $sformatf("ERASE at 0x%06x", address);
+
+    if (code == OP_FLASH_PROGRAM) begin
+      bytes_t zeros;
+      repeat (length) zeros.push_back(8'h00);
+      flash_fill(zeros);
+    end
+    expect_write(FLASH_ADDRESS, 32'(address), 32'(address));
+    expect_write(FLASH_LENGTH, 32'(length), 32'(length));
+    first = flash.instructions.size();
+    access(1'b1, FLASH_COMMAND, code, answer);
+    flash_wait_idle();
+    wait_cycles(100);
+    read(FLASH_STATUS, status);
+    check(status[2:0] == 3'b010, $sformatf("%s: FLASH STATUS 0x%08x, expected the guard bit alone", what, status));
+    expect_no_instruction(first, what);
+  endtask
+
+  task automatic flash_guard_alias(int which);
+    int programs [] = '{'h80_0000, 'h92_3456, 'hBF_0100, 'hBF_FF00, 'hFF_0200, 'hFF_0280};
+    int program_lengths [] = '{64, 4, 64, 256, 4, 128};
+    int erases [] = '{'h80_0000, 'hA0_0000, 'hBF_0000, 'hBF_FFFF};
+    int golden [] = '{'h00_0000, 'h12_3400, 'h20_0000, 'h3F_0000, 'h3F_FF00};
+    logic [31:0] confirmed;
+    logic [7:0] data [$];
+
+    if (which == UPDATE) flash.poke_word(CONFIRMED_WORD, 32'h0);
+    start_image(which);
+    foreach (golden[i]) pattern(golden[i], 'h100, i + 1);
+    confirmed = flash.peek_word(CONFIRMED_WORD);
+    take_snapshot();
+
+    // the part answers bit 23 set with the low address
+    flash_read('h80_0010, 16, data);
+    for (int i = 0; i < 16; i++)
+      check(data[i] == flash.memory['h10 + i], "READ at 0x800010 did not return the golden bytes at 0x000010");
+
+    if (plant) begin
+      // a golden sector erased through bit 23 from the testbench pins
+      logic [7:0] in [$];
+      sync();
+      active = TESTBENCH;
+      tb_instruction('{FLASH_WRITE_ENABLE}, 0, in);
+      #(250.0);
+      tb_instruction('{FLASH_SECTOR_ERASE, 8'h92, 8'h34, 8'h00}, 0, in);
+      #(flash.erase_time + 1_000.0);
+      active = which;
+    end else begin
+      foreach (programs[i]) alias_case(OP_FLASH_PROGRAM, programs[i], program_lengths[i]);
+      foreach (erases[i]) alias_case(OP_FLASH_ERASE, erases[i], 0);
+    end
+
+    check(flash.peek_word(CONFIRMED_WORD) == confirmed,
+          $sformatf("CONFIRMED reads 0x%08x, was 0x%08x", flash.peek_word(CONFIRMED_WORD), confirmed));
+    void'(changed_bytes(0, 0));
+  endtask
+
+  task automatic test_flash_guard_alias();
+    flash_guard_alias(GOLDEN);
+  endtask
+
+  task automatic test_flash_guard_alias_update();
+    flash_guard_alias(UPDATE);
+  endtask
+
   // flash_busy: what is refused or ignored while an operation runs
 
   task automatic test_flash_busy();
@@ -1851,6 +1924,57 @@
     golden_boot(expect_boot(2));
   endtask
 
+  // confirm_erased_record: the next update erases the boot record while the running update is
+  // still unconfirmed, and BOOT CONFIRM must not mark the record programmed after it
+
+  task automatic test_confirm_erased_record();
+    logic [31:0] crc = put_update(700, 13);
+    logic [7:0] record [$];
+    logic [7:0] data [$];
+    logic [31:0] status;
+    answer_t answer;
+    longint done;
+
+    put_record(RECORD_MAGIC, 32'd700, crc);
+    flash.poke_word(TRIED_WORD, 32'h0);
+    start_image(UPDATE);
+    link_up = 1'b1;
+    read(BOOT_STATUS, status);
+    check((status & 32'h301) == 32'h001, $sformatf("update image BOOT STATUS 0x%08x before the next update", status));
+
+    // update step 1, then BOOT CONFIRM
+    flash_erase(RECORD_BASE);
+    check(flash.peek_word(CONFIRMED_WORD) == 32'hFFFF_FFFF, "the record sector erase left CONFIRMED programmed");
+    if (!plant) begin
+      access(1'b1, BOOT_CONFIRM, CONFIRM_KEY, answer);
+      wait_boot_done(done);
+      read(BOOT_STATUS, status);
+      $display("note: BOOT CONFIRM after the record erase answered status 0x%02x, BOOT STATUS 0x%08x", answer.status,
+               status);
+    end
+
+    // update step 5, a record for a new image
+    crc = put_update(900, 14);
+    record = '{8'h54, 8'h42, 8'h4D, 8'h54};
+    for (int i = 0; i < 4; i++) record.push_back(8'(900 >> (8 * i)));
+    for (int i = 0; i < 4; i++) record.push_back(crc[8*i +: 8]);
+    begin
+      logic [31:0] record_crc = crc32_bytes(32'hFFFF_FFFF, record);
+      for (int i = 0; i < 4; i++) record.push_back(record_crc[8*i +: 8]);
+    end
+    flash_program(RECORD_BASE, record);
+    flash_read(RECORD_BASE, 16, data);
+    foreach (data[i]) check(data[i] == record[i], "new boot record read back wrong");
+    if (plant) flash.poke_word(CONFIRMED_WORD, 32'h0);
+
+    wait_cycles(200);
+    check(flash.peek_word(TRIED_WORD) == 32'hFFFF_FFFF,
+          $sformatf("TRIED of the new record reads 0x%08x, expected erased 0xffffffff", flash.peek_word(TRIED_WORD)));
+    check(flash.peek_word(CONFIRMED_WORD) == 32'hFFFF_FFFF,
+          $sformatf("CONFIRMED of the new record reads 0x%08x, expected erased 0xffffffff before its image has run",
+                    flash.peek_word(CONFIRMED_WORD)));
+  endtask
+
   // core_clk reset in the middle of a flash operation
 
   task automatic check_after_core_reset(string what);
@@ -2091,6 +2215,8 @@
   `REGISTERS_TEST(flash_spi_timing)
   `REGISTERS_TEST(flash_guard)
   `REGISTERS_TEST(flash_guard_update)
+  `REGISTERS_TEST(flash_guard_alias)
+  `REGISTERS_TEST(flash_guard_alias_update)
   `REGISTERS_TEST(flash_busy)
   `REGISTERS_TEST(flash_timeout)
   `REGISTERS_TEST(boot_no_update)
@@ -2119,6 +2245,7 @@
   `REGISTERS_TEST(update_reload)
   `REGISTERS_TEST(update_sequence)
   `REGISTERS_TEST(update_unconfirmed_fallback)
+  `REGISTERS_TEST(confirm_erased_record)
   `REGISTERS_TEST(core_reset_program)
   `REGISTERS_TEST(core_reset_erase)
   `REGISTERS_TEST(core_reset_read)
