@@ -313,8 +313,8 @@ frame whose SEQ is behind the expected one (a duplicate from a replay) is
 discarded without NAK, and the receiver sends ACK as after accepting a
 frame, so a sender whose last ACK was lost stops replaying. A receiver sends
 ACK at least once for every 8 accepted frames, and within 2 us of accepting
-any frame or of the end of the frame it is sending then, whichever is later,
-because frames are never interleaved.
+any frame or of the end of the frame it is sending when it accepts the
+frame, whichever is later, because frames are never interleaved.
 
 A transmitter keeps every sent sequenced frame until it is acknowledged, and
 holds at most 2,047 unacknowledged frames. When no ACK or NAK has advanced
@@ -340,8 +340,10 @@ the tag engine, the buffer or the departure of its own answers, and NAK
 
 A transmitter sends a new sequenced frame only when its retry buffer has room
 for the frame. A full retry buffer holds back new frames but not ACK and NAK.
-The module keeps 16 KiB of unacknowledged frames. The specification derives
-this depth from the round trip.
+The module's retry buffer holds 16 KiB, and it takes a new sequenced frame
+only while a full-size frame of room is left, so at most three DATA IN
+frames (12,360 bytes) are outstanding. The budgets show that this covers
+the round trip at full rate (9,460 bytes).
 
 Queues and tags
 ---------------
@@ -962,7 +964,8 @@ first, and ERASE sends the three ROW bytes alone.
 
 The sequencer reads a busy die's status (``70h``) under its own chip enable
 until bit 6 (RDY) is set, using R/B_n only as a hint, and then takes bit 0
-(FAIL). The host sees the result as the completion status.
+(FAIL). The `Back end <spec_backend.rst>`_ part of the specification (Channel
+sequencer) gives when the status is read. The host sees the result as the completion status.
 
 .. list-table::
    :header-rows: 1

@@ -197,6 +197,18 @@ Board connections
 - Trellis sets DRIVE only on 3.3 V pins, so the 1.8 V LVCMOS outputs use the
   default drive strength and only their slew rate is set.
 
+Two status outputs are meant for board indicators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Meaning
+   * - status_link_up
+     - high while the link is up
+   * - status_fault
+     - high while the core_clk, nand_clk or sdram_clk domain is in reset
+
 Rules
 -----
 

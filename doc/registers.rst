@@ -39,7 +39,7 @@ denied read with 0.
      - RW
      - 128
      - in-flight window, bits 8 to 0. A value of 0 or above 256 is taken as
-       256
+       256 and reads back as written
    * - ``0x0014``
      - INFLIGHT
      - RO
@@ -79,7 +79,9 @@ denied read with 0.
      - LINK LOSSES
      - RO
      - 0
-     - times the forwarded receive clock was lost
+     - link losses declared: stops of the forwarded receive clock of 1 us
+       or more (also while training), alignment losses and resets of the
+       rx_clk or tx_clk part of the link layer
    * - ``0x0038``
      - RESET EVENTS
      - RW, write 1 to clear
@@ -94,7 +96,9 @@ denied read with 0.
      - bits 31 to 16 must be ``0x5253``. Bit 0 resets the nand_clk domain,
        bit 1 the sdram_clk domain, for 1,024 core_clk cycles. Only
        ``0x52530001`` and ``0x52530002`` are taken, and any other value is
-       denied. A request while its domain is held restarts the 1,024 cycles
+       denied. A request while its domain is held restarts the 1,024 cycles.
+       A request for the other domain while one is held is taken, and both
+       are held
    * - ``0x0040``
      - STALE EVENTS
      - RO
@@ -153,7 +157,7 @@ denied read with 0.
      - RW
      - 256
      - bytes for READ and PROGRAM, 1 to 256 in bits 8 to 0. A value of 0
-       or above 256 is taken as 256
+       or above 256 is taken as 256 and reads back as written
    * - ``0x0410``
      - FLASH STATUS
      - RO

@@ -32,7 +32,11 @@ erases or reads its array, the bus serves the other dies.
 
 The channel has one shared ready line. The sequencer finds which die has
 finished by reading each busy die's status under its own chip enable, using
-the ready line only as a hint. A die's done is reported on ``die_done`` with
+the ready line only as a hint. While the ready line stays low, a busy die's
+status is first read 20 us after a READ starts, 200 us after a PROGRAM's
+confirm and 1,000 us after an ERASE's confirm, and then every 5 us. A ready
+line that is high brings the read forward, from 2 us after the start and
+1 us after the last read. A die's done is reported on ``die_done`` with
 the mover's result folded in, after the die is ready and, for a READ, after
 the page is in the buffer.
 

@@ -31,9 +31,14 @@ a failed frame writes the same words to the same slot.
 The receiver takes a frame only when its receive FIFO toward the front has
 room for the whole frame at the header. Otherwise it discards the frame and
 sends NAK with reason ``0x03``, and the host replays it. The receive FIFO
-holds 1,024 words, enough for two DATA OUT frames, which covers the longest
-time the front stops reading (one task management answer waiting for one
-DATA IN, about 10.3 us at 400 MB/s).
+holds 1,024 words, one DATA OUT frame (515 words) and most of a second,
+which covers a task management answer waiting for one DATA IN (about
+10.3 us at 400 MB/s). The front can stop reading for longer, while its
+answers wait behind several DATA INs in the egress or while an sdram_clk
+reset's fill holds it (about 1.1 ms), and the receiver then refuses frames
+with NAK. Frames left in the FIFO at a link loss are lost, whether or not
+they were acknowledged, as the interface's Link loss and relink section
+states.
 
 ACK is sent within 2 us of accepting a frame and after every 8 accepted
 frames, whichever comes first. An ACK or NAK waits for the frame being sent
@@ -44,9 +49,12 @@ Transmit path
 
 The front hands over frames with SEQ and HCRC zero. The link layer numbers
 them, fills in the header CRC, appends the payload CRC word, and copies the
-frame into the 16 KiB retry buffer as it sends it. A frame is sent only when
-the retry buffer has room for it, so a full retry buffer stalls ``tx_ready``
-rather than dropping anything. ACK frees frames up to ACKSEQ. NAK, or 50 us
+frame into the 16 KiB retry buffer (2,048 words) as it sends it. A new frame
+is taken only while fewer than 1,533 words are outstanding, which leaves
+room for a full-size frame of 515 words, so a full retry buffer stalls
+``tx_ready`` rather than dropping anything. A run of DATA IN frames
+therefore has at most three outstanding (12,360 bytes), against the
+9,460 bytes that the budgets' round trip needs. ACK frees frames up to ACKSEQ. NAK, or 50 us
 without ACKSEQ advancing while frames are outstanding, starts a replay of
 each unacknowledged frame in order. The budgets show that 16 KiB covers the
 round trip at full rate.
@@ -81,13 +89,14 @@ header. A receiver out of word alignment sees every word of a host frame as
 stray and never finds a good header. Idle words prove nothing, because a run
 of zeros reads as zeros at any bit offset.
 
-The alignment watch opens a window at the first stray word and closes it at
-the next good header or after 500 us. The link is declared down when a
-window runs the full 500 us and at least seven stray words arrived in it.
-The framer marks each good header and every second stray word by toggling a
-bit on rx_clk, and both bits cross into core_clk with ``sync_level``. A mark
-comes at most every second word, so each level holds for four rx_clk
-cycles.
+The framer marks each good header by toggling one bit on rx_clk, and every
+second stray word counted since the link came up by toggling another, and
+both bits cross into core_clk with ``sync_level``. A mark comes at most every
+second word, so each level holds for four rx_clk cycles. The alignment watch
+opens a window at the first stray mark and closes it at the next header mark
+or after 500 us. The link is declared down when a window runs the full
+500 us with at least four stray marks in it, which is seven or eight stray
+words, as the count before the window stands.
 
 The window length follows from the longest time a healthy link can go
 without a good header once a stray word has arrived:
@@ -110,13 +119,13 @@ without a good header once a stray word has arrived:
 A window of 500 us therefore needs the headers of at least five replay
 rounds in a row to be damaged, with every frame in each round. A single bit
 error in an idle word of an idle link gives one stray word and no good header
-after it, which is why the window also needs seven stray words. A receiver
+after it, which is why the window also needs four stray marks. A receiver
 out of alignment gets at least two stray words from every host frame, and
 the host replays its oldest unacknowledged frame at least every 61 us, so a
-window holds at least 16 stray words. The loss is declared at most 500 us
-after the first stray word. With the 4 us clock stop and the relink of about
+window holds at least 16 stray words. The loss is declared 500 us after the
+first stray mark. With the 4 us clock stop and the relink of about
 68 us (Relink time) the link carries frames again about 0.6 ms after the
-first stray word. A receiver out of alignment whose host has nothing to send
+first stray mark. A receiver out of alignment whose host has nothing to send
 is found only when the host sends its next frame, and no frame is lost
 before that.
 
@@ -145,7 +154,8 @@ When the link goes down, in this order:
    clock stopped. The watch counter and CLKDIVF are not reset (DR2).
 3. The module holds its forwarded transmit clock output low for 4 us, so
    the host sees the link go down too when the loss started on the module's
-   side.
+   side. Words sent while the link layer is reset, just before the clock
+   stops, may be cut or garbled, and the host discards them with the link.
 4. The front drops the frame it is sending and each frame queued for the
    link except CQ entries, which stay in the CQ. It returns ``egress_done``
    for each DATA IN it drops.

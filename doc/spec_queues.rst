@@ -99,6 +99,11 @@ these rules.
    discards the data.
 5. After a core_clk reset QUEUE STATE reports all pointers as zero. A host
    that had commands outstanding then treats them as ended without status.
+6. When every slot of a queue that the host wrote was aborted before the
+   module fetched it, no CQ entry shows the SQ head passing those slots.
+   The host may still send a COMMAND to that queue, and sends it again if it
+   is refused with SQ FULL, because the module fetches and drops the aborted
+   slots as the arbiter grants the queue.
 
 What happens when a host ignores them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,9 +3,8 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 synchronously through ``reset_sync``. The domains are rx_clk, tx_clk,
-core_clk, nand_clk together with the NAND PHY's fabric clock (the 50 MHz
-CLKDIVF output, reset with nand_clk as one domain), and sdram_clk together
-with sdram_rd_clk. The power-on reset (configuration done or the board reset
+core_clk, nand_clk together with nand_dqs_clk (reset with nand_clk as one
+domain), and sdram_clk. The power-on reset (configuration done or the board reset
 pin) asserts the reset of all domains. The other sources are listed below.
 
 .. list-table::
@@ -23,7 +22,8 @@ pin) asserts the reset of all domains. The other sources are listed below.
      - the link layer in rx_clk, core_clk and tx_clk (not the rest of the
        core)
    * - DOMAIN RESET register
-     - nand_clk or sdram_clk, one at a time, for recovery and test
+     - nand_clk or sdram_clk, for recovery and test. A request for the
+       other domain while one is held is taken, and both are held
 
 The watch counter on rx_clk and the CLKDIVF dividers are outside every
 domain reset (DR2).
@@ -64,7 +64,7 @@ A reset of one domain alone
      - lost, all pointers zero
      - contents kept but owned by no tag
      - committed programs and erases finish, others are abandoned
-   * - nand_clk and PHY
+   * - nand_clk
      - untouched
      - each tag whose die command the back end had taken ends with READ
        FAIL, PROGRAM FAIL or ERASE FAIL once its die is ready (ABORTED if
@@ -117,8 +117,8 @@ command the tag engine issues to it waits in the back end. A done event that
 still reaches the tag engine for a tag that is not ACTIVE is dropped and
 counted.
 
-nand_clk and the NAND PHY clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+nand_clk
+~~~~~~~~
 
 A nand_clk reset loses the sequencers' and movers' state. It resets neither
 the dies nor their operations, because the dies run their programs and
@@ -139,6 +139,13 @@ not affected and are issued after the sequencers are ready. While nand_clk
 is in reset, ``die_cmd`` shows not ready and the movers' SDRAM ports take no
 request.
 
+A DOMAIN RESET can cut the bus cycle in progress, because WE_n, CLE, ALE
+and the chip enables change at once. The die may or may not take that
+cycle, and the RESET (``FFh``) of the re-initialization ends any partly
+entered sequence. A channel starts again only when all four of its dies show
+ready, so a die that never becomes ready holds its whole channel after a
+DOMAIN RESET.
+
 sdram_clk
 ~~~~~~~~~
 
@@ -152,7 +159,9 @@ acknowledged although its data may not have been written.
 When the controller leaves reset it runs the SDRAM initialization and then
 writes the poison pattern, ``0xBAD0BAD0BAD0BAD0`` in each word, into all 256
 slots before it takes any port request. This takes about 1.1 ms (see the
-budgets). Ports show not ready until it is done.
+budgets). Ports show not ready until it is done. Module frames can wait
+behind a DATA IN until the fill ends, the REGISTER RESPONSE to the DOMAIN
+RESET write among them.
 
 Each page then in the buffer fails its CRC check where it leaves. A PROGRAM
 whose mover had not yet confirmed it ends with DATA INTEGRITY ERROR from the
