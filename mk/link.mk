@@ -18,12 +18,13 @@ LINK_RTL = rtl/common/timaru_pkg.sv \
 LINK_CELLS = sim/cells/ECLKSYNCB.v sim/cells/CLKDIVF.v sim/cells/DELAYF.v sim/cells/IDDRX2F.v sim/cells/ODDRX2F.v
 LINK_TB = tb/link/link_tb_pkg.sv tb/link/link_channel.sv tb/link/link_stream.sv tb/link/link_tb.sv
 LINK_HOST_TB = sim/models/link_host.sv tb/top/link_monitor.sv tb/link/link_host_tb.sv
+LINK_RELINK_TB = sim/models/link_host.sv tb/link/link_training_watch.sv tb/link/link_relink_tb.sv
 LINK_SIM = verilator --binary --timing --timescale 1ps/1fs -j 4 -Wno-fatal -Wno-lint -Wno-style -Isim/cells
 
-TEST_TARGETS += test-link
+TEST_TARGETS += test-link test-link-relink-glitch test-link-relink-glitch-planted
 RELEASE_TARGETS += ooc-link link-planted
 
-.PHONY: test-link link-lint link-synth ooc-link link-planted
+.PHONY: test-link link-lint link-synth ooc-link link-planted test-link-relink-glitch test-link-relink-glitch-planted
 
 $(LINK_BUILD)/crc/link_crc_tb: rtl/common/timaru_pkg.sv rtl/link/link_pkg.sv tb/link/link_crc_tb.sv
 	mkdir -p $(LINK_BUILD)
@@ -47,6 +48,11 @@ $(LINK_BUILD)/host/link_host_tb: $(LINK_RTL) $(LINK_CELLS) $(LINK_HOST_TB)
 	mkdir -p $(LINK_BUILD)
 	$(LINK_SIM) --top-module link_host_tb -Mdir $(LINK_BUILD)/host -o link_host_tb $(LINK_RTL) $(LINK_HOST_TB) \
 	  > $(LINK_BUILD)/host.log
+
+$(LINK_BUILD)/relink/link_relink_tb: $(LINK_RTL) $(LINK_CELLS) $(LINK_RELINK_TB)
+	mkdir -p $(LINK_BUILD)
+	$(LINK_SIM) --top-module link_relink_tb -Mdir $(LINK_BUILD)/relink -o link_relink_tb $(LINK_RTL) $(LINK_RELINK_TB) \
+	  > $(LINK_BUILD)/relink.log
 
 link-lint:
 	verilator --lint-only -Wall --top-module link_layer -Isim/cells $(LINK_RTL)
@@ -88,3 +94,19 @@ ooc-link:
 # every planted fault must make its testbench fail
 link-planted:
 	tb/link/link_planted.py $(LINK_BUILD)/planted
+
+# Short stops of the host's clock while the module sends READY, each followed by
+# a relink within 2 ms. The run stops after two failed trials unless given
+# +all_trials.
+test-link-relink-glitch: $(LINK_BUILD)/relink/link_relink_tb
+	$<
+
+# a zero word planted after the module's first READY block, and host lanes held
+# at zero after the clock's return, must each fail on their own check
+test-link-relink-glitch-planted: $(LINK_BUILD)/relink/link_relink_tb
+	! $< +plant_zero_word > $(LINK_BUILD)/relink-planted-word.log 2>&1
+	grep -q "errors, first: module sent 0000000000000000 right after READY block 1 of its training, with" \
+	  $(LINK_BUILD)/relink-planted-word.log
+	! $< +plant_quiet > $(LINK_BUILD)/relink-planted-quiet.log 2>&1
+	grep -q "errors, first: trial 0 (.*): link not up within 2000 us of the clock's return" \
+	  $(LINK_BUILD)/relink-planted-quiet.log
