@@ -78,7 +78,8 @@ module link_relink_tb;
   // means the sender has left training, which the module may do only after
   // 16 READY blocks of its own and one received, all since its last link_down.
   always @(module_blocks.after_ready) begin
-    string between = "";
+    string between;
+    between = "";
     if (module_blocks.ready_session != module_blocks.session) between = " and a link_down between them";
     if (between != "" || module_blocks.ready_number < 16 || host_blocks.ready_blocks < 1)
       fail($sformatf("module sent %016h right after READY block %0d of its training%s, with %0d READY blocks received, so it had not left training",

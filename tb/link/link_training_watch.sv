@@ -86,7 +86,17 @@ module link_training_watch
     end
   endfunction
 
+  // A far end takes a clock stop of 1 us or more as a link loss and starts
+  // training again, so the block in progress ends there.
+  realtime last_edge = 0;
+
   always @(posedge clk or negedge clk) begin
+    if ($realtime - last_edge >= 1000.0) begin
+      foreach (history[lane]) history[lane] = '0;
+      since      = -1;
+      last_ready = 1'b0;
+    end
+    last_edge = $realtime;
     #(SAMPLE_DELAY_NS);
     take_bits(data);
   end
