@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
-// Training blocks of one direction at the pins, lanes without skew. A block
-// counts when six pattern words, the marker and a status word with equal
-// lanes arrive in a row.
+// Lanes are read without deskew, so the bench must keep their skew at the
+// pins well under one bit.
 module link_training_watch
   import link_pkg::*;
 #(
@@ -61,7 +60,8 @@ module link_training_watch
     if (since < 0) return;
     since++;
 
-    // status word, then the word that follows the block
+    // A block counts when six pattern words, the marker and a status word
+    // with equal lanes arrive in a row.
     if (since == 8) begin
       logic [63:0] word = last_word();
       if (word == {8{word[7:0]}} && word[7:2] == 6'b0) begin
