@@ -573,6 +573,7 @@ endtask
 `include "top_queue_tests.svh"
 `include "top_soak_tests.svh"
 `include "top_murphi_tests.svh"
+`include "top_startup_tests.svh"
 
 `TOP_AREA(run_reset_test)
 `TOP_AREA(run_link_test)
@@ -580,4 +581,5 @@ endtask
 `TOP_AREA(run_queue_test)
 `TOP_AREA(run_soak_test)
 `TOP_AREA(run_murphi_test)
+`TOP_AREA(run_startup_test)
 `endif
