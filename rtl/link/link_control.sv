@@ -73,18 +73,23 @@ module link_control #(
   // Each side runs stop, divider and gearbox reset, release and restart, so the
   // divider and every gearbox start on the same edge-clock cycle. The transmit
   // side runs once after reset, the receive side each time its clock returns.
+  // The stop and reset controls are flops set from the step being left,
+  // because a decode of the step counter can pulse as its bits change.
   logic [4:0] tx_step, rx_step;
   logic       tx_started;
 
-  assign tx_stop      = tx_step < 5'd16;
-  assign tx_ddr_reset = tx_step < 5'd8;
-  assign rx_stop      = rx_step < 5'd16;
-  assign rx_ddr_reset = rx_step < 5'd8;
-  assign tx_started   = tx_step == 5'(SEQUENCE_END);
+  assign tx_started = tx_step == 5'(SEQUENCE_END);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)      tx_step <= '0;
-    else if (!tx_started) tx_step <= tx_step + 5'd1;
+    if (!core_rst_n) begin
+      tx_step      <= '0;
+      tx_stop      <= 1'b1;
+      tx_ddr_reset <= 1'b1;
+    end else if (!tx_started) begin
+      tx_step      <= tx_step + 5'd1;
+      tx_stop      <= tx_step < 5'd15;
+      tx_ddr_reset <= tx_step < 5'd7;
+    end
 
   // watch states
   typedef enum logic [1:0] {
@@ -102,12 +107,14 @@ module link_control #(
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      state     <= W_WAIT;
-      gap       <= '0;
-      edges     <= '0;
-      rx_step   <= 5'(SEQUENCE_END);
-      hold      <= 1'b1;
-      link_down <= 1'b0;
+      state        <= W_WAIT;
+      gap          <= '0;
+      edges        <= '0;
+      rx_step      <= 5'(SEQUENCE_END);
+      rx_stop      <= 1'b0;
+      rx_ddr_reset <= 1'b0;
+      hold         <= 1'b1;
+      link_down    <= 1'b0;
     end else begin
       link_down <= 1'b0;
 
@@ -120,12 +127,16 @@ module link_control #(
           if (gap_expired)     edges <= '0;
           else if (watch_edge) edges <= edges + 9'd1;
           if (edges == 9'(RETURN_EDGES - 1) && watch_edge && !gap_expired) begin
-            state   <= W_START;
-            rx_step <= '0;
+            state        <= W_START;
+            rx_step      <= '0;
+            rx_stop      <= 1'b1;
+            rx_ddr_reset <= 1'b1;
           end
         end
         W_START: begin
-          rx_step <= rx_step + 5'd1;
+          rx_step      <= rx_step + 5'd1;
+          rx_stop      <= rx_step < 5'd15;
+          rx_ddr_reset <= rx_step < 5'd7;
           if (rx_step == 5'(SEQUENCE_END - 1)) state <= W_SETTLE;
         end
         W_SETTLE: begin
