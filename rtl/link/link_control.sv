@@ -176,12 +176,12 @@ module link_control #(
 
   assign header_edge = marks_sync[1] ^ marks_last[1];
   assign stray_edge  = marks_sync[0] ^ marks_last[0];
+  assign stray_run   = stray_marks != '0;
   assign misaligned  = stray_end && stray_marks >= 3'(STRAY_MARKS);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       marks_last  <= '0;
-      stray_run   <= 1'b0;
       stray_end   <= 1'b0;
       stray_timer <= '0;
       stray_marks <= '0;
@@ -190,14 +190,10 @@ module link_control #(
       stray_end  <= stray_timer == STRAY_BITS'(STRAY_CYCLES - 2);
 
       if (state != W_RUN || !link_up || header_edge || stray_end) begin
-        stray_run   <= 1'b0;
         stray_timer <= '0;
         stray_marks <= '0;
       end else begin
-        if (stray_edge) begin
-          stray_run <= 1'b1;
-          if (stray_marks != 3'd7) stray_marks <= stray_marks + 3'd1;
-        end
+        if (stray_edge && stray_marks != 3'd7) stray_marks <= stray_marks + 3'd1;
         if (stray_run) stray_timer <= stray_timer + STRAY_BITS'(1);
       end
     end
