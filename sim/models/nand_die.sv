@@ -116,6 +116,7 @@ module nand_die #(
   // fault hooks for tests
   bit         fail_program [int unsigned];
   bit         fail_read [int unsigned];
+  logic [7:0] output_damage [int];
 
   // interface state
   bit         nvddr2;
@@ -161,6 +162,9 @@ module nand_die #(
   bit         drift;
   real        drift_step;
 
+  // delay of each DQ bit after its DQS edge, T_BIT_SKEW * i / 7 unless the testbench sets it
+  real        bit_delay [8];
+
   // the last byte handed to the DQ drivers and the time of its DQS edge
   logic [7:0] scheduled_value;
   real        scheduled_edge;
@@ -198,6 +202,7 @@ module nand_die #(
     burst_data    = 1'b0;
     param_beat    = 0;
     column_change = 1'b0;
+    for (int i = 0; i < 8; i++) bit_delay[i] = T_BIT_SKEW * real'(i) / 7.0;
     build_parameter_page();
     t_we_fall     = -1.0e9;
     t_we_rise     = -1.0e9;
@@ -257,6 +262,16 @@ module nand_die #(
     page_used[page_row] = 1'b1;
   endfunction
 
+  function automatic void store(int unsigned page_row, int byte_index, logic [7:0] value);
+    memory[key(page_row, byte_index)] = value;
+    page_used[page_row] = 1'b1;
+  endfunction
+
+  // the byte leaves the page register changed by mask on every data output, the array keeps it
+  function automatic void damage_output(int byte_index, logic [7:0] mask);
+    output_damage[byte_index] = mask;
+  endfunction
+
   function automatic logic [7:0] stored(int unsigned page_row, int byte_index);
     return memory.exists(key(page_row, byte_index)) ? memory[key(page_row, byte_index)] : 8'hFF;
   endfunction
@@ -264,6 +279,10 @@ module nand_die #(
   function automatic void set_drift(bit enable);
     drift        = enable;
     drift_centre = dqsre;
+  endfunction
+
+  function automatic void set_bit_delay(int index, real value);
+    bit_delay[index] = value;
   endfunction
 
   function automatic void set_dqsre(real value);
@@ -285,7 +304,6 @@ module nand_die #(
   endfunction
 
   function automatic void build_parameter_page();
-    logic [15:0] crc;
     for (int i = 0; i < 256; i++) param_page[i] = 8'h00;
     put_text(0, "ONFI", 4);
     put_bytes(4, 'h0040, 2);
@@ -314,10 +332,23 @@ module nand_die #(
     put_bytes(141, 'h001F, 2);
     put_bytes(142, 'h1F, 1);
     put_bytes(143, 'h07, 1);
+    put_bytes(254, int'(parameter_page_crc()), 2);
+  endfunction
+
+  function automatic logic [15:0] parameter_page_crc();
+    logic [15:0] crc;
     crc = 16'h4F4E;
     for (int i = 0; i < 254; i++)
       for (int b = 7; b >= 0; b--) crc = (crc[15] ^ param_page[i][b]) ? ((crc << 1) ^ 16'h8005) : (crc << 1);
-    put_bytes(254, int'(crc), 2);
+    return crc;
+  endfunction
+
+  // a whole page of 256 bytes in hex, whose own integrity CRC must hold, so a short file fails
+  function automatic void load_parameter_page(string path);
+    $readmemh(path, param_page);
+    if ({param_page[255], param_page[254]} != parameter_page_crc())
+      $fatal(1, "nand_die %0d: parameter page %s has CRC %02h%02h, computed %04h", DIE, path,
+             param_page[255], param_page[254], parameter_page_crc());
   endfunction
 
   // array operations
@@ -615,7 +646,7 @@ module nand_die #(
       end
     join_none
     for (int i = 0; i < 8; i++) begin
-      offset = T_BIT_SKEW * real'(i) / 7.0;
+      offset = bit_delay[i];
       settle = delay + offset + T_DQSQ * real'($urandom_range(0, 100)) / 100.0;
       hold   = scheduled_edge + T_QH + offset - $realtime;
       if (burst_data && scheduled_value[i] != value[i] && hold < settle)
@@ -637,6 +668,7 @@ module nand_die #(
       return value;
     end
     value  = column < PAGE_TOTAL ? page_reg[column] : 8'hFF;
+    if (output_damage.exists(column)) value = value ^ output_damage[column];
     column = column + 1;
     return value;
   endfunction
