@@ -141,9 +141,25 @@ module flash_port
   end
 
   // guard
-  logic refuse;
-  assign refuse = (command_q == CMD_PROGRAM || command_q == CMD_ERASE) &&
-                  (address_q < GUARD_LIMIT || (command_q == CMD_PROGRAM && !internal_q && address_q[23:8] == CONFIRMED_PAGE));
+  // A 64 Mbit part decodes address bits 22 to 0 and ignores bit 23, so the guard judges
+  // those bits alone and refuses every alias of a guarded address. A PROGRAM that runs past
+  // the end of its page is also judged on the next page, from the top page round to page 0,
+  // because a part that did not wrap inside the page would go on writing there.
+  logic [14:0] first_page;
+  logic [14:0] next_page;
+  logic        crosses_page;
+  logic        first_guarded;
+  logic        next_guarded;
+  logic        refuse;
+
+  assign first_page    = address_q[22:8];
+  assign next_page     = first_page + 1'b1;
+  assign crosses_page  = {1'b0, address_q[7:0]} + length_q[8:0] > 9'd256;
+  assign first_guarded = address_q[22:0] < GUARD_LIMIT[22:0] ||
+                         (command_q == CMD_PROGRAM && !internal_q && first_page == CONFIRMED_PAGE[14:0]);
+  assign next_guarded  = {next_page, 8'h00} < GUARD_LIMIT[22:0] || (!internal_q && next_page == CONFIRMED_PAGE[14:0]);
+  assign refuse        = (command_q == CMD_PROGRAM || command_q == CMD_ERASE) &&
+                         (first_guarded || (command_q == CMD_PROGRAM && crosses_page && next_guarded));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
