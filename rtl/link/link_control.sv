@@ -199,26 +199,34 @@ module link_control #(
     end
 
   // forwarded clock stop
-  // After a reset, and whenever the link goes down, the transmit part is held
-  // for 4 us. The forwarded clock stays low meanwhile if the link was up, so
-  // the host sees the loss too.
+  // After a reset and at every loss the forwarded clock stays low for 4 us,
+  // so the host sees the loss too and forgets any READY it has taken. A loss
+  // in training resets the transmit part only once the stop has reached the
+  // pins, because a word of its reset after a READY block would read as
+  // leaving training.
+  localparam int RESET_DELAY = 8;
+
   logic [9:0] stop_timer;
+  logic       stop_from_up;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      stop_timer <= 10'(STOP_CYCLES);
-      clock_stop <= 1'b1;
-      tx_hold    <= 1'b1;
+      stop_timer   <= 10'(STOP_CYCLES);
+      stop_from_up <= 1'b1;
+      clock_stop   <= 1'b1;
+      tx_hold      <= 1'b1;
     end else begin
       if (lost) begin
-        stop_timer <= 10'(STOP_CYCLES);
-        clock_stop <= link_up;
+        stop_timer   <= 10'(STOP_CYCLES);
+        stop_from_up <= link_up;
+        clock_stop   <= 1'b1;
       end else if (stop_timer != 0) begin
         stop_timer <= stop_timer - 10'd1;
       end else begin
         clock_stop <= 1'b0;
       end
-      tx_hold <= !tx_started || lost || stop_timer != 0;
+      tx_hold <= !tx_started || (lost && link_up) ||
+                 (stop_timer != 0 && (stop_from_up || stop_timer < 10'(STOP_CYCLES - RESET_DELAY)));
     end
 
 endmodule
