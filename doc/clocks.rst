@@ -337,9 +337,11 @@ two global clocks and the setup time, which leaves 1.5 ns. The registers on
 nand_dqs_clk hold only the strobe pattern and the strobe enable, so the path
 is one register to one register.
 
-The gearbox resets of the link (rx_ddr_reset and tx_ddr_reset) come from
-core_clk and are released while the edge clock is stopped, so no edge of the
-capturing clock meets them. They are still bounded by one period of the
+The gearbox and divider resets of the link (rx_ddr_reset and tx_ddr_reset)
+and the edge clock stops (rx_stop and tx_stop) come from core_clk flops with
+no logic after them, because a decode of the step counter can pulse while
+several of its bits change. The resets are released while the edge clock is
+stopped, so no edge of the capturing clock meets them. They are still bounded by one period of the
 capturing clock.
 
 The nand_clk domain reset leaves its synchronizer over a global network

@@ -893,9 +893,13 @@ while receiving host words that are neither idle words nor part of a frame,
 which is how a receiver out of word alignment shows. The `Link layer
 <spec_link.rst>`_ part of the specification (Link loss) gives the rule. A
 reset of any of its link clock domains has the same effect (`Resets
-<spec_resets.rst>`_). Each end stops its forwarded clock
-only when its link goes from up to down. The module then holds its clock low
-for 4 us. A host retrains by stopping its clock for at least 2 us, and treats
+<spec_resets.rst>`_). The host stops its forwarded clock
+only when its link goes from up to down. The module holds its clock low for
+4 us at every link loss it declares, also one during training, and sends no
+word after a READY block until it leaves training by the rule above. A host
+in training that sees this stop starts its training again and discards any
+READY it has received, because the module's receiver retrains after the
+loss. A host retrains by stopping its clock for at least 2 us, and treats
 a stop of the module's clock for 1 us or more as a link loss. The time within
 which the module accepts frames again after the host's clock returns is set
 and derived in the `Link layer <spec_link.rst>`_ part of the specification

@@ -152,9 +152,13 @@ When the link goes down, in this order:
    ACK and NAK state, the replay timer and both pointer sets of each link
    FIFO. Reset assertion is asynchronous, so the rx_clk part resets with its
    clock stopped. The watch counter and CLKDIVF are not reset (DR2).
-3. The module holds its forwarded transmit clock output low for 4 us, so
-   the host sees the link go down too when the loss started on the module's
-   side. Words sent while the link layer is reset, just before the clock
+3. The module holds its forwarded transmit clock output low for 4 us after
+   every loss, also one in training, so the host sees the link go down too
+   when the loss started on the module's side, and a host in training
+   discards any READY it has received. After a loss in training the tx_clk
+   part is reset 10 core_clk cycles after the clock stop is asserted, once
+   the stop has reached the pins, so no word of its reset follows a READY
+   block. Words sent while the link layer is reset, just before the clock
    stops, may be cut or garbled, and the host discards them with the link.
 4. The front drops the frame it is sending and each frame queued for the
    link except CQ entries, which stay in the CQ. It returns ``egress_done``
@@ -189,8 +193,9 @@ resend of each unconsumed CQ entry (see the `queue manager
 
 A host retrains by stopping its forwarded clock for at least 2 us. A host
 that sees the module's forwarded clock stop for 1 us or more treats the link
-as lost and retrains. Each end stops its clock only when its link goes from
-up to down, so the two stops never chase each other.
+as lost and retrains. The host stops its clock only when its link goes from
+up to down, and the module only when it declares a loss, which it never does
+while it waits for a clean clock, so the two stops never chase each other.
 
 Relink time
 ~~~~~~~~~~~

@@ -322,7 +322,8 @@ module link_core
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // the three handshake flags are independent and only ever rise
+  // the three handshake flags are independent; at a loss in training they fall with the
+  // receive part's reset, shortly before this part's own
   sync_level #(.WIDTH(3)) u_tx_flags (
     .clk   (tx_clk),
     .rst_n (tx_rst_n),
