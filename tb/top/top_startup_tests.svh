@@ -154,11 +154,11 @@ task automatic startup_read_back(string label);
   for (int i = 0; i < 8; i++)
     for (int page = i < 4 ? 1 : 0; page < 2; page++) begin
       longint key = page_key(startup_target(i), startup_row(i) + page);
+      string  why = i < 4 ? "" : ", its block's ERASE was aborted";
       wait_tag(tag);
       if (tag_status[tag] != ST_SUCCESS)
         fail($sformatf("%s: row %06h of channel %0d die %0d reads with status %0d%s", label, startup_row(i) + page,
-                       startup_dies[i] / DIES_PER_CHANNEL, startup_dies[i] % DIES_PER_CHANNEL, tag_status[tag],
-                       i < 4 ? "" : ", its block's ERASE was aborted"));
+                       startup_dies[i] / DIES_PER_CHANNEL, startup_dies[i] % DIES_PER_CHANNEL, tag_status[tag], why));
       else expect_page(tag, known_pages[key]);
       tag++;
     end

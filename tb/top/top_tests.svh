@@ -574,6 +574,7 @@ endtask
 `include "top_soak_tests.svh"
 `include "top_murphi_tests.svh"
 `include "top_startup_tests.svh"
+`include "top_relink_tests.svh"
 
 `TOP_AREA(run_reset_test)
 `TOP_AREA(run_link_test)
@@ -582,4 +583,5 @@ endtask
 `TOP_AREA(run_soak_test)
 `TOP_AREA(run_murphi_test)
 `TOP_AREA(run_startup_test)
+`TOP_AREA(run_relink_test)
 `endif
