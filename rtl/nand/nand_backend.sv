@@ -249,9 +249,10 @@ module nand_backend
       .pin_ce_n   (nand_ce_n[c])
     );
 
-    // done events wait here, beside the channel, for the round robin
+    // done events wait here, beside the channel, for the round robin, and are dropped while the
+    // channel sees the core_clk reset
     skid_buffer #(.WIDTH($bits(die_done_t)), .ENTRIES(1)) u_done_stage (
-      .clk      (nand_clk), .rst_n(nand_rst_n), .flush(1'b0),
+      .clk      (nand_clk), .rst_n(nand_rst_n), .flush(channel_core_in_reset),
       .in_valid (channel_done_valid[c]), .in_ready(channel_done_ready[c]), .in_data(channel_done[c]),
       .out_valid(done_waiting[c]), .out_ready(done_take[c]), .out_data(done_waiting_event[c])
     );
@@ -389,6 +390,11 @@ module nand_backend
   // registered and taken from its channel's stage in the next cycle, so the channel chosen
   // last is left out of the next choice. A choice is made only while the queue before the
   // crossing will have room for it.
+  //
+  // The crossing holds words back until its reset handshake ends, so the queue is emptied from
+  // the core_clk reset until the crossing shows room again, and never sooner than a cycle after
+  // the stages stop flushing. That drops an event chosen from a stage in the reset's last cycle.
+  // The choice itself is left alone to keep done_pick short.
   logic [2:0]  done_rr;
   logic [2:0]  done_pick, done_index;
   logic        done_any;
@@ -401,6 +407,7 @@ module nand_backend
   die_done_t   fifo_done;
   logic        fifo_done_valid, fifo_done_ready;
   logic [4:0]  unused_done_level;
+  logic        done_reset_seen, done_drop;
 
   always_comb begin
     done_any  = 1'b0;
@@ -418,6 +425,15 @@ module nand_backend
 
   always_ff @(posedge nand_clk or negedge nand_rst_n)
     if (!nand_rst_n) begin
+      done_reset_seen <= 1'b1;
+      done_drop       <= 1'b1;
+    end else begin
+      done_reset_seen <= core_in_reset;
+      done_drop       <= core_in_reset || done_reset_seen || (done_drop && !done_fifo_ready);
+    end
+
+  always_ff @(posedge nand_clk or negedge nand_rst_n)
+    if (!nand_rst_n) begin
       done_take    <= '0;
       done_landing <= 1'b0;
       done_index   <= '0;
@@ -426,7 +442,7 @@ module nand_backend
     end else begin
       done_take    <= '0;
       done_landing <= 1'b0;
-      done_count   <= done_count_next;
+      done_count   <= done_drop ? 2'd0 : done_count_next;
       if (done_any && done_count_next != 2'd2) begin
         done_take[done_pick] <= 1'b1;
         done_landing         <= 1'b1;
