@@ -104,12 +104,11 @@ module tb_nand_sweep;
     die_cmd_valid[0] = 1'b0;
   endtask
 
-  task automatic expect_read(int die, real timeout_us);
-    real start;
-    int  found;
-    start = $realtime;
+  // every read must end by the deadline
+  task automatic expect_read(int die, real deadline);
+    int found;
     found = -1;
-    while (found < 0 && $realtime - start < timeout_us * 1000.0) begin
+    while (found < 0 && $realtime < deadline) begin
       @(posedge core_clk);
       foreach (done_log[i]) if (found < 0 && done_log[i].tag == tag_t'(die + 1)) found = i;
     end
@@ -122,6 +121,10 @@ module tb_nand_sweep;
       done_log.delete(found);
     end
   endtask
+
+  function automatic int dq_taps(int i);
+    return int'(u_dut.g_channel[0].u_channel.u_train.targets[i]) - int'(u_dut.g_channel[0].u_channel.u_train.share);
+  endfunction
 
   // the first byte of the four pages, in die order, that differs in the buffer
   string first_wrong = "";
@@ -151,6 +154,8 @@ module tb_nand_sweep;
     $fatal(1, "tb_nand_sweep failed");
   endfunction
 
+  real deadline;
+
   initial begin
     die_cmd_valid = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) die_cmd[c] = '0;
@@ -161,13 +166,16 @@ module tb_nand_sweep;
 
     // start-up and training of every channel
     while (u_dut.write_enable !== 1'b1) @(posedge nand_clk);
-    $display("%0t: %s: channel 0 trained %b, latency %0d, RE_n %0d taps", $time, point, u_dut.trained[0],
-             u_dut.g_channel[0].u_channel.u_train.latency, u_dut.g_channel[0].u_channel.u_train.share);
+    $display("%0t: %s: channel 0 trained %b, latency %0d, RE_n %0d taps, DQ %0d %0d %0d %0d %0d %0d %0d %0d taps",
+             $time, point, u_dut.trained[0], u_dut.g_channel[0].u_channel.u_train.latency,
+             u_dut.g_channel[0].u_channel.u_train.share, dq_taps(0), dq_taps(1), dq_taps(2), dq_taps(3),
+             dq_taps(4), dq_taps(5), dq_taps(6), dq_taps(7));
     if (u_dut.trained[0] !== 1'b1) fault("training failed");
 
     // one read per die, all four at once
     for (int d = 0; d < DIES; d++) issue(d + 1, d);
-    for (int d = 0; d < DIES; d++) expect_read(d, 400.0);
+    deadline = $realtime + 400000.0;
+    for (int d = 0; d < DIES; d++) expect_read(d, deadline);
     compare_pages();
     if (done_log.size() != 0) fault($sformatf("%0d unexpected done events", done_log.size()));
     for (int d = 0; d < DIES; d++)
