@@ -211,8 +211,12 @@ module nand_phy_x1 #(
   // signature of each DQ bit over the samples taken while the burst's toggles go out,
   // after the first WINDOW_SKIP toggles. The window does not depend on the delays, so two
   // bursts of the same bytes give the same signature unless a sample point crosses an edge.
-  function automatic logic [3:0] signature_step(logic [3:0] value, logic sample);
-    return {value[2:0], 1'b0} ^ ((value[3] ^ sample) ? 4'h3 : 4'h0);
+  // Bit 3 of each bit's signature is set once the two samples of a cycle differ. The page
+  // sends every byte twice, so the flag changes at each crossing wherever the bit changes
+  // inside the window. The check sum in bits 2 to 0 catches the unsettled samples near an
+  // edge, but it can miss a clean crossing, which only shifts the stream by one sample.
+  function automatic logic [2:0] signature_step(logic [2:0] value, logic sample);
+    return {value[1:0], 1'b0} ^ ((value[2] ^ sample) ? 3'h3 : 3'h0);
   endfunction
 
   logic       burst;
@@ -239,8 +243,9 @@ module nand_phy_x1 #(
         if (re_toggle[second] && toggles != 4'(WINDOW_SKIP)) toggles <= toggles + 1'b1;
         if (in_window)
           for (int i = 0; i < 8; i++)
-            signature[4*i +: 4] <= signature_step(signature_step(signature[4*i +: 4], sample_early[i]),
-                                                  sample_late[i]);
+            signature[4*i +: 4] <= {signature[4*i + 3] || sample_early[i] != sample_late[i],
+                                    signature_step(signature_step(signature[4*i +: 3], sample_early[i]),
+                                                   sample_late[i])};
         if (arrive && arrive_second && words != 2'd2) begin
           words <= words + 1'b1;
           if (words == 2'd0) first_words[31:0]  <= {pair, first_half};

@@ -32,13 +32,19 @@ module nand_train
   // over 255 taps (6.4 ns, more than one 5 ns beat) in steps of two, RE_n's delay line
   // first. At each point every die reads the same parameter page bytes, and a point is
   // unstable for a bit when a die's signature of that bit differs from the point before.
-  // A stable span at least SPAN_MIN points long with unstable points on both sides is an
-  // eye, and its middle is the bit's sample point. Without one, the point half a beat
-  // (100 taps) from the middle of the unstable points between two long spans is taken.
-  // The bits are worked through one per cycle, so their records sit in small RAMs.
+  // A stable span of at least half a beat (EYE_MIN points) with unstable points on both
+  // sides is an eye, and its middle is the bit's sample point. A bit crosses its data edges
+  // a beat apart, so a shorter span ends at something else. Without an eye, the point half
+  // a beat (100 taps) from the middle of the unstable points between two spans of at least
+  // SPAN_MIN points is taken. The bits are worked through one per cycle, so their records
+  // sit in small RAMs.
   localparam int POSITIONS = 128;
   localparam int HALF_BEAT = 100;
+  localparam int EYE_MIN   = HALF_BEAT / 2;
   localparam int TAPS      = 127;
+  // bit 0's point is kept this far inside the sweep, so a bit up to this far from it
+  // still has a point on the same beat
+  localparam int REFERENCE_EDGE = (2 * TAPS - 2 * HALF_BEAT) / 2;
   localparam int STEP_GAP  = 4;
   localparam int RE_LINE   = 8;
 
@@ -196,6 +202,14 @@ module nand_train
 
   logic [9:0] reference_high, reference_low;
 
+  function automatic logic [8:0] centred(logic [8:0] point);
+    if (at_most(16'(point), 16'(REFERENCE_EDGE - 1)))
+      return point + 9'(2 * HALF_BEAT);
+    else if (!at_most(16'(point), 16'(2 * TAPS - REFERENCE_EDGE)))
+      return point - 9'(2 * HALF_BEAT);
+    return point;
+  endfunction
+
   always_comb begin
     record_next  = record;
     record_write = 1'b0;
@@ -206,7 +220,8 @@ module nand_train
         if (position != 0 && (bit_unstable || closing)) begin
           record_write = 1'b1;
           if (at_most(16'(SPAN_MIN), 16'(span_length))) begin
-            if (record.span_start != 0 && !closing && !record.have_eye) begin
+            if (record.span_start != 0 && !closing && !record.have_eye &&
+                at_most(16'(EYE_MIN), 16'(span_length))) begin
               record_next.have_eye = 1'b1;
               record_next.eye_sum  = 8'(record.span_start) + 8'(span_end);
             end
@@ -228,10 +243,12 @@ module nand_train
           target_next = 9'(record.gap_sum) + (at_most(16'(record.gap_sum), 16'(2 * TAPS - HALF_BEAT)) ?
                                               9'(HALF_BEAT) : -9'(HALF_BEAT));
       end
-      // within a beat of bit 0's point
+      // bit 0 a beat away from a near end of the sweep, the others within half a beat of it
       T_PLACE: begin
-        target_write = bit_read != 0;
-        if ({1'b0, target} > reference_high && at_most(16'(2 * HALF_BEAT), 16'(target)))
+        target_write = 1'b1;
+        if (bit_read == 0)
+          target_next = centred(target);
+        else if ({1'b0, target} > reference_high && at_most(16'(2 * HALF_BEAT), 16'(target)))
           target_next = target - 9'(2 * HALF_BEAT);
         else if (reference_low[9] == 1'b0 && {1'b0, target} < reference_low &&
                  at_most(16'(target), 16'(2 * TAPS - 2 * HALF_BEAT)))
@@ -415,12 +432,14 @@ module nand_train
           end
         end
 
-        // RE_n's share is the middle of the range that keeps every DQ line within its taps
+        // RE_n's share is the middle of the range that keeps every DQ line within its taps.
+        // Bits more than half a beat apart would sample different beats, so they fail.
         T_SHARE: begin
           bit_index <= bit_index + 1'b1;
           if (bit_index == 0)
             share <= (share_low + share_high) >> 1;
-          else if (&found && share_low <= share_high) begin
+          else if (&found && share_low <= share_high &&
+                   at_most(16'(highest - lowest), 16'(HALF_BEAT))) begin
             state      <= T_MOVE;
             after_move <= T_LINES;
             move_count <= '0;
@@ -480,8 +499,8 @@ module nand_train
         T_TARGETS: found[bit_read] <= record.have_eye || (record.have_first && record.have_second);
         T_PLACE:
           if (bit_read == 0) begin
-            reference_high <= 10'(target) + 10'(HALF_BEAT);
-            reference_low  <= 10'(target) - 10'(HALF_BEAT);
+            reference_high <= 10'(centred(target)) + 10'(HALF_BEAT);
+            reference_low  <= 10'(centred(target)) - 10'(HALF_BEAT);
           end
         T_RANGE: begin
           if (target < lowest)  lowest  <= target;
