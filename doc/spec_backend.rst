@@ -112,6 +112,10 @@ then stays at 127 while they go from 1 to 127. At each of the 128 points
 every die repositions to byte 80 (``05h``, ``E0h``) and sends 32 words, and
 the PHY forms a signature of each DQ bit over the samples taken while the
 9th to 64th RE_n cycles go out, which hold bytes 88 to 136 at any latency.
+The signature is a 3-bit check sum of the samples and a flag that is set
+when the two samples of one nand_clk cycle differ. Because every byte comes
+twice, the flag changes each time a sample point crosses an edge of the bit,
+and the check sum changes with the unsettled samples near an edge.
 A point is unstable for a bit when any die's signature differs from its
 signature at the point before.
 
@@ -120,7 +124,8 @@ signature at the point before.
 
    * - Found for a bit
      - Sample point, in taps of total delay
-   * - a stable span of at least 16 points with unstable points on both sides
+   * - a stable span of at least 50 points (half a beat) with unstable
+       points on both sides
      - the middle of the first such span
    * - otherwise two stable spans of at least 16 points
      - 100 taps (half a beat) after the middle of the gap between them, or
@@ -128,8 +133,11 @@ signature at the point before.
    * - neither
      - none, and training fails
 
-Sample points are moved by whole beats (200 taps) where that brings them
-nearer to bit 0's, so all bits sample the same beat. RE_n then takes the
+Bit 0's sample point is moved by a beat (200 taps) when it lies within 27
+taps of either end of the sweep, and every other bit's point is moved by
+whole beats where that brings it nearer to bit 0's, so all bits sample the
+same beat. Training fails when the points then lie more than half a beat
+(100 taps) apart. RE_n then takes the
 middle of the range that keeps every DQ line between tap 0 and 127, and each
 DQ line the rest of its bit's point. Training fails when no such range
 exists. The latency is the first from 0 to 15 at which die 0's first two
@@ -139,7 +147,13 @@ each byte twice), and dies 1 to 3 must read the same at that latency.
 The back-end testbench (``make test-nand``) trains channel 0 with the die
 model's tDQSRE at both ends of its assumed range, 0 to 0.3 ns apart between
 the four dies, and a DQ bit skew of 0.4 ns. It trains again after a nand_clk
-reset, with tDQSRE moved by the drift in between.
+reset, with tDQSRE moved by the drift in between. A second bench
+(``test-nand-sweep-*``, and ``release-nand-sweep`` at every 0.1 ns) trains
+channel 0 once for each tDQSRE from 0 to 25 ns, with the four dies alike or
+0 to 0.3 ns apart, without or with a DQ skew of 400 - 50b ps on bit b, on a
+parameter page laid out as a real part's with bit 7 set only in bytes 92 and
+133 of the training window. Each point must train and then read a stored
+page on every die with SUCCESS, its CRC and every byte.
 
 .. list-table::
    :header-rows: 1
@@ -151,14 +165,14 @@ reset, with tDQSRE moved by the drift in between.
      - Start-up done
    * - 24.7 to 25.0 ns
      - 10
-     - 49
-     - 63 64 59 58 55 53 52 50
-     - 1.18 ms
+     - 48
+     - 64 63 60 58 55 53 52 49
+     - 1.19 ms
    * - 2.0 to 2.3 ns
      - 6
-     - 111
-     - 111 110 106 103 102 99 98 93
-     - 1.19 ms
+     - 110
+     - 111 109 106 104 101 99 100 97
+     - 1.20 ms
 
 A channel runs whether or not its training succeeded, and no register
 reports the result yet. Training takes about 1.1 ms, all channels at once,
