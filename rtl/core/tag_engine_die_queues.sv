@@ -49,6 +49,7 @@ module tag_engine_die_queues
   logic [NUM_DIES-1:0]     busy;
   logic [NUM_CHANNELS-1:0] claimed;
   logic [NUM_CHANNELS-1:0] port_full;
+  logic [NUM_CHANNELS-1:0] port_closed;
 
   logic [NUM_DIES-1:0] ready;
   logic [NUM_DIES-1:0] picked;
@@ -59,7 +60,7 @@ module tag_engine_die_queues
   // Die d is die d[4:3] on channel d[2:0], as in TARGET.
   always_comb
     for (int d = 0; d < NUM_DIES; d++)
-      ready[d] = linked[d] && !busy[d] && !claimed[d % NUM_CHANNELS] && !port_full[d % NUM_CHANNELS];
+      ready[d] = linked[d] && !busy[d] && !claimed[d % NUM_CHANNELS] && !port_closed[d % NUM_CHANNELS];
 
   always_comb begin
     picked_die  = '0;
@@ -162,16 +163,23 @@ module tag_engine_die_queues
     end
 
   // channel ports
+  // A port is closed while it holds a command and while the back end shows it not ready, which
+  // it does until the channel can start a command at once. A tag left QUEUED meanwhile can still
+  // be dropped by an abort or a link loss. The closed flag takes ready a cycle late, to keep the
+  // back end's logic out of the pick.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      port_full <= '0;
+      port_full   <= '0;
+      port_closed <= '1;
       for (int c = 0; c < NUM_CHANNELS; c++) die_cmd[c] <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
+        port_closed[c] <= !die_cmd_ready[c];
         if (die_cmd_ready[c]) port_full[c] <= 1'b0;
         if (issued && issued_start && issued_die[2:0] == 3'(c)) begin
-          port_full[c] <= 1'b1;
-          die_cmd[c]   <= issued_cmd;
+          port_full[c]   <= 1'b1;
+          port_closed[c] <= 1'b1;
+          die_cmd[c]     <= issued_cmd;
         end
       end
     end

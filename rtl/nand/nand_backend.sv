@@ -102,6 +102,9 @@ module nand_backend
   logic [31:0] mover_wdata [NUM_CHANNELS];
   logic [31:0] mover_rdata [NUM_CHANNELS];
 
+  // channels that can start a command at once, as core_clk sees them
+  logic [NUM_CHANNELS-1:0] accepting, channel_up;
+
   // read training results, which no register reports yet; the testbench reads them
   // verilator lint_off UNUSEDSIGNAL
   logic [NUM_CHANNELS-1:0] trained;
@@ -147,16 +150,23 @@ module nand_backend
     (* keep *)
     always_ff @(posedge nand_clk) channel_write_enable <= write_enable;
 
+    // an erase or program waits for the write protect pin, so the first start-up opens with it
+    always_ff @(posedge nand_clk or negedge nand_rst_n)
+      if (!nand_rst_n) accepting[c] <= 1'b0;
+      else             accepting[c] <= started[c] && channel_write_enable;
+
     // The command is registered on core_clk before it travels to the channel's crossing. The
     // register empties while nand_clk is in reset, because the crossing loses what it holds
     // then and the command's tag ends with DST_FAIL.
     skid_buffer #(.WIDTH($bits(die_cmd_t)), .ENTRIES(1)) u_cmd_stage (
       .clk      (core_clk), .rst_n(core_rst_n), .flush(!channel_nand_alive),
-      .in_valid (die_cmd_valid[c]), .in_ready(cmd_stage_ready), .in_data(die_cmd[c]),
+      .in_valid (die_cmd_valid[c] && die_cmd_ready[c]), .in_ready(cmd_stage_ready), .in_data(die_cmd[c]),
       .out_valid(cmd_staged_valid), .out_ready(cmd_staged_ready), .out_data(cmd_staged)
     );
 
-    assign die_cmd_ready[c] = cmd_stage_ready && channel_nand_alive;
+    // The tag engine issues to a channel only while its die_cmd shows ready, so ready stays low
+    // until the channel has started and a command taken can go to its die at once.
+    assign die_cmd_ready[c] = cmd_stage_ready && channel_nand_alive && channel_up[c];
 
     async_fifo #(.WIDTH($bits(die_cmd_t)), .DEPTH_LOG2(2)) u_cmd_fifo (
       .wr_clk  (core_clk), .wr_rst_n(core_rst_n),
@@ -467,7 +477,6 @@ module nand_backend
   // Per die, the core side keeps the tag it handed over until its done goes out. Across a
   // nand_clk reset those tags are marked, and once the channel has restarted each ends with
   // DST_FAIL.
-  logic [NUM_CHANNELS-1:0] channel_up;
   logic [NUM_CHANNELS-1:0][DIES_PER_CHANNEL-1:0] held, failing, held_set, held_clear;
   tag_t        held_tag [NUM_CHANNELS][DIES_PER_CHANNEL];
   logic        fail_any;
@@ -477,7 +486,7 @@ module nand_backend
   logic        report_valid, report_ready, report_take;
 
   sync_level #(.WIDTH(NUM_CHANNELS)) u_channel_up (
-    .clk(core_clk), .rst_n(core_rst_n), .d(started), .q(channel_up)
+    .clk(core_clk), .rst_n(core_rst_n), .d(accepting), .q(channel_up)
   );
 
   always_comb begin
