@@ -938,8 +938,10 @@ and derived in the `Link layer <spec_link.rst>`_ part of the specification
    * - command waiting for its die
      - ends with ABORTED without reaching the die
    * - die commands
-     - none is issued from the loss until the relink, though one issued just
-       before the loss may still reach the die's pins
+     - none is issued from the loss until the relink. One issued just before
+       the loss may still reach the die's pins, within about 70 us of the
+       loss, because the channel's bus may first carry the page transfers of
+       its three other dies (4,100 bytes, about 20.5 us each)
 
 A completion is decided once the die has reported the end of its operation
 and, for a READ that sends DATA IN, once that DATA IN has left the module.
@@ -1012,7 +1014,9 @@ and one aborted before its die command is issued does not reach the die. A
 die that does not show RDY keeps its command open, because the module has no
 time-out (`Back end <spec_backend.rst>`_, Die errors). WP_n is held low from
 configuration until all channels have finished their start-up, and stays high
-after that.
+after that. No die command is issued before a channel has finished its
+start-up, so a command taken during the first start-up waits on its die
+queue.
 
 Errors and statuses
 -------------------

@@ -111,7 +111,9 @@ progress as orphaned. An orphaned program or erase whose confirm command has
 been sent runs to completion. One whose data input has not been confirmed is
 abandoned without its confirm. An orphaned read is abandoned after its
 array read ends. No done event of an orphaned operation reaches the tag
-engine, and no mover writes the buffer for one after the reset ends. A die
+engine, because the back end drops every done event it holds on nand_clk
+when it sees the reset, or that a channel hands on during it, until the
+die done crossing has finished its own reset, and no mover writes the buffer for one after the reset ends. A die
 with an orphaned operation takes no new command until it is ready, so a
 command the tag engine issues to it waits in the back end. A done event that
 still reaches the tag engine for a tag that is not ACTIVE is dropped and
@@ -135,9 +137,12 @@ A die mid-program is therefore never reset, and its tag still ends once,
 with a status that tells the host the page's state is unknown. Commands that
 were in the crossing FIFO and never started also end with the failure status
 of their opcode, which is pessimistic but safe. Tags still on die queues are
-not affected and are issued after the sequencers are ready. While nand_clk
-is in reset, ``die_cmd`` shows not ready and the movers' SDRAM ports take no
-request.
+not affected. A channel's ``die_cmd`` shows not ready from the reset until
+its sequencer has re-initialized the dies and trained, and no die of that
+channel is offered a command meanwhile, so these tags stay QUEUED. An abort
+or a link loss in that time ends them with ABORTED without a die command,
+and the others are issued once the sequencers are ready. The movers' SDRAM
+ports take no request while nand_clk is in reset.
 
 A DOMAIN RESET can cut the bus cycle in progress, because WE_n, CLE, ALE
 and the chip enables change at once. The die may or may not take that

@@ -221,8 +221,9 @@ Both ports run on ``core_clk``. The back end crosses them to ``nand_clk``.
    * - ``die_cmd[8]``
      - tag engine to back end, one port per channel
      - ``die_cmd_t``
-     - start an operation. The tag engine sends at most one command per die
-       until that die reports done
+     - start an operation. Ready stays low until the channel has finished its
+       start-up after configuration or a nand_clk reset. The tag engine sends
+       at most one command per die until that die reports done
    * - ``die_done``
      - back end to tag engine
      - ``die_done_t``
