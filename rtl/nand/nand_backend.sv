@@ -404,7 +404,6 @@ module nand_backend
   // The crossing holds words back until its reset handshake ends, so the queue is emptied from
   // the core_clk reset until the crossing shows room again, and never sooner than a cycle after
   // the stages stop flushing. That drops an event chosen from a stage in the reset's last cycle.
-  // The choice itself is left alone to keep done_pick short.
   logic [2:0]  done_rr;
   logic [2:0]  done_pick, done_index;
   logic        done_any;
@@ -419,14 +418,19 @@ module nand_backend
   logic [4:0]  unused_done_level;
   logic        done_reset_seen, done_drop;
 
+  // The lowest request at or above done_rr, else the lowest of all, each isolated as x & -x,
+  // which is the loop's rotating pick in a few LUT levels and a short carry chain.
+  logic [NUM_CHANNELS-1:0] done_request, done_above, done_grant;
+
+  assign done_request = done_waiting & ~done_take;
+  assign done_above   = done_request & ~((NUM_CHANNELS'(1) << done_rr) - 1'b1);
+  assign done_grant   = |done_above ? done_above & -done_above : done_request & -done_request;
+  assign done_any     = |done_request;
+
   always_comb begin
-    done_any  = 1'b0;
     done_pick = '0;
-    for (int k = NUM_CHANNELS - 1; k >= 0; k--)
-      if (done_waiting[3'(done_rr + 3'(k))] && !done_take[3'(done_rr + 3'(k))]) begin
-        done_any  = 1'b1;
-        done_pick = 3'(done_rr + 3'(k));
-      end
+    for (int k = 0; k < NUM_CHANNELS; k++)
+      if (done_grant[k]) done_pick |= 3'(k);
   end
 
   assign done_push       = done_count != 2'd0 && done_fifo_ready;
@@ -454,7 +458,7 @@ module nand_backend
       done_landing <= 1'b0;
       done_count   <= done_drop ? 2'd0 : done_count_next;
       if (done_any && done_count_next != 2'd2) begin
-        done_take[done_pick] <= 1'b1;
+        done_take            <= done_grant;
         done_landing         <= 1'b1;
         done_index           <= done_pick;
         done_rr              <= done_pick + 1'b1;
