@@ -309,11 +309,12 @@ module egress
                 body      <= K_PLAIN;
                 state     <= E_HEADER0;
               end
+              // a page dropped with the link is not read, so the queue drains fast
               TO_DATA_IN: begin
                 head_type <= FT_DATA_IN;
                 head_len  <= 16'(PAGE_BYTES);
                 body      <= K_PAGE;
-                state     <= E_HEADER0;
+                state     <= link_up && !link_down ? E_HEADER0 : E_EGRESS_DONE;
               end
               default: begin
                 head_type <= FT_RESPONSE;
@@ -356,7 +357,9 @@ module egress
         E_PAGE:
           if (page_word && word_count == 9'd511) state <= E_PAGE_CHECK;
 
-        E_PAGE_CHECK: state <= E_EGRESS_DONE;
+        // a page is done only once its last word has left for the link layer
+        E_PAGE_CHECK:
+          if (!send || !tx_valid) state <= E_EGRESS_DONE;
 
         E_EGRESS_DONE:
           if (egress_done_ready) state <= E_IDLE;
@@ -417,7 +420,8 @@ module egress
       snapshot_tail[queue_index] <= queue_result.prior.cq_tail;
     end
 
-  assign reply_ready   = state == E_IDLE && !resync_due && reply_valid && (prefer_reply || !tag_out_valid);
+  // A reply waits for the link. Replies of frames taken before a loss never reach this point.
+  assign reply_ready   = state == E_IDLE && !resync_due && reply_valid && link_up && (prefer_reply || !tag_out_valid);
   assign tag_out_ready = state == E_IDLE && !resync_due && !reply_ready && running;
 
   // queue manager
@@ -448,7 +452,8 @@ module egress
     end else begin
       post_done <= state == E_POST && queue_done;
       post_qid  <= event_qid;
-      crc_match <= ~crc == event_crc;
+      if (state == E_PAGE_CHECK)        crc_match <= ~crc == event_crc;
+      else if (state != E_EGRESS_DONE) crc_match <= 1'b0;
     end
 
   assign egress_done_valid  = state == E_EGRESS_DONE;

@@ -64,6 +64,7 @@ module ingress
   output logic           reply_valid,
   input  logic           reply_ready,
   output reply_t         reply,
+  output logic           reply_lost,
 
   // counters
   output logic           frame_taken,
@@ -119,12 +120,31 @@ module ingress
     if (!rst_n) running <= 1'b0;
     else        running <= 1'b1;
 
-  assign rx_ready = skid_ready && running;
+  // frames taken before a loss
+  // A frame whose last word the link layer has handed over was taken and
+  // takes effect, even when the loss finds it still in the skid buffer. The
+  // skid is emptied only of words after the last frame end it holds, and no
+  // word is taken from the link layer until then.
+  logic [1:0] ends_held;
+  logic       draining;
+  logic       cut;
+
+  assign cut      = (link_down || draining) && ends_held == '0;
+  assign rx_ready = skid_ready && running && !draining && !link_down;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ends_held <= '0;
+      draining  <= 1'b0;
+    end else begin
+      ends_held <= ends_held + 2'(rx_valid && rx_ready && rx_eof) - 2'(take_word && in_eof);
+      draining  <= (link_down || draining) && !cut;
+    end
 
   skid_buffer #(.WIDTH(67)) u_rx_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (link_down),
+    .flush     (cut),
     .in_valid  (rx_valid && running),
     .in_ready  (skid_ready),
     .in_data   ({rx_good, rx_eof, rx_sof, rx_data}),
@@ -133,7 +153,7 @@ module ingress
     .out_data  ({in_good, in_eof, in_sof, in_data})
   );
 
-  assign take_word = in_valid && in_ready;
+  assign take_word = in_valid && in_ready && !(draining && ends_held == '0);
 
   // header fields
   logic [3:0]  head_type;
@@ -307,8 +327,9 @@ module ingress
       unwritten_left <= '0;
       reply          <= '0;
       reg_req        <= '0;
-    end else if (link_down && state inside {I_HEADER, I_PARAM, I_COMMAND_BODY, I_REGISTER_BODY,
-                                            I_DATA_START, I_DATA_BODY, I_SKIP, I_TM_REQ, I_TM_WAIT}) begin
+    end else if (link_down && (state inside {I_TM_REQ, I_TM_WAIT} ||
+                               cut && state inside {I_HEADER, I_PARAM, I_COMMAND_BODY, I_REGISTER_BODY,
+                                                    I_DATA_START, I_DATA_BODY, I_SKIP})) begin
       // a frame cut by link loss leaves no effect, but started bursts are filled,
       // and a task management answer still outstanding is dropped with the link
       state <= state == I_DATA_BODY && data_take ? I_PAD : I_HEADER;
@@ -590,6 +611,13 @@ module ingress
     reg_resp_ready = state == I_REG_WAIT;
     reply_valid    = state == I_REPLY || state == I_UNWRITTEN_REPLY;
   end
+
+  // replies to frames taken before the last loss are dropped
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                      reply_lost <= 1'b0;
+    else if (link_down)              reply_lost <= 1'b1;
+    else if (state == I_HEADER && take_word && in_sof && !in_eof && !draining)
+                                     reply_lost <= 1'b0;
 
   assign frame_taken = state == I_DISPATCH;
   assign frame_type  = head_type;

@@ -103,6 +103,8 @@ module transport_front
   logic           reply_in_valid;
   logic           reply_in_ready;
   reply_t         reply_in;
+  logic           reply_lost;
+  logic           reply_queue_ready;
   logic           reply_out_valid;
   logic           reply_out_ready;
   reply_t         reply_out;
@@ -202,6 +204,8 @@ module transport_front
   // link levels, taken into registers like the tag engine's
   logic link_down_q;
   logic egress_link_up;
+  logic items_before_loss;
+  logic items_idle;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -209,7 +213,7 @@ module transport_front
       egress_link_up <= 1'b0;
     end else begin
       link_down_q    <= link_down;
-      egress_link_up <= link_up && !link_walk_busy;
+      egress_link_up <= link_up && !link_walk_busy && !items_before_loss;
     end
 
   // tag engine items
@@ -235,6 +239,22 @@ module transport_front
   );
 
   assign tag_out_ready = item_skid_ready && running;
+
+  // items queued at a loss
+  // The egress sees the link down until every item the tag engine held at
+  // link_down has been taken, so none of them leaves after the relink. The
+  // tag engine's queue can look empty for one cycle between entries and
+  // shows a new entry two cycles after its write, so only two empty cycles
+  // after link_down_q prove that it has run dry.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      items_before_loss <= 1'b0;
+      items_idle        <= 1'b0;
+    end else begin
+      items_idle <= !tag_out_valid && !link_down_q;
+      if (link_down_q)                                       items_before_loss <= 1'b1;
+      else if (items_idle && !tag_out_valid && !item_valid) items_before_loss <= 1'b0;
+    end
 
   ingress u_ingress (
     .clk               (core_clk),
@@ -284,17 +304,20 @@ module transport_front
     .reply_valid       (reply_in_valid),
     .reply_ready       (reply_in_ready),
     .reply             (reply_in),
+    .reply_lost        (reply_lost),
     .frame_taken       (frame_taken),
     .frame_type        (taken_type)
   );
 
   // replies left over from a lost link are dropped with it
+  assign reply_in_ready = reply_queue_ready || reply_lost;
+
   egress_queue #(.WIDTH($bits(reply_t))) u_replies (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .flush     (link_down_q),
-    .in_valid  (reply_in_valid),
-    .in_ready  (reply_in_ready),
+    .in_valid  (reply_in_valid && !reply_lost),
+    .in_ready  (reply_queue_ready),
     .in_data   (reply_in),
     .out_valid (reply_out_valid),
     .out_ready (reply_out_ready),
