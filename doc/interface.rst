@@ -913,14 +913,18 @@ and derived in the `Link layer <spec_link.rst>`_ part of the specification
    * - frames the module sent that the host did not accept
      - lost, and not replayed. Unconsumed CQ entries among them are resent
        after QUEUE STATE
-   * - REJECT, TASK MANAGEMENT RESPONSE and REGISTER RESPONSE not yet sent
+   * - REJECT, TASK MANAGEMENT RESPONSE and REGISTER RESPONSE not yet sent,
+       including those that answer host frames taken before the loss and
+       are formed after it
      - dropped
    * - host frames the module's front had not yet taken
      - lost, whether or not the module had acknowledged them. The frames
        that took effect are therefore a leading part of the host's frames,
        which may end before the last one acknowledged. The host does not send
        the others again as they were, and learns from QUEUE STATE which
-       COMMAND and DOORBELL frames took effect
+       COMMAND and DOORBELL frames took effect. A frame is taken once the
+       link layer has handed its last word to the front, and a frame taken
+       before the loss takes effect
    * - DATA OUT that the front is still handling
      - completed if the front had read its last word. Its page is written
        to the command's buffer slot and, with a good payload CRC, it counts

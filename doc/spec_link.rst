@@ -162,7 +162,11 @@ When the link goes down, in this order:
    stops, may be cut or garbled, and the host discards them with the link.
 4. The front drops the frame it is sending and each frame queued for the
    link except CQ entries, which stay in the CQ. It returns ``egress_done``
-   for each DATA IN it drops.
+   for each DATA IN it drops, without reading its page, and reports a sent
+   DATA IN done only when its last word has left for the link layer. The
+   front sees the link down until the tag engine's item queue has run dry
+   after ``link_down``, so no item queued before the loss leaves after the
+   relink, and QUEUE STATE waits for this.
 5. The tag engine runs the link-loss purge. Every open tag ends with
    ABORTED, except tags whose completion is already being posted. A tag
    whose program, erase or read has started on its die posts ABORTED only
