@@ -131,6 +131,28 @@ Link
    * - ``receive_full_nak``
      - the front stops reading while the host sends DATA OUTs
      - the module sends NAK with reason ``0x03`` and the replays succeed
+   * - ``linkloss_egress_queue``
+     - two stops of the host's clock (1.1 to 3 us), each with 20 or more
+       DATA INs waiting in the egress, over up to 128 READs and PROGRAMs
+     - no DATA IN or READY TO TRANSFER of a tag open at the loss leaves
+       after it, every such DATA IN has its ``egress_done`` before QUEUE
+       STATE, and each such tag ends ABORTED
+   * - ``linkloss_doorbell_taken``
+     - a DOORBELL acknowledged and read by the front just before
+       ``link_down``
+     - QUEUE STATE shows its CQ head, because a frame the front had taken
+       before the loss takes effect
+   * - link relink glitch (link bench, ``test-link-relink-glitch``)
+     - after a relink, once the module sends READY, the host's clock stops
+       for 1.2, 1.55 or 1.9 us, held low or high, at eight points 20 ns
+       apart, with a host that follows the training rule exactly
+     - the module sends no other word after a READY block before it has
+       left training by the rule, and the link is up and takes a frame
+       within 2 ms of the clock's return
+   * - link clock controls (``test-ddr-resets``, ``test-ddr-resets-top``)
+     - the synthesized link layer and the whole design
+     - every RST pin of the CLKDIVF, IDDRX2F and ODDRX2F cells and every
+       ECLKSYNCB STOP pin is driven by a flop output through nets alone
 
 Tags, aborts and races
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,6 +197,18 @@ Tags, aborts and races
    * - ``tag_open_reject``
      - a COMMAND naming an open tag
      - REJECT ``TAG OPEN``, the slot is void and never granted
+   * - ``abort_nand_startup``, ``linkloss_nand_startup``
+     - four READs and four ERASEs of programmed blocks sent 20 to 60 us
+       after a nand_clk DOMAIN RESET, then an ABORT TASK for each, or a
+       stop of the host's clock of 1.1 to 3 us
+     - no die shows ``00h``-``30h`` or ``60h``-``D0h`` of an aborted or
+       cut command after the abort's answer or ``link_down``, each ends
+       ABORTED, and every page of the aborted ERASEs' blocks reads back
+       unchanged once the channels run
+   * - ``abort_power_up_startup``
+     - the same commands sent and aborted during the first start-up after
+       power-up
+     - no die command for them, and later READs of the rows end ERASED
 
 Queues and arbiter
 ~~~~~~~~~~~~~~~~~~
@@ -238,6 +272,13 @@ Back end
    * - ``invalid_command``
      - an unknown opcode and a TARGET with bit 7 set
      - INVALID COMMAND at grant, no die command
+   * - read training sweep (back-end bench, ``test-nand-sweep-*``,
+       ``release-nand-sweep``)
+     - channel 0 trained once for each tDQSRE from 0 to 25 ns, the four dies
+       alike or 0 to 0.3 ns apart, without or with a DQ skew of
+       400 - 50b ps on bit b, on a parameter page laid out as a real part's
+     - training succeeds and a stored page reads back on every die with
+       SUCCESS, its CRC and every byte
 
 Field update (register block bench)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,6 +293,15 @@ Field update (register block bench)
      - PROGRAM and ERASE below ``0x400000`` and PROGRAM to the CONFIRMED
        page
      - refused, no instruction on the SPI pins, guard bit set
+   * - ``flash_guard_alias``, ``flash_guard_alias_update``
+     - PROGRAM and ERASE at the aliases of the golden region and of the
+       CONFIRMED page with address bit 23 set, in each image
+     - refused with the guard bit alone, no instruction, no golden byte or
+       CONFIRMED changed
+   * - ``confirm_erased_record``
+     - BOOT CONFIRM written after the next update has erased the boot
+       record, then a new record programmed
+     - CONFIRMED of the new record reads erased
    * - ``update_sequence``
      - the update sequence on the flash model, then the boot check
      - TRIED is programmed, ``cfg_reload_n`` pulses for 1 ms
