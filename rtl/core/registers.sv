@@ -78,8 +78,8 @@ module registers
   } select_e;
 
   typedef enum logic [3:0] {
-    B_IDLE, B_RECORD, B_TRIED, B_CONFIRMED, B_IMAGE, B_MARK, B_MARK_CHECK, B_CONFIRM,
-    B_CONFIRM_CHECK, B_RELOAD, B_FINISH
+    B_IDLE, B_RECORD, B_TRIED, B_CONFIRMED, B_IMAGE, B_MARK, B_MARK_CHECK, B_CONFIRM_RECORD,
+    B_CONFIRM_TRIED, B_CONFIRM, B_CONFIRM_CHECK, B_RELOAD, B_FINISH
   } boot_state_e;
 
   // boot domain, reset only at power-up and by the board reset pin
@@ -224,6 +224,8 @@ module registers
   logic               request_write;
   logic [4:0]         index;
   logic [31:0]        request_data;
+  logic               reload_key;
+  logic               confirm_key;
   select_e            select_q;
   logic [SOURCES-1:0] source_q;
   logic [31:0]        group_word [GROUPS];
@@ -259,6 +261,8 @@ module registers
       request_write <= 1'b0;
       index         <= '0;
       request_data  <= '0;
+      reload_key    <= 1'b0;
+      confirm_key   <= 1'b0;
       select_q      <= SEL_NONE;
       source_q      <= '0;
       group_word_q  <= '{default: '0};
@@ -271,6 +275,8 @@ module registers
         request_write <= request_copy.write;
         index         <= address[6:2];
         request_data  <= request_copy.wdata;
+        reload_key    <= request_copy.wdata == RELOAD_KEY;
+        confirm_key   <= request_copy.wdata == CONFIRM_KEY;
         select_q      <= select;
         source_q      <= source;
       end
@@ -294,10 +300,11 @@ module registers
   logic        boot_busy;
   logic [3:0]  boot_result;
   logic        confirmed;
+  logic        confirm_refused;
   logic [31:0] boot_status;
 
   assign boot_busy   = boot_state != B_IDLE || boot_pending;
-  assign boot_status = {22'h0, confirmed, boot_busy, boot_result, 3'h0, UPDATE_IMAGE};
+  assign boot_status = {21'h0, confirm_refused, confirmed, boot_busy, boot_result, 3'h0, UPDATE_IMAGE};
 
   // answer
   logic [7:0]  status;
@@ -365,7 +372,7 @@ module registers
         if (boot_busy || (request_write && flash_busy)) status = RS_DENIED;
       end
       SEL_RELOAD:
-        if (!request_write || boot_busy || flash_busy || request_data != RELOAD_KEY) status = RS_DENIED;
+        if (!request_write || boot_busy || flash_busy || !reload_key) status = RS_DENIED;
       SEL_GUARD_LIMIT: begin
         rdata = table_word;
         if (request_write || boot_busy) status = RS_DENIED;
@@ -375,7 +382,7 @@ module registers
         if (request_write) status = RS_DENIED;
       end
       SEL_BOOT_CONFIRM:
-        if (!UPDATE_IMAGE || !request_write || boot_busy || flash_busy || !link_up || request_data != CONFIRM_KEY)
+        if (!UPDATE_IMAGE || !request_write || boot_busy || flash_busy || !link_up || !confirm_key)
           status = RS_DENIED;
       default:
         status = RS_NO_REG;
@@ -507,31 +514,54 @@ module registers
   logic [31:0] image_crc;
   logic [31:0] last_word;
   logic        record_valid;
+  logic        record_kept;
   logic        host_reload;
   logic        host_confirm;
+  logic        start_record;
+  logic        refuse_confirm;
 
-  assign host_reload  = write_done && select_q == SEL_RELOAD;
-  assign host_confirm = write_done && select_q == SEL_BOOT_CONFIRM;
+  // the update image's own record, as read at its start
+  logic        loaded_valid;
+  logic [21:0] loaded_length;
+  logic [31:0] loaded_crc;
+
+  // the conditions of a DONE answer for these selects, without the status decode
+  assign host_reload  = answer && request_write && select_q == SEL_RELOAD && !boot_busy && !flash_busy && reload_key;
+  assign host_confirm = answer && request_write && select_q == SEL_BOOT_CONFIRM && UPDATE_IMAGE && !boot_busy &&
+                        !flash_busy && link_up && confirm_key;
 
   assign boot_start    = !boot_issued && boot_state inside {B_RECORD, B_TRIED, B_CONFIRMED, B_IMAGE, B_MARK,
-                                                            B_MARK_CHECK, B_CONFIRM, B_CONFIRM_CHECK};
+                                                            B_MARK_CHECK, B_CONFIRM_RECORD, B_CONFIRM_TRIED,
+                                                            B_CONFIRM, B_CONFIRM_CHECK};
   assign reload_start  = !boot_issued && boot_state == B_RELOAD;
   assign boot_op_done  = boot_issued && (boot_state == B_RELOAD ? cfg_reload_n : !flash_busy);
   assign watchdog_take = boot_state == B_IDLE && !boot_pending && watchdog_due && !flash_busy && !answer;
   assign set_confirmed = UPDATE_IMAGE && boot_op_done && (boot_state == B_CONFIRMED || boot_state == B_CONFIRM_CHECK);
   assign record_valid  = record_magic == RECORD_MAGIC && flash_crc == '0 && record_length != '0 &&
                          record_length <= UPDATE_BYTES;
+  // A BOOT CONFIRM reads the record and TRIED again just before it programs CONFIRMED, and
+  // refuses unless they still show the record this image started with, marked tried. The
+  // host may have erased the sector for its next update, and a CONFIRMED written there would
+  // stand under the next record. The comparison is registered. It settles long before the
+  // read ends, because the port stays busy for the 16 deselected cycles after the last byte.
+  always_ff @(posedge clk)
+    record_kept <= loaded_valid && record_valid && record_length[21:0] == loaded_length && image_crc == loaded_crc;
+
+  assign start_record   = UPDATE_IMAGE && boot_op_done && boot_state == B_RECORD;
+  assign refuse_confirm = UPDATE_IMAGE && boot_op_done &&
+                          ((boot_state == B_CONFIRM_RECORD && !record_kept) ||
+                           (boot_state == B_CONFIRM_TRIED && last_word == 32'hFFFF_FFFF));
 
   always_comb begin
     boot_command = FLASH_READ;
     boot_address = CONFIRMED_ADDRESS;
     boot_length  = 22'd4;
     case (boot_state)
-      B_RECORD: begin
+      B_RECORD, B_CONFIRM_RECORD: begin
         boot_address = RECORD_ADDRESS;
         boot_length  = 22'd16;
       end
-      B_TRIED, B_MARK_CHECK:
+      B_TRIED, B_MARK_CHECK, B_CONFIRM_TRIED:
         boot_address = TRIED_ADDRESS;
       B_IMAGE: begin
         boot_address = UPDATE_ADDRESS;
@@ -564,25 +594,29 @@ module registers
 
       if (flash_word_valid) begin
         last_word <= flash_word;
-        if (boot_state == B_RECORD) {record_magic, record_length, image_crc} <= {record_length, image_crc, last_word};
+        if (boot_state == B_RECORD || boot_state == B_CONFIRM_RECORD)
+          {record_magic, record_length, image_crc} <= {record_length, image_crc, last_word};
       end
 
       case (boot_state)
         B_IDLE:
           if (boot_pending && !flash_busy) begin
-            boot_state <= UPDATE_IMAGE ? B_CONFIRMED : B_RECORD;
+            boot_state <= B_RECORD;
           end else if (host_reload && UPDATE_IMAGE) begin
             boot_state <= B_RELOAD;
           end else if (host_confirm && !confirmed) begin
-            boot_state <= B_CONFIRM;
+            boot_state <= B_CONFIRM_RECORD;
           end else if (watchdog_take) begin
             boot_state <= B_RELOAD;
           end
 
+        // the update image notes its record and goes on to CONFIRMED
         B_RECORD:
           if (boot_op_done) begin
             check_result <= BOOT_NO_UPDATE;
-            boot_state   <= record_valid ? B_TRIED : B_FINISH;
+            if (UPDATE_IMAGE)      boot_state <= B_CONFIRMED;
+            else if (record_valid) boot_state <= B_TRIED;
+            else                   boot_state <= B_FINISH;
           end
 
         B_TRIED:
@@ -630,6 +664,12 @@ module registers
             boot_state   <= last_word == 32'hFFFF_FFFF ? B_FINISH : B_RELOAD;
           end
 
+        B_CONFIRM_RECORD:
+          if (boot_op_done) boot_state <= record_kept ? B_CONFIRM_TRIED : B_FINISH;
+
+        B_CONFIRM_TRIED:
+          if (boot_op_done) boot_state <= last_word != 32'hFFFF_FFFF ? B_CONFIRM : B_FINISH;
+
         B_CONFIRM:
           if (boot_op_done) boot_state <= flash_timed_out ? B_FINISH : B_CONFIRM_CHECK;
 
@@ -656,9 +696,23 @@ module registers
       boot_pending     <= 1'b1;
       boot_result      <= BOOT_NO_UPDATE;
       confirmed        <= 1'b0;
+      confirm_refused  <= 1'b0;
+      loaded_valid     <= 1'b0;
+      loaded_length    <= '0;
+      loaded_crc       <= '0;
     end else begin
       if (watchdog_take) watchdog_taken <= 1'b1;
       if (set_confirmed) confirmed <= last_word == '0;
+
+      if (boot_start && boot_state == B_CONFIRM_RECORD) confirm_refused <= 1'b0;
+      if (refuse_confirm)                               confirm_refused <= 1'b1;
+
+      if (start_record) begin
+        loaded_valid  <= record_valid;
+        loaded_length <= record_length[21:0];
+        loaded_crc    <= image_crc;
+      end
+
       if (host_reload && !UPDATE_IMAGE) boot_pending <= 1'b1;
       if (boot_state == B_FINISH) begin
         boot_pending <= 1'b0;
