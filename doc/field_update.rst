@@ -19,7 +19,8 @@ Flash layout
 ------------
 
 The layout fits a 64 Mbit configuration flash (assumed, 3-byte addressing,
-64 KiB erase sectors, 256-byte pages) and works unchanged on a larger one.
+64 KiB erase sectors, 256-byte pages), which ignores address bit 23, so each
+address from ``0x800000`` up reaches the one ``0x800000`` below it.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,8 @@ The layout fits a 64 Mbit configuration flash (assumed, 3-byte addressing,
    * - ``0x000000`` to ``0x3FFFFF``
      - golden image (4 MiB)
      - manufacture only. PROGRAM and ERASE below the guard limit
-       ``0x400000`` are refused by the flash port
+       ``0x400000``, and at their aliases ``0x800000`` to ``0xBFFFFF``, are
+       refused by the flash port
    * - ``0x400000`` to ``0x7EFFFF``
      - update image (4,032 KiB)
      - the host, through REGISTER frames
@@ -75,8 +77,8 @@ reading the twelve bytes from a cleared value (initial value
 update region's 4,128,768 bytes (``0x3F0000``) is not valid.
 
 The flash port refuses generic PROGRAM to the CONFIRMED page (``0x7F0200``
-to ``0x7F02FF``), like the golden region, so CONFIRMED can only be written
-through BOOT CONFIRM. A partly programmed TRIED word reads as tried and a
+to ``0x7F02FF``) and to its alias ``0xFF0200`` to ``0xFF02FF``, like the
+golden region, so CONFIRMED can only be written through BOOT CONFIRM. A partly programmed TRIED word reads as tried and a
 partly programmed CONFIRMED word as not confirmed, so a power loss while
 either is written always falls back to the golden image.
 
@@ -89,7 +91,7 @@ clears after each PROGRAM and ERASE, and checks the guard bit.
 
 1. Erase the boot record sector. From here on the golden image ignores the
    update region, so any failure before step 5 leaves the module on the
-   golden image.
+   golden image. A BOOT CONFIRM written after this step is refused.
 2. Erase the sectors of the update region the image needs.
 3. Program the image from ``0x400000``, 256 bytes at a time (64 FLASH DATA
    writes, then FLASH ADDRESS, FLASH LENGTH and a PROGRAM command).
@@ -163,19 +165,30 @@ pulse lasts 1 ms.
 Confirmation and the update's watchdog
 --------------------------------------
 
-The update image reads its boot record's CONFIRMED word at start, after
-configuration and after each board reset, with BOOT STATUS bit 8 set while
-it reads. If CONFIRMED is set it sets BOOT STATUS bit 9 and runs normally.
+At start, after configuration and after each board reset, the update image
+reads the 16 bytes of the record page and then the CONFIRMED word, with
+BOOT STATUS bit 8 set while it reads, and keeps the record's LENGTH and
+IMAGE CRC. If CONFIRMED is set it sets BOOT STATUS bit 9 and runs normally.
 If not, it starts a 120 s confirm timer. The host confirms only after the
 link has trained and it has read BOOT STATUS (bit 0 set, update running)
 and whatever else it uses to accept the new image, by writing BOOT CONFIRM.
-The update image then programs CONFIRMED to zero and reads it back, with
-BOOT STATUS bit 8 set, and sets bit 9 when the word reads as zero. A host
+The update image then reads the record page and TRIED again, with BOOT
+STATUS bit 8 set. It programs CONFIRMED to zero and reads it back only when
+the record is valid, its LENGTH and IMAGE CRC equal those kept at start and
+TRIED is not all ones, and it sets bit 9 when the word reads as zero. A host
 that does not see bit 9, for example because a core_clk reset cut the
 write short, may write BOOT CONFIRM again. If the timer runs out
 first, the update image pulses ``cfg_reload_n``, the device loads the golden
 image from address 0, and the golden image's boot check finds the update
 tried and not confirmed and stays.
+
+A BOOT CONFIRM that finds the record erased, replaced or no longer marked
+tried sends no write instruction and leaves CONFIRMED unchanged. It sets
+BOOT STATUS bit 10 and leaves bit 9 clear, although the write itself is
+answered with status ``0x00``. The confirm timer keeps running, so an update
+started from an unconfirmed update image ends when the timer runs out, and
+the golden image then either finds no valid record and stays, or tries the
+new record.
 
 The timer counts in the boot domain of the register block, so a core_clk
 reset neither stops nor restarts it, and only a board reset starts it

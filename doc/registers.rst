@@ -191,13 +191,18 @@ denied read with 0.
      - bit 0 set in the update image. Bits 7 to 4 the result of the golden
        image's last boot check (see the field update). Bit 8 set while the
        boot check, a BOOT CONFIRM or a reload runs. Bit 9 set once the
-       running update image is confirmed
+       running update image is confirmed. Bit 10 set when the last BOOT
+       CONFIRM found the boot record no longer the one the running update
+       image started with, or its TRIED word erased, and did not program
+       CONFIRMED; cleared when the next BOOT CONFIRM starts its checks and
+       by a board reset
    * - ``0x0424``
      - BOOT CONFIRM
      - WO
      -
      - writing ``0x434F4E46`` in the update image while the link is up
-       confirms it. Any other value is denied, and so is a write in the
+       confirms it, provided the boot record it started with is still in
+       the flash and marked tried (see the field update). Any other value is denied, and so is a write in the
        golden image, while BOOT STATUS bit 8 is set or while a flash
        operation runs. A write to a confirmed image changes nothing
 
@@ -229,9 +234,11 @@ FLASH DATA reads and writes and FLASH CRC writes are denied.
      - READ STATUS into FLASH STATUS bits 15 to 8
      - ``0x05``
 
-PROGRAM and ERASE at an address below GUARD LIMIT, and PROGRAM at an
-address in the boot record's CONFIRMED page (``0x7F0200`` to ``0x7F02FF``),
-are refused. No flash instruction is sent and FLASH STATUS bit 1 is set.
+The guard compares FLASH ADDRESS bits 22 to 0, because a 64 Mbit part
+ignores bit 23. PROGRAM and ERASE below GUARD LIMIT, and PROGRAM in the boot
+record's CONFIRMED page (``0x7F0200`` to ``0x7F02FF``), are refused, and so
+is a PROGRAM whose bytes run past the end of its page into one of these
+pages (from ``0x7FFF00`` the next page is page 0). No flash instruction is sent and FLASH STATUS bit 1 is set.
 Starting any command empties the read buffer, and a PROGRAM empties the page
 buffer once it has been sent or refused. A PROGRAM or ERASE whose flash
 still reports busy about 4 s after the last byte of its instruction ends with

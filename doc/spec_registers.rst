@@ -115,7 +115,8 @@ The flash port drives the configuration SPI flash in bank 8 after
 configuration, its clock through the ECP5 ``USRMCLK`` primitive. It runs
 one operation at a time. PROGRAM and ERASE below the guard limit are
 refused in hardware, so no REGISTER frame can ever erase or write the
-golden image. PROGRAM to the boot record's CONFIRMED page is refused the
+golden image. The guard judges address bits 22 to 0, so every alias with
+bit 23 set is refused as well. PROGRAM to the boot record's CONFIRMED page is refused the
 same way, so only BOOT CONFIRM writes it. The guard limit is a constant of
 the design, not a register value. Only the instructions listed in the
 register section are ever sent, so the flash's status register and its
