@@ -1535,15 +1535,16 @@
       take_snapshot();
       power_up(UPDATE);
       read(BOOT_STATUS, status);
-      check(status[8], "BOOT STATUS bit 8 not set while the update image reads CONFIRMED");
+      check(status[8], "BOOT STATUS bit 8 not set while the update image reads the record and CONFIRMED");
       expect_read(FLASH_STATUS, 32'h0, DENIED);
       wait_boot_done(done);
       read(BOOT_STATUS, status);
-      check((status & 32'h301) == (round == 0 ? 32'h001 : 32'h201),
+      check((status & 32'h701) == (round == 0 ? 32'h001 : 32'h201),
             $sformatf("BOOT STATUS 0x%08x after the update image started with CONFIRMED %s", status,
                       pick(round == 0, "erased", "zero")));
-      if (flash.instructions.size() != first + 1 || !covers(first, CONFIRMED_WORD)) begin
-        fail("the update image did not read only the CONFIRMED word at start");
+      if (flash.instructions.size() != first + 2 || !covers(first, RECORD_BASE + 12)
+          || flash.instructions[first].address != 24'(RECORD_BASE) || !covers(first + 1, CONFIRMED_WORD)) begin
+        fail("the update image did not read the record page and then the CONFIRMED word alone at start");
         show_instructions(first);
       end
       void'(changed_bytes(0, 0));
@@ -1552,6 +1553,24 @@
       expect_read(FLASH_STATUS, 32'h0);
     end
   endtask
+
+  // a valid record for a 700-byte update, marked tried by the golden image
+  function automatic logic [31:0] put_tried_update(int seed);
+    logic [31:0] crc = put_update(700, seed);
+    put_record(RECORD_MAGIC, 32'd700, crc);
+    flash.poke_word(TRIED_WORD, 32'h0);
+    return crc;
+  endfunction
+
+  function automatic bytes_t record_bytes(logic [31:0] length, logic [31:0] image_crc);
+    bytes_t record = '{8'h54, 8'h42, 8'h4D, 8'h54};
+    logic [31:0] record_crc;
+    for (int i = 0; i < 4; i++) record.push_back(length[8*i +: 8]);
+    for (int i = 0; i < 4; i++) record.push_back(image_crc[8*i +: 8]);
+    record_crc = crc32_bytes(32'hFFFF_FFFF, record);
+    for (int i = 0; i < 4; i++) record.push_back(record_crc[8*i +: 8]);
+    return record;
+  endfunction
 
   task automatic confirm(bit expect_confirmed, string what);
     int first = flash.instructions.size();
@@ -1567,12 +1586,17 @@
     wait_boot_done(done);
     check(saw_busy, $sformatf("%s: BOOT STATUS bit 8 not set during BOOT CONFIRM", what));
     read(BOOT_STATUS, status);
-    check(status[9] == expect_confirmed, $sformatf("%s: BOOT STATUS 0x%08x after BOOT CONFIRM", what, status));
-    if (flash.instructions.size() < first + 4 || flash.instructions[first].opcode != FLASH_WRITE_ENABLE
-        || flash.instructions[first + 1].opcode != FLASH_PAGE_PROGRAM
-        || flash.instructions[first + 1].address != 24'(CONFIRMED_WORD) || flash.instructions[first + 1].bytes < 4
+    check(status[10:9] == {1'b0, expect_confirmed}, $sformatf("%s: BOOT STATUS 0x%08x after BOOT CONFIRM", what, status));
+
+    // the record page and TRIED again before the write
+    if (flash.instructions.size() < first + 6 || !covers(first, RECORD_BASE + 12)
+        || flash.instructions[first].address != 24'(RECORD_BASE) || !covers(first + 1, TRIED_WORD)
+        || flash.instructions[first + 2].opcode != FLASH_WRITE_ENABLE
+        || flash.instructions[first + 3].opcode != FLASH_PAGE_PROGRAM
+        || flash.instructions[first + 3].address != 24'(CONFIRMED_WORD) || flash.instructions[first + 3].bytes < 4
         || !covers(flash.instructions.size() - 1, CONFIRMED_WORD) || count_writes(first) != 2) begin
-      fail($sformatf("%s: BOOT CONFIRM did not program CONFIRMED and read it back", what));
+      fail($sformatf("%s: BOOT CONFIRM did not read the record and TRIED, then program CONFIRMED and read it back",
+                     what));
       show_instructions(first);
     end
     if (!flash.program_fails) begin
@@ -1590,6 +1614,7 @@
     logic [31:0] status;
     longint released;
 
+    void'(put_tried_update(20));
     start_image(UPDATE);
     released = cycle;
     link_up = 1'b1;
@@ -1614,6 +1639,7 @@
     logic [31:0] status;
     longint done;
 
+    void'(put_tried_update(21));
     power_up(UPDATE);
     link_up = 1'b1;
     first = flash.instructions.size();
@@ -1674,6 +1700,7 @@
   endtask
 
   task automatic test_confirm_failure();
+    void'(put_tried_update(22));
     start_image(UPDATE);
     link_up = 1'b1;
     flash.program_fails = 1'b1;
@@ -1687,6 +1714,7 @@
     logic [31:0] status;
     longint released;
 
+    void'(put_tried_update(23));
     start_image(UPDATE);
     released = cycle;
     link_up = 1'b1;
@@ -1779,6 +1807,7 @@
     longint released;
     longint expiry;
 
+    void'(put_tried_update(24));
     power_up(UPDATE);
     released = cycle;
     expiry = released + longint'(CONFIRM_TIMEOUT_MS) * CYCLES_PER_MS;
@@ -1851,13 +1880,7 @@
     end
     expect_read(FLASH_CRC, crc);
 
-    record = '{8'h54, 8'h42, 8'h4D, 8'h54};
-    for (int i = 0; i < 4; i++) record.push_back(8'(update.size() >> (8 * i)));
-    for (int i = 0; i < 4; i++) record.push_back(crc[8*i +: 8]);
-    begin
-      logic [31:0] record_crc = crc32_bytes(32'hFFFF_FFFF, record);
-      for (int i = 0; i < 4; i++) record.push_back(record_crc[8*i +: 8]);
-    end
+    record = record_bytes(32'(update.size()), crc);
     flash_program(RECORD_BASE, record);
     flash_read(RECORD_BASE, 16, data);
     foreach (data[i]) check(data[i] == record[i], "boot record read back wrong");
@@ -1955,13 +1978,7 @@
 
     // update step 5, a record for a new image
     crc = put_update(900, 14);
-    record = '{8'h54, 8'h42, 8'h4D, 8'h54};
-    for (int i = 0; i < 4; i++) record.push_back(8'(900 >> (8 * i)));
-    for (int i = 0; i < 4; i++) record.push_back(crc[8*i +: 8]);
-    begin
-      logic [31:0] record_crc = crc32_bytes(32'hFFFF_FFFF, record);
-      for (int i = 0; i < 4; i++) record.push_back(record_crc[8*i +: 8]);
-    end
+    record = record_bytes(32'd900, crc);
     flash_program(RECORD_BASE, record);
     flash_read(RECORD_BASE, 16, data);
     foreach (data[i]) check(data[i] == record[i], "new boot record read back wrong");

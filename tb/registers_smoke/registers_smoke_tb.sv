@@ -366,20 +366,43 @@ module registers_smoke_tb;
     check(flash_status[1], $sformatf("command %0d at %06h not refused", code, address));
   endtask
 
+  // the update image starts from its record marked tried, as the golden image leaves it
+  task automatic place_update();
+    build_image();
+    foreach (image[i]) flash.poke(32'h40_0000 + i, image[i]);
+    foreach (record[i]) flash.poke(32'h7F_0000 + i, record[i]);
+    set_flash_word(32'h7F_0100, 32'h0);
+  endtask
+
   // update image: confirmation and the watchdog
   task automatic update();
     logic [31:0] value;
     int          low;
 
     wait_boot_idle(value);
-    check(value[0] && !value[9], $sformatf("boot status %08h at start", value));
+    check(value[0] && value[10:9] == 2'b00, $sformatf("boot status %08h at start", value));
     common_registers();
     expect_access(1'b1, 16'h0424, 32'h434F_4E46, 8'h02, 32'h0);
     link_up = 1'b1;
     expect_access(1'b1, 16'h0424, 32'h434F_4E45, 8'h02, 32'h0);
+
+    // refused while the record is not marked tried
+    begin
+      int sent;
+      set_flash_word(32'h7F_0100, 32'hFFFF_FFFF);
+      sent = flash.instructions;
+      expect_access(1'b1, 16'h0424, 32'h434F_4E46, 8'h00, 32'h0);
+      wait_boot_idle(value);
+      check(value[10:9] == 2'b10, $sformatf("boot status %08h after a refused BOOT CONFIRM", value));
+      check(flash.instructions == sent + 2, $sformatf("refused BOOT CONFIRM sent %0d instructions, expected two reads",
+                                                      flash.instructions - sent));
+      check(flash_word(32'h7F_0200) == 32'hFFFF_FFFF, "CONFIRMED programmed by a refused BOOT CONFIRM");
+      set_flash_word(32'h7F_0100, 32'h0);
+    end
+
     expect_access(1'b1, 16'h0424, 32'h434F_4E46, 8'h00, 32'h0);
     wait_boot_idle(value);
-    check(value[9], $sformatf("boot status %08h after BOOT CONFIRM", value));
+    check(value[10:9] == 2'b01, $sformatf("boot status %08h after BOOT CONFIRM", value));
     check(flash_word(32'h7F_0200) == 32'h0, "CONFIRMED not programmed");
     reload_pulse((CONFIRM_TIMEOUT_MS + 5) * CYCLES_PER_MS, low);
     check(low == 0, "watchdog fired after confirmation");
@@ -402,6 +425,7 @@ module registers_smoke_tb;
   endtask
 
   initial begin
+    if (UPDATE_IMAGE) place_update();
     power_up();
     if (UPDATE_IMAGE) update();
     else              golden();
