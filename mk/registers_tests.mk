@@ -15,8 +15,9 @@ $(REGISTERS_TESTS_BIN): $(REGISTERS_RTL) $(REGISTERS_TESTS_TB) tb/registers/regi
 # Every test runs in its own process and all of them run before the target
 # fails. Each planted run must fail with its own message: a wrong ID
 # expectation, a CHIP ERASE sent to the flash model, a golden sector erased
-# through address bit 23 in either image, and CONFIRMED programmed under a new
-# boot record.
+# through address bit 23 in either image, CONFIRMED programmed under a new
+# boot record, and a BOOT CONFIRM that finds its own record back in place where
+# the test expects another.
 test-registers: $(REGISTERS_TESTS_BIN)
 	mkdir -p $(REGISTERS_TESTS_BUILD)/logs
 	$(REGISTERS_TESTS_BIN) +list | sed -n 's/^test //p' > $(REGISTERS_TESTS_BUILD)/tests.txt
@@ -40,4 +41,8 @@ test-registers: $(REGISTERS_TESTS_BIN)
 	  status=1; \
 	grep -q "CONFIRMED of the new record reads 0x00000000" $(REGISTERS_TESTS_BUILD)/logs/planted_confirmed.log || \
 	  { echo "FAIL planted CONFIRMED under a new record not caught"; status=1; }; \
+	! $(REGISTERS_TESTS_BIN) +test=confirm_refused_cases +plant > $(REGISTERS_TESTS_BUILD)/logs/planted_refused.log 2>&1 || \
+	  status=1; \
+	grep -q "another IMAGE CRC: CONFIRMED reads 0x00000000, was 0xffffffff" $(REGISTERS_TESTS_BUILD)/logs/planted_refused.log || \
+	  { echo "FAIL planted confirm of the kept record not caught"; status=1; }; \
 	exit $$status

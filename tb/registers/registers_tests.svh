@@ -1992,6 +1992,109 @@
                     flash.peek_word(CONFIRMED_WORD)));
   endtask
 
+  // confirm_refused_cases: BOOT CONFIRM finds the record it started with gone, replaced or no longer
+  // marked tried
+
+  task automatic refused_confirm(string what, bit reads_tried);
+    int first = flash.instructions.size();
+    logic [31:0] confirmed = flash.peek_word(CONFIRMED_WORD);
+    logic [31:0] status;
+    answer_t answer;
+    longint done;
+    bit good;
+
+    take_snapshot();
+    access(1'b1, BOOT_CONFIRM, CONFIRM_KEY, answer);
+    check(answer.status == DONE && answer.value == 32'h0,
+          $sformatf("%s: BOOT CONFIRM answered 0x%02x 0x%08x, expected 0x00 0x00000000", what, answer.status,
+                    answer.value));
+    read(BOOT_STATUS, status);
+    check(status[8] && !status[10],
+          $sformatf("%s: BOOT STATUS 0x%08x during BOOT CONFIRM, expected bit 8 set and bit 10 clear", what, status));
+    wait_boot_done(done);
+    read(BOOT_STATUS, status);
+    check(status[10:9] == 2'b10,
+          $sformatf("%s: BOOT STATUS 0x%08x after BOOT CONFIRM, expected bit 10 set and bit 9 clear", what, status));
+
+    // the record page read first, TRIED too when the record still matches
+    good = covers(first, RECORD_BASE + 12) && flash.instructions[first].address == 24'(RECORD_BASE);
+    if (reads_tried) good &= find_read(TRIED_WORD, first + 1) > first;
+    if (!good) begin
+      fail($sformatf("%s: BOOT CONFIRM did not read the record page%s", what, pick(reads_tried, " and TRIED", "")));
+      show_instructions(first);
+    end
+    if (count_writes(first) != 0) begin
+      fail($sformatf("%s: BOOT CONFIRM sent %0d write instructions", what, count_writes(first)));
+      show_instructions(first);
+    end
+    check(flash.peek_word(CONFIRMED_WORD) == confirmed,
+          $sformatf("%s: CONFIRMED reads 0x%08x, was 0x%08x", what, flash.peek_word(CONFIRMED_WORD), confirmed));
+    void'(changed_bytes(0, 0));
+  endtask
+
+  task automatic test_confirm_refused_cases();
+    logic [31:0] crc = put_tried_update(30);
+    logic [31:0] status;
+    longint released;
+    longint done;
+
+    start_image(UPDATE);
+    released = cycle;
+    link_up = 1'b1;
+    read(BOOT_STATUS, status);
+    check((status & 32'h701) == 32'h001, $sformatf("update image BOOT STATUS 0x%08x at start", status));
+
+    // update step 1, the record sector erased
+    flash_erase(RECORD_BASE);
+    refused_confirm("record erased", 1'b0);
+
+    // and a record for the next image written there
+    flash_program(RECORD_BASE, record_bytes(32'd900, put_update(900, 31)));
+    refused_confirm("a new record", 1'b0);
+
+    // another valid record, still marked tried
+    // A planted run writes the kept record back here, so the BOOT CONFIRM confirms and the test must fail.
+    put_record(RECORD_MAGIC, 32'd700, plant ? crc : crc ^ 32'h0000_0100);
+    flash.poke_word(TRIED_WORD, 32'h0);
+    refused_confirm("another IMAGE CRC", 1'b0);
+    put_record(RECORD_MAGIC, 32'd701, crc);
+    refused_confirm("another LENGTH", 1'b0);
+
+    // the same record written again after an erase, so TRIED reads erased
+    flash_erase(RECORD_BASE);
+    flash_program(RECORD_BASE, record_bytes(32'd700, crc));
+    refused_confirm("TRIED erased under the same record", 1'b1);
+
+    // the record marked tried again confirms, and clears bit 10
+    flash_program(TRIED_WORD, '{8'h00, 8'h00, 8'h00, 8'h00});
+    $display("note: the refusals ended %0d cycles after the update image started", cycle - released);
+    check(reload_pulses.size() == 0, "the watchdog pulsed cfg_reload_n before the last BOOT CONFIRM");
+    confirm(1'b1, "BOOT CONFIRM with the record marked tried again");
+    wait_cycles(int'(released + (CONFIRM_TIMEOUT_MS + 3) * CYCLES_PER_MS - cycle));
+    check(reload_pulses.size() == 0, "the watchdog pulsed cfg_reload_n after BOOT CONFIRM");
+
+    // a refusal leaves the confirm timer running
+    flash.poke_word(CONFIRMED_WORD, 32'hFFFF_FFFF);
+    power_up(UPDATE);
+    released = cycle;
+    wait_boot_done(done);
+    flash.poke_word(TRIED_WORD, 32'hFFFF_FFFF);
+    refused_confirm("TRIED erased after a board reset", 1'b1);
+    expect_watchdog(released, "a refused BOOT CONFIRM");
+
+    // a board reset clears bit 10, and an image that started on an invalid record confirms none
+    crc = put_update(700, 32);
+    put_record(RECORD_MAGIC, 32'd700, crc, 32'h1);
+    flash.poke_word(TRIED_WORD, 32'h0);
+    power_up(UPDATE);
+    wait_boot_done(done);
+    read(BOOT_STATUS, status);
+    check((status & 32'h701) == 32'h001, $sformatf("BOOT STATUS 0x%08x after a board reset that followed a refusal",
+                                                   status));
+    put_record(RECORD_MAGIC, 32'd700, crc);
+    refused_confirm("the record CRC mended after the start", 1'b0);
+  endtask
+
   // core_clk reset in the middle of a flash operation
 
   task automatic check_after_core_reset(string what);
@@ -2263,6 +2366,7 @@
   `REGISTERS_TEST(update_sequence)
   `REGISTERS_TEST(update_unconfirmed_fallback)
   `REGISTERS_TEST(confirm_erased_record)
+  `REGISTERS_TEST(confirm_refused_cases)
   `REGISTERS_TEST(core_reset_program)
   `REGISTERS_TEST(core_reset_erase)
   `REGISTERS_TEST(core_reset_read)
