@@ -168,14 +168,14 @@ Confirmation and the update's watchdog
 At start, after configuration and after each board reset, the update image
 reads the 16 bytes of the record page and then the CONFIRMED word, with
 BOOT STATUS bit 8 set while it reads, and keeps the record's LENGTH and
-IMAGE CRC. If CONFIRMED is set it sets BOOT STATUS bit 9 and runs normally.
+IMAGE CRC and whether the record was valid. If CONFIRMED is set it sets BOOT STATUS bit 9 and runs normally.
 If not, it starts a 120 s confirm timer. The host confirms only after the
 link has trained and it has read BOOT STATUS (bit 0 set, update running)
 and whatever else it uses to accept the new image, by writing BOOT CONFIRM.
 The update image then reads the record page and TRIED again, with BOOT
 STATUS bit 8 set. It programs CONFIRMED to zero and reads it back only when
-the record is valid, its LENGTH and IMAGE CRC equal those kept at start and
-TRIED is not all ones, and it sets bit 9 when the word reads as zero. A host
+the record was valid at start and is valid now, its LENGTH and IMAGE CRC
+equal those kept at start and TRIED is not all ones, and it sets bit 9 when the word reads as zero. A host
 that does not see bit 9, for example because a core_clk reset cut the
 write short, may write BOOT CONFIRM again. If the timer runs out
 first, the update image pulses ``cfg_reload_n``, the device loads the golden

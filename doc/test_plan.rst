@@ -302,6 +302,14 @@ Field update (register block bench)
      - BOOT CONFIRM written after the next update has erased the boot
        record, then a new record programmed
      - CONFIRMED of the new record reads erased
+   * - ``confirm_refused_cases``
+     - BOOT CONFIRM after the record sector is erased, after a new record is
+       written, with another valid record still marked tried, with TRIED
+       erased under the same record, and after a start on an invalid record
+     - each is answered ``0x00`` with no write instruction, CONFIRMED
+       unchanged, BOOT STATUS bit 10 set and bit 9 clear; the record marked
+       tried again confirms and clears bit 10, the watchdog still runs out
+       after a refusal, and a board reset clears bit 10
    * - ``update_sequence``
      - the update sequence on the flash model, then the boot check
      - TRIED is programmed, ``cfg_reload_n`` pulses for 1 ms
