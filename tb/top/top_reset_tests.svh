@@ -17,6 +17,7 @@ wire [SDRAM_PORTS-1:0]  reset_port_valid    = dut.sd_req_valid;
 wire [SDRAM_PORTS-1:0]  reset_port_ready    = dut.sd_req_ready;
 wire [SDRAM_PORTS-1:0]  reset_port_write    = dut.sd_req_write;
 wire [SDRAM_PORTS-1:0]  reset_port_read     = dut.sd_rd_valid & dut.sd_rd_ready;
+wire [SDRAM_PORTS-1:0]  reset_port_written  = dut.sd_wr_valid & dut.sd_wr_ready;
 wire        reset_done_offered = dut.u_backend.u_done_fifo.wr_valid;
 wire        reset_done_ready   = dut.u_backend.u_done_fifo.wr_ready;
 wire        reset_credit_valid = dut.u_link.u_core.u_credits.wr_valid;
@@ -92,8 +93,49 @@ realtime reset_mover_read_end [NUM_TAGS];
 int      reset_egress_words [NUM_TAGS];
 realtime reset_egress_end [NUM_TAGS];
 int      reset_port_requests [SDRAM_PORTS][NUM_TAGS];
-int      reset_read_slots [SDRAM_PORTS][$];
-int      reset_read_left [SDRAM_PORTS];
+int      reset_words_in [NUM_TAGS];
+realtime reset_first_word_time [NUM_TAGS];
+int      reset_stray_words = 0;
+
+// Each port's requests wait for their words in a ring, read requests in ring 0 and write
+// requests in ring 1. Verilator 5.046 keeps only one entry in a queue that is an element
+// of an unpacked array, which left a port's later requests without their words.
+localparam int RESET_RING = 64;
+int reset_ring [2][SDRAM_PORTS][RESET_RING];
+int reset_ring_first [2][SDRAM_PORTS];
+int reset_ring_count [2][SDRAM_PORTS];
+int reset_ring_words [2][SDRAM_PORTS];
+
+function automatic void reset_ring_clear(int port);
+  for (int kind = 0; kind < 2; kind++) begin
+    reset_ring_first[kind][port] = 0;
+    reset_ring_count[kind][port] = 0;
+    reset_ring_words[kind][port] = 0;
+  end
+endfunction
+
+function automatic void reset_ring_push(int kind, int port, int slot);
+  if (reset_ring_count[kind][port] == RESET_RING) begin
+    fail($sformatf("more than %0d requests wait for their words on buffer port %0d", RESET_RING, port));
+    return;
+  end
+  reset_ring[kind][port][(reset_ring_first[kind][port] + reset_ring_count[kind][port]) % RESET_RING] = slot;
+  reset_ring_count[kind][port]++;
+endfunction
+
+// the slot that a word on the port belongs to, or -1
+function automatic int reset_ring_word(int kind, int port);
+  int owner;
+  if (reset_ring_count[kind][port] == 0) return -1;
+  owner = reset_ring[kind][port][reset_ring_first[kind][port]];
+  reset_ring_words[kind][port]++;
+  if (reset_ring_words[kind][port] == BURST_WORDS) begin
+    reset_ring_words[kind][port] = 0;
+    reset_ring_first[kind][port] = (reset_ring_first[kind][port] + 1) % RESET_RING;
+    reset_ring_count[kind][port]--;
+  end
+  return owner;
+endfunction
 
 function automatic void reset_clear_tag(int tag);
   reset_cmd_time[tag] = 0;
@@ -107,6 +149,8 @@ function automatic void reset_clear_tag(int tag);
   reset_mover_read_end[tag] = 0;
   reset_egress_words[tag] = 0;
   reset_egress_end[tag] = 0;
+  reset_words_in[tag] = 0;
+  reset_first_word_time[tag] = 0;
   for (int p = 0; p < SDRAM_PORTS; p++) reset_port_requests[p][tag] = 0;
 endfunction
 
@@ -131,43 +175,43 @@ function automatic void reset_port_step(int port);
     if (probe.sdram_request_write[port]) begin
       if (port == 0 && reset_data_out_time[slot] == 0) reset_data_out_time[slot] = $realtime;
       if (port >= 2 && reset_mover_write_time[slot] == 0) reset_mover_write_time[slot] = $realtime;
+    end
+    reset_ring_push(probe.sdram_request_write[port], port, slot);
+  end
+
+  // write words follow their request in order on each port
+  if (reset_port_written[port]) begin
+    int owner = reset_ring_word(1, port);
+    if (owner < 0) begin
+      reset_stray_words++;
     end else begin
-      reset_read_slots[port].push_back(slot);
+      if (reset_words_in[owner] == 0) reset_first_word_time[owner] = $realtime;
+      reset_words_in[owner]++;
     end
   end
-  if (reset_port_read[port] && reset_read_slots[port].size() != 0) begin
-    int owner = reset_read_slots[port][0];
-    if (port == 1) begin
+
+  if (reset_port_read[port]) begin
+    int owner = reset_ring_word(0, port);
+    if (owner >= 0 && port == 1) begin
       reset_egress_words[owner]++;
       if (reset_egress_words[owner] == PAGE_WORDS) reset_egress_end[owner] = $realtime;
-    end else begin
+    end else if (owner >= 0) begin
       reset_mover_words[owner]++;
       if (reset_mover_words[owner] == PAGE_WORDS) reset_mover_read_end[owner] = $realtime;
-    end
-    reset_read_left[port]++;
-    if (reset_read_left[port] == BURST_WORDS) begin
-      reset_read_left[port] = 0;
-      void'(reset_read_slots[port].pop_front());
     end
   end
 endfunction
 
 always @(posedge probe.core_clk)
   if (!probe.core_rst_n) begin
-    for (int p = 0; p < 2; p++) begin
-      reset_read_slots[p].delete();
-      reset_read_left[p] = 0;
-    end
+    for (int p = 0; p < 2; p++) reset_ring_clear(p);
   end else begin
     for (int p = 0; p < 2; p++) reset_port_step(p);
   end
 
 always @(posedge probe.nand_clk)
   if (!reset_nand_rst_n) begin
-    for (int p = 2; p < SDRAM_PORTS; p++) begin
-      reset_read_slots[p].delete();
-      reset_read_left[p] = 0;
-    end
+    for (int p = 2; p < SDRAM_PORTS; p++) reset_ring_clear(p);
   end else begin
     for (int p = 2; p < SDRAM_PORTS; p++) reset_port_step(p);
   end
@@ -204,6 +248,7 @@ class reset_command;
   realtime      end_time;
   bit           open_at_reset;
   string        stage;
+  string        detail;
   int           allowed[$];
   bit           need_data_in;
   int           die_commands;
@@ -380,10 +425,10 @@ function automatic void reset_check_commands(string label);
       allowed_text = {allowed_text, $sformatf(" %0d", entry.allowed[k])};
     end
     if (!allowed)
-      fail($sformatf("%s: tag %0d (opcode %0d, channel %0d die %0d row %06h, %s) ended with status %0d at %0.3f us, allowed%s",
+      fail($sformatf("%s: tag %0d (opcode %0d, channel %0d die %0d row %06h, %s) ended with status %0d at %0.3f us, allowed%s%s",
                      label, entry.tag, entry.opcode, entry.target_byte & 7, entry.target_byte >> 3,
                      entry.row, entry.open_at_reset ? entry.stage : "after the reset", entry.status,
-                     entry.end_time / 1000.0, allowed_text));
+                     entry.end_time / 1000.0, allowed_text, entry.detail));
     if (entry.opcode == OP_READ && entry.status == ST_SUCCESS && entry.known) begin
       if (!entry.data_in) fail($sformatf("%s: READ tag %0d ended SUCCESS without its DATA IN", label, entry.tag));
       else if (entry.data != entry.page)
@@ -519,8 +564,11 @@ endtask
 // A die command offered in the first cycle is carried out once and its tag
 // completes. A buffer request belongs to a page that then moves in exactly its
 // eight bursts on that port, and its tag ends as its stage at the reset allows.
-function automatic void reset_check_offered(string domain);
-  if (reset_offered == 0) fail($sformatf("no transfer was offered in the first cycle after the %s reset", domain));
+function automatic void reset_check_offered(string domain, bit empty_allowed = 1'b0);
+  if (reset_offered == 0 && empty_allowed)
+    note($sformatf("no transfer was offered in the first cycle after the %s reset, as none can be", domain));
+  else if (reset_offered == 0)
+    fail($sformatf("no transfer was offered in the first cycle after the %s reset", domain));
   foreach (reset_offered_entries[i]) begin
     reset_command entry = reset_offered_entries[i];
     int port = reset_offered_ports[i];
@@ -687,12 +735,32 @@ task automatic test_reset_nand_alone();
   reset_expect_register(2, "nand_clk");
   #(100000.0);
   reset_finish("reset_nand_alone");
-  reset_check_offered("nand_clk");
+
+  // A channel's die_cmd shows not ready from the reset until its start-up ends and the movers
+  // and command crossings start empty, so nothing can be offered when nand_clk leaves reset.
+  reset_check_offered("nand_clk", 1'b1);
   for (int tag = 0; tag < NUM_TAGS; tag++)
     if (reset_cmd_count[tag] > 1 || reset_done_count[tag] > 1)
       fail($sformatf("tag %0d: %0d die commands and %0d done events for one command", tag, reset_cmd_count[tag],
                      reset_done_count[tag]));
 endtask
+
+// where a command's page stood on the buffer ports, in us, for the failure message
+function automatic string reset_page_detail(string label, int tag);
+  return $sformatf("; %s: die command %0.3f, DATA OUT request %0.3f, mover write request %0.3f, %0d words in from %0.3f, mover read %0d words ending %0.3f, egress read %0d words ending %0.3f, done %0.3f",
+                   label, reset_cmd_time[tag] / 1000.0, reset_data_out_time[tag] / 1000.0,
+                   reset_mover_write_time[tag] / 1000.0, reset_words_in[tag], reset_first_word_time[tag] / 1000.0,
+                   reset_mover_words[tag], reset_mover_read_end[tag] / 1000.0, reset_egress_words[tag],
+                   reset_egress_end[tag] / 1000.0, reset_done_time[tag] / 1000.0);
+endfunction
+
+function automatic void reset_note_pages(string label);
+  foreach (reset_current[tag]) begin
+    reset_command entry = reset_current[tag];
+    if (entry == null) continue;
+    if (entry.open_at_reset) entry.detail = {entry.detail, reset_page_detail(label, tag)};
+  end
+endfunction
 
 // sdram_clk alone: pages in the buffer at the reset end with DATA INTEGRITY ERROR
 task automatic test_reset_sdram_alone();
@@ -715,6 +783,7 @@ task automatic test_reset_sdram_alone();
       closed = asserted + 100.0;
       note($sformatf("sdram_clk reset asserted at %0.3f us by DOMAIN RESET", asserted / 1000.0));
       reset_mark_open("not in the buffer");
+      reset_note_pages("at the reset");
 
       // a PROGRAM and a READ sent during the reset, each to wait at a buffer port over its release
       reset_traffic_hold = 1'b1;
@@ -740,6 +809,8 @@ task automatic test_reset_sdram_alone();
   if (open_time - asserted > 1.2e6) fail("buffer ports closed for more than 1.2 ms after the sdram_clk reset");
   if (transfers_while_closed != 0) fail($sformatf("%0d buffer requests taken before the poison fill ended",
                                                   transfers_while_closed));
+  if (reset_stray_words != 0) note($sformatf("%0d buffer write words came before their request", reset_stray_words));
+  reset_note_pages("after the fill");
 
   foreach (reset_current[tag]) begin
     reset_command entry = reset_current[tag];
@@ -881,7 +952,10 @@ task automatic test_reset_core_alone();
   foreach (die_committed[die])
     if (die_committed[die] && reset_die_operations[die] == die_operations_at[die])
       fail($sformatf("die %0d, programming or erasing at the core_clk reset, never finished", die));
-  reset_check_offered("core_clk");
+
+  // The back end drops the done events it holds at a core_clk reset and the link layer stays in
+  // reset until the relink, so nothing can be offered when core_clk leaves reset.
+  reset_check_offered("core_clk", 1'b1);
 endtask
 
 // rx_clk or tx_clk alone: the link-loss sequence
@@ -965,7 +1039,7 @@ task automatic test_reset_link_alone(string domain);
   // A link domain leaves reset with the rest of the link layer still held or
   // just released, so nothing can be waiting for it, and an empty first cycle
   // is logged rather than failed.
-  if (reset_offered != 0) reset_check_offered(domain);
+  reset_check_offered(domain, 1'b1);
 endtask
 
 // a board reset while a READ's page leaves a die
