@@ -33,23 +33,36 @@ its 50 ns), and one outcome outside it.
 
 At the first edge of each clock concerned after the reset is released, the
 test records each port of the domain and each crossing into it that is
-offered a transfer, and fails when none is. A die command offered then must
-reach the back end once and its tag end with its own status. A buffer
-request offered then must belong to a page that moves in exactly its eight
-requests on that port, with the status its stage allows.
+offered a transfer. A die command offered then must reach the back end once
+and its tag end with its own status. A buffer request offered then must
+belong to a page that moves in exactly its eight requests on that port, with
+the status its stage allows. The sdram_clk test fails when nothing is
+offered, since movers and the front wait at closed buffer ports over the
+release. The other tests log an empty first cycle, because no transfer can
+be waiting then:
 
-| Reset | Offered in the first cycle | Outcome |
+- nand_clk: a channel's `die_cmd` shows not ready from the reset until its
+  start-up ends, the die queues offer a command only to a port that showed
+  ready (with one gap, under Left open), and the movers and the command
+  crossings start empty.
+- core_clk: the back end drops the done events it holds at the reset, the
+  done crossing starts empty, and the link layer stays in reset until the
+  relink.
+- rx_clk, tx_clk: the link-loss sequence holds the whole link layer until
+  the relink (the tx_clk part until the end of the 4 us clock stop).
+
+| Reset | Offered in the first cycle (seed 1) | Outcome |
 |---|---|---|
-| nand_clk | `die_cmd` 5, held off | tag 231, a READ, one die command, SUCCESS with its page |
-| sdram_clk | buffer ports 0, 3 and 5 requests, held off | port 0 tag 85 PROGRAM SUCCESS; ports 3 and 5 the mover writes of READs 74 and 20, whose first bursts were lost at the reset, each moved in 8 requests and ended DATA INTEGRITY ERROR with its DATA IN, as their stage requires |
-| core_clk | the back end's die done crossing, held off | the event crossed after the FIFO's reset handshake and reached the tag engine (below) |
-| rx_clk | nothing, at 1,579.3 us with the relink | logged |
-| tx_clk | nothing, at 1,569.1 us at the end of the clock stop | logged |
+| nand_clk | nothing, at 1,897.35 us | logged |
+| sdram_clk | buffer ports 2, 5 and 0 requests, held off | tags 10 (READ, SUCCESS), 233 (READ, DATA INTEGRITY ERROR) and 11 (PROGRAM, SUCCESS), each moved in 8 requests |
+| core_clk | nothing, at 1,816.87 us | logged |
+| rx_clk | nothing, at 1,579.13 us with the relink | logged |
+| tx_clk | nothing, at 1,568.86 us at the end of the clock stop | logged |
 
-A reset of a link domain becomes the link-loss sequence, which holds the
-whole link layer until the relink (the tx_clk part until the end of the
-4 us clock stop), so nothing can be waiting for a link domain when it leaves
-reset. These two tests log the first cycle and do not fail on an empty one.
+Until 43d8440 and 8939cea the nand_clk and core_clk tests found an offer in
+their first cycle, but each was a fault: die commands issued into closed
+`die_cmd` ports during the reset, and a stale done event at the done
+crossing.
 
 ## Reset port rule
 
@@ -86,7 +99,7 @@ reset. It fails as it must:
     1002500 top_tb: error: reset port rule: link receive to front takes a transfer while its own reset is asserted
     top_tb: test smoke FAILED with 3 errors
 
-## Results
+## Results on c11b0de
 
 The runs used the short build with the reset tests and the port rule of
 f511147, the rest of the bench as at 2601e0e, and the other areas' test
@@ -135,7 +148,59 @@ done stage and the done queue while the channel sees the core_clk reset
 would do it. Everything else in the test passes: relink, QUEUE STATE of
 zeros, RESET EVENTS `0x1`, no other done event of a pre-reset command, every
 die programming or erasing at the reset finished, and the eight reused tags
-completed.
+completed. Commit 8939cea drops such events in the back end (below).
+
+## Results after the die_cmd and done-event changes
+
+Commit 43d8440 keeps a channel's `die_cmd` not ready until its start-up ends
+and 8939cea drops the done events the back end holds at a core_clk reset.
+After them `reset_nand_alone` and `reset_core_alone` failed only on the
+first-cycle check, which then found nothing offered, and `reset_sdram_alone`
+failed on seeds 1, 2 and 3. The nand_clk and core_clk tests now log an empty
+first cycle (see above).
+
+The sdram_clk failures were in the test. Its bookkeeping kept each buffer
+port's outstanding requests in a queue per port, declared as an unpacked
+array of queues, and Verilator 5.046 keeps only one entry in such a queue (a
+small bench shows `size()` staying 1 after four `push_back`s). The egress
+asks for all eight bursts of a page at once, so only the first burst's 64
+words were counted for each DATA IN and no READ was ever seen as sent. A
+mover reading a PROGRAM's page with a second request outstanding loses count
+the same way, which fits the seed 3 failures on 27501b6, but those were not
+rerun on the old bench. READs whose DATA IN had left the buffer before the reset, and
+PROGRAMs whose mover had read the whole page, were then expected to end with
+DATA INTEGRITY ERROR. The ends themselves followed the specification's
+sdram_clk section. Seed 2 on the failing bench:
+
+    error: reset_sdram_alone: tag 1 (opcode 1, channel 4 die 2 row 000000, page in the buffer) ended with status 0 at 1766.504 us, allowed 2; at the reset: die command 1529.590, DATA OUT request 0.000, mover write request 1541.680, 512 words in from 1541.700, mover read 0 words ending 0.000, egress read 64 words ending 0.000, done 1571.352
+
+Tag 145's DATA IN followed tag 1's and its eight read requests were taken
+at 1,756.30 us, before the reset at 1,758.97 us, so tag 1's page had left
+port 1 by then. Each port's requests now wait in a fixed ring, the check
+itself is unchanged, and a failing command's message gives where its page
+stood at the reset and after the fill.
+
+The runs used a clean export of 75e3659 with this bench file, the short
+build with every area's tests (4.5 minutes to build on the shared machine),
+one or two simulations at a time.
+
+| Test | Seed | Before | This bench, 75e3659 RTL | Run time |
+|---|---|---|---|---|
+| `reset_nand_alone` | 1 | fails, no transfer in the first cycle (43d8440) | passes, 11 taken by the back end ended 4 PROGRAM FAIL, 3 ERASE FAIL, 4 READ FAIL, 29 queued ended normally | 121 s |
+| `reset_core_alone` | 1 | fails, no transfer in the first cycle (8939cea) | passes, relink 88.1 us after the reset, 40 open commands ended without status, STALE EVENTS 0, 8 reused tags completed | 93 s |
+| `reset_sdram_alone` | 1 | fails, READs 218 and 2 (6bcaf8e) | passes, 8 DATA INTEGRITY ERROR, 2 PROGRAMs read by their movers and 2 READs sent ended SUCCESS | 136 s |
+| `reset_sdram_alone` | 2 | fails, 8 READs (6bcaf8e) | passes, 9 DATA INTEGRITY ERROR, 8 PROGRAMs read by their movers and 8 READs sent ended SUCCESS | 107 s |
+| `reset_sdram_alone` | 3 | fails, PROGRAMs 81 and 100 (27501b6) | passes, 2 DATA INTEGRITY ERROR, 2 PROGRAMs read by their movers ended SUCCESS | 140 s |
+| `reset_rx_alone` | 1 | passes (6bcaf8e) | passes, link_down 56 ns and relink 85.2 us after the reset, 39 tags ABORTED, 1 lost | 82 s |
+| `reset_tx_alone` | 1 | passes (6bcaf8e) | passes, the same figures | 86 s |
+| `test-top-reset-port-planted` | 1 | fails as it must (c11b0de) | fails as it must, on the port rule | 37 s |
+
+In the Before column the nand_clk and core_clk results are those reported
+with the two RTL commits. The sdram_clk runs on 6bcaf8e used the old
+bookkeeping with the failure details added, and the seed 3 result is from
+27501b6, not run again on the old bench. The rx_clk and tx_clk runs on
+6bcaf8e used an earlier form of this bench, with the first-cycle change.
+`reset_board_read`, `smoke`, `abort` and `reset` were not run again.
 
 ## What failed and was fixed
 
@@ -168,11 +233,18 @@ accesses wait up to 2 ms instead of the host model's 200 us.
 
 ## Left open
 
-A done event in flight at a core_clk reset reaches the tag engine (known
-miss, described in the results). The reset source timing of the
-specification (each domain held at least 16 cycles of its own clock after
-its source ends) is not checked, and the logs show `reset_sync` releasing
-core_clk and rx_clk about three cycles after a forced source ends. Each test
-ran on seed 1 only. A board reset resets every domain at once, so no port
-can be offered a transfer in its first cycle, and `reset_board_read` checks
-the REGISTER read sent as the first frame after link up instead.
+A die command picked by a die queue just before the nand_clk reset is seen
+on core_clk can still land in the channel's port after `die_cmd` ready has
+fallen. The queue checks the port when it picks, about eight core_clk cycles
+before the issue writes the port, and the issue does not check it again. The
+command then waits in the port through the reset and the start-up with its
+tag ACTIVE, where the specification keeps such tags QUEUED. No run has shown
+it, and the first-cycle check would still follow such an offer.
+
+The reset source timing of the specification (each domain held at least 16
+cycles of its own clock after its source ends) is not checked, and the logs
+show `reset_sync` releasing core_clk and rx_clk about three cycles after a
+forced source ends. Only `reset_sdram_alone` ran on seeds 2 and 3. A board
+reset resets every domain at once, so no port can be offered a transfer in
+its first cycle, and `reset_board_read` checks the REGISTER read sent as the
+first frame after link up instead.
