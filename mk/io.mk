@@ -28,16 +28,18 @@ test-io-cells:
 # when it is known. Each image is checked on its committed seed.
 .SECONDEXPANSION:
 
-io-cells: pnr-golden-seed-$$(COMMITTED_SEED) pnr-update-seed-$$(COMMITTED_SEED)
+io-cells: pnr-golden-seed-$$(COMMITTED_SEED_golden) pnr-update-seed-$$(COMMITTED_SEED_update)
 	status=0; for image in golden update; do \
 	  echo "== $$image image"; \
-	  scripts/check_io_cells.py $(PNR_DIR)/$$image/seed$(COMMITTED_SEED)/routed.json \
+	  seed=$$([ $$image = golden ] && echo $(COMMITTED_SEED_golden) || echo $(COMMITTED_SEED_update)); \
+	  scripts/check_io_cells.py $(PNR_DIR)/$$image/seed$$seed/routed.json \
 	    > $(PNR_DIR)/$$image/io_cells.log || status=1; cat $(PNR_DIR)/$$image/io_cells.log; \
 	done; exit $$status
 
-io-budget: pnr-golden-seed-$$(COMMITTED_SEED) pnr-update-seed-$$(COMMITTED_SEED)
+io-budget: pnr-golden-seed-$$(COMMITTED_SEED_golden) pnr-update-seed-$$(COMMITTED_SEED_update)
 	status=0; for image in golden update; do \
-	  echo "== $$image image"; seed=$(PNR_DIR)/$$image/seed$(COMMITTED_SEED); \
+	  echo "== $$image image"; \
+	  seed=$(PNR_DIR)/$$image/seed$$([ $$image = golden ] && echo $(COMMITTED_SEED_golden) || echo $(COMMITTED_SEED_update)); \
 	  scripts/io_budget.py $$seed/routed.json $$seed/timaru.sdf --report $$seed/report.json \
 	    > $(PNR_DIR)/$$image/io_budget.log || status=1; cat $(PNR_DIR)/$$image/io_budget.log; \
 	done; exit $$status

@@ -1,6 +1,9 @@
 PNR_DIR = $(BUILD)/pnr
 SEEDS ?= 1 2 3 4
-COMMITTED_SEED = 1
+# the released seed of each image, the one of the last release run that met every clock with
+# the most slack in the routed check
+COMMITTED_SEED_golden = 4
+COMMITTED_SEED_update = 1
 PNR_THREADS ?= 2
 # router2 has no iteration limit, so a seed that does not converge is stopped
 PNR_TIMEOUT ?= 3600
@@ -15,10 +18,12 @@ RELEASE_TARGETS += pnr
 # Each image must meet every clock on the committed seed and one other.
 pnr: $(addprefix pnr-,$(IMAGES))
 	status=0; for image in $(IMAGES); do \
-	  echo "== $$image image"; scripts/pnr_summary.py $(PNR_DIR)/$$image $(COMMITTED_SEED) $(SEEDS) || status=1; \
+	  echo "== $$image image"; \
+	  scripts/pnr_summary.py $(PNR_DIR)/$$image $$([ $$image = golden ] && echo $(COMMITTED_SEED_golden) \
+	    || echo $(COMMITTED_SEED_update)) $(SEEDS) || status=1; \
 	done; \
-	scripts/check_boot_address.py --golden $(PNR_DIR)/golden/seed$(COMMITTED_SEED)/timaru.bit \
-	  --update $(PNR_DIR)/update/seed$(COMMITTED_SEED)/timaru.bit || status=1; \
+	scripts/check_boot_address.py --golden $(PNR_DIR)/golden/seed$(COMMITTED_SEED_golden)/timaru.bit \
+	  --update $(PNR_DIR)/update/seed$(COMMITTED_SEED_update)/timaru.bit || status=1; \
 	exit $$status
 
 # The heap placer leaves room for router2 to finish at 80% of the slices, where the static
@@ -48,8 +53,8 @@ endef
 $(eval $(call pnr_image,golden,$(SYNTH_DIR)/$(TOP).json,0x400000))
 $(eval $(call pnr_image,update,$(SYNTH_UPDATE_DIR)/$(TOP).json,0))
 
-pnr-png: pnr-golden-seed-$(COMMITTED_SEED)
-	scripts/placement_png.py $(PNR_DIR)/golden/seed$(COMMITTED_SEED)/routed.json $(PNR_DIR)/placement.png
+pnr-png: pnr-golden-seed-$(COMMITTED_SEED_golden)
+	scripts/placement_png.py $(PNR_DIR)/golden/seed$(COMMITTED_SEED_golden)/routed.json $(PNR_DIR)/placement.png
 
 # The boot address check on bitstreams of a small design packed both ways and swapped, and
 # the flow's own commands for the two images

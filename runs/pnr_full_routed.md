@@ -1,5 +1,84 @@
 # Routed full-size place and route
 
+## Both images on 7eb2f31, four seeds each
+
+`make pnr` from a clean export of 7eb2f31 into an empty build folder: the
+golden image (`UPDATE_IMAGE=0`, packed with `--bootaddr 0x400000`) and the
+update image (`UPDATE_IMAGE=1`, `--bootaddr 0`), seeds 1 to 4 each, heap
+placer, router2 with two threads, eight runs side by side, about 25 minutes.
+Synthesis gave 41,040 LUT4 (golden) and 41,205 (update). nextpnr counts
+54,478 LUT4 (65%) for the golden image and 54,653 for the update image, 82
+DP16KD (39%) and 266 of 365 I/O in both. Every seed of both images routed
+and packed.
+
+This run carries the RTL mends of the session before it: the read trainer
+(5b1b838), the back end's start-up and done flush (43d8440, 8939cea), the
+link's training loss and clock controls (1106aee, 4a75c7a), the flash guard
+and BOOT CONFIRM (7ccac21, 7eb2f31), the front at a link loss (3ce6df9), and
+the done round robin rewritten as two isolated lowest-bit picks (6bcaf8e).
+The rewrite was made after seed 1 of 5875b98 (before these mends) missed
+nand_clk at 98.10 MHz (golden) and 92.23 MHz (update) on the round robin's
+12-level chain.
+
+nextpnr Fmax in MHz (`pnr.log`, the last report of each run):
+
+| Clock (target) | golden 1 | golden 2 | golden 3 | golden 4 | update 1 | update 2 | update 3 | update 4 |
+|---|---|---|---|---|---|---|---|---|
+| core_clk (80) | 78.90 | 89.12 | 84.83 | 85.49 | 83.62 | 82.64 | 85.76 | 81.24 |
+| nand_clk (100) | 102.92 | 93.13 | 99.16 | 106.16 | 104.79 | 98.65 | 101.53 | 96.53 |
+| sdram_clk (133.33) | 139.22 | 128.70 | 115.63 | 150.81 | 156.25 | 126.02 | 142.78 | 132.68 |
+| nand_dqs_clk (100) | 128.40 | 122.29 | 142.88 | 128.68 | 130.41 | 131.08 | 148.57 | 125.30 |
+| rx_clk (100) | 129.07 | 115.47 | 131.60 | 124.77 | 105.56 | 119.43 | 139.72 | 121.36 |
+| tx_clk (100) | 193.95 | 223.86 | 227.69 | 246.43 | 251.57 | 210.00 | 211.33 | 238.27 |
+
+nextpnr meets every clock on golden seed 4 and on update seeds 1 and 3. The
+routed check (`scripts/routed_timing.py`, 0.45 ns assumed setup
+uncertainty) passes setup on golden seed 4 (worst slack core_clk 0.353 ns,
+nand_clk 0.130, sdram_clk 0.419) and update seed 1 (core_clk 0.091,
+nand_clk 0.007, sdram_clk 0.650, rx_clk 0.077); its hold check leaves 30
+misses on golden seed 4 and 21 on update seed 1, each at most 0.048 ns and
+all in the assumed "other" skew class. These two seeds are the released
+ones (`COMMITTED_SEED_golden`, `COMMITTED_SEED_update`).
+
+```
+seed 4: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 4:   core_clk: 11 hold misses, worst -0.048 ns (other)
+seed 4:   nand_clk: 18 hold misses, worst -0.046 ns (other)
+seed 4:   sdram_clk: 1 hold misses, worst -0.041 ns (other)
+release timing: NOT MET
+...
+seed 1: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 1:   core_clk: 2 hold misses, worst -0.046 ns (other)
+seed 1:   nand_clk: 19 hold misses, worst -0.048 ns (other)
+release timing: NOT MET
+boot addresses: met (golden 0x400000, update 0)
+```
+
+Every crossing of every seed of both images is within its bound; the
+closest to its bound is core_clk to sdram_clk, 7.24 ns of 7.5 (update
+seed 4), and the largest nand_clk to core_clk path is 6.64 ns of 10 (golden
+seed 3). `check_io_cells.py` finds all 266 port bits
+on both released seeds, 242 with their registers in their I/O cells and 19
+listed exceptions, and `check_boot_address.py` reads BOOTADDR 0x400000 from
+the golden bitstream and none from the update bitstream.
+
+The paths that miss are spread over units, one or two per seed:
+
+| Seed | Clock | Path | Levels |
+|---|---|---|---|
+| golden 1 | core_clk 12.68 ns | tag engine die command register into a channel's command stage in the back end | 11 |
+| golden 2 | nand_clk 10.74 ns | mover lane `program_page` to `out_issued` | 6 |
+| golden 2, 3; update 2 | sdram_clk 7.77 to 8.65 ns | the scheduler's port pick, and the sdram_clk reset's fan-out to the scheduler's flops | 1 to 6 |
+| golden 3; update 3 | nand_clk 9.85 to 10.09 ns | a channel's ready/busy and count logic into the trainer's signature register | 11 |
+| update 2 | nand_clk 10.14 ns | a channel's status FIFO into the bus engine's read data | 8 |
+| update 4 | nand_clk 10.36 ns | the done round robin into its index register | 11 |
+
+The round robin, which bounded nand_clk on every seed before, now meets on
+six of the eight runs. The release criterion of the committed seed and one
+other meeting every clock is met by the update image (seeds 1 and 3) and not
+by the golden image (seed 4 only). The placement picture (`runs/placement.png`)
+is golden seed 4.
+
 ## Release run of 6813ece, four seeds
 
 `make release` from a clean checkout of 6813ece into an empty build folder,
