@@ -24,7 +24,8 @@ LINK_SIM = verilator --binary --timing --timescale 1ps/1fs -j 4 -Wno-fatal -Wno-
 TEST_TARGETS += test-link test-link-relink-glitch test-link-relink-glitch-planted
 RELEASE_TARGETS += ooc-link link-planted
 
-.PHONY: test-link link-lint link-synth ooc-link link-planted test-link-relink-glitch test-link-relink-glitch-planted
+.PHONY: test-link link-lint link-synth ooc-link link-planted test-link-relink-glitch test-link-relink-glitch-planted \
+  link-relink-build
 
 $(LINK_BUILD)/crc/link_crc_tb: rtl/common/timaru_pkg.sv rtl/link/link_pkg.sv tb/link/link_crc_tb.sv
 	mkdir -p $(LINK_BUILD)
@@ -98,15 +99,20 @@ link-planted:
 # Short stops of the host's clock while the module sends READY, each followed by
 # a relink within 2 ms. The run stops after two failed trials unless given
 # +all_trials.
-test-link-relink-glitch: $(LINK_BUILD)/relink/link_relink_tb
-	$<
+test-link-relink-glitch: link-relink-build
+	$(LINK_BUILD)/relink/link_relink_tb
+
+# the test and its planted run start side by side in CI, so the first one builds the bench
+link-relink-build:
+	mkdir -p $(LINK_BUILD)
+	flock $(LINK_BUILD)/relink.lock $(MAKE) --no-print-directory $(LINK_BUILD)/relink/link_relink_tb
 
 # a zero word planted after the module's first READY block, and host lanes held
 # at zero after the clock's return, must each fail on their own check
-test-link-relink-glitch-planted: $(LINK_BUILD)/relink/link_relink_tb
-	! $< +plant_zero_word > $(LINK_BUILD)/relink-planted-word.log 2>&1
+test-link-relink-glitch-planted: link-relink-build
+	! $(LINK_BUILD)/relink/link_relink_tb +plant_zero_word > $(LINK_BUILD)/relink-planted-word.log 2>&1
 	grep -q "errors, first: module sent 0000000000000000 right after READY block 1 of its training, with" \
 	  $(LINK_BUILD)/relink-planted-word.log
-	! $< +plant_quiet > $(LINK_BUILD)/relink-planted-quiet.log 2>&1
+	! $(LINK_BUILD)/relink/link_relink_tb +plant_quiet > $(LINK_BUILD)/relink-planted-quiet.log 2>&1
 	grep -q "errors, first: trial 0 (.*): link not up within 2000 us of the clock's return" \
 	  $(LINK_BUILD)/relink-planted-quiet.log
