@@ -180,6 +180,48 @@ CQ POINTER 3 of its old completion", "queue 7 slot 7 granted at 1,426.3 us
 after it was voided" and "no trial had its data event in the cycle of
 link_down".
 
+## Frames queued at a loss, a DOORBELL taken before it, commands during a start-up
+
+Five tests were written from the interface and tag engine parts and run on
+the RTL before and after the mends (`tb/top/top_relink_tests.svh`,
+`tb/top/top_startup_tests.svh`, short build, `TOP_SEED` 1).
+
+| Test | 7fa1c44 (before), first error | After the mends |
+|---|---|---|
+| `linkloss_egress_queue` | QUEUE STATE handed to the link with 15 tags still in EGRESS since the loss; 40 DATA IN and READY TO TRANSFER frames after the two relinks | passes, 245 tags open at the losses end ABORTED, no late frame (3ce6df9) |
+| `linkloss_doorbell_taken` | QUEUE STATE CQ head 0, expected 3: the front took the DOORBELL 1.038 us before `link_down` and it was flushed | passes (3ce6df9) |
+| `abort_nand_startup` | an aborted ERASE reached its die (60h-D0h) 1,169.8 us after its abort was answered | passes (43d8440) |
+| `linkloss_nand_startup` | the same ERASE reached its die 927.6 us after the loss | passes (43d8440) |
+| `abort_power_up_startup` | an aborted ERASE reached its die 1,091.1 us after its abort was answered | passes (43d8440) |
+
+Each planted run fails on its own message after the mends. Before them a
+planted run failed on the real fault first, so only the runs after the mends
+show each plant caught. The short build's tR is 5 us rather than 2 to 4 us;
+the egress still holds 20 or more DATA INs at each stop, because the dies read
+faster than the link carries. A frame counts as taken once the front has
+read its last word from the link layer, which the interface now states.
+
+## Clock stop during training, link bench
+
+`link_relink_tb` runs the link layer against the host model, which follows
+the training rule. After each retrain, once the module sends READY, the
+host's clock stops for 1.2, 1.55 or 1.9 us, held low or high, at eight
+points 20 ns apart (48 trials). A watch at the pins fails any word other
+than a training word after a module READY block before the module has left
+training by the rule.
+
+| RTL | Trials failed | First error |
+|---|---|---|
+| a59a7e0 | 12 of 48 (stops beginning 80 and 100 ns after the READY block, and 60 ns at 1.9 us held high) | `module sent 0000000000000000 right after READY block 8 of its training and a link_down between them`; the host's receiver went up, its transmitter never did, no link within 2 ms |
+| 1106aee | 0 of 48, relink 81.3 to 81.4 us after the clock's return | |
+
+The mend stops the module's forwarded clock for 4 us at a loss in training
+too, and resets the tx_clk part only after the stop has reached the pins.
+A sweep of 232 far-end cases outside the committed bench (stops at every
+word phase after READY blocks 1 to 16 and during first training) passed on
+1106aee and failed 108 on the RTL before. The bench keeps lane skew under
+0.6 ns, because its watch reads lanes without deskew.
+
 ## Not run or not checked
 
 The data race at the pins uses one queue, one die and an idle module; it

@@ -212,6 +212,28 @@ It failed with 109 errors of three kinds:
 | 8 "abort sweep: ABORT TASK of tag 11 on queue 31 at the selector, which the test did not send" | the aborts area's selector watch runs in every test and counts the soak's own ABORT TASKs |
 | 1 "no REGISTER RESPONSE for address 0100" 212 us after the board reset's relink | the host's DATA OUTs hold the front until the poison fill after the board reset ends; the soak now waits 1.2 ms before writing the weights (not yet run) |
 
+### Release run after the front's mend
+
+`release-top-long-soak` from a clean export of 5aef76a (the front's mend
+3ce6df9 and the back end's start-up gate 43d8440 in), seed 1: 22.2 ms
+simulated, and it passes. Every command ended exactly once with an allowed
+status, no DATA IN or READY TO TRANSFER of a tag open at either link loss
+left after it, and the reference model accepted every frame:
+
+```
+soak: 2489 commands sent, 2489 ended: SUCCESS 2110, ABORTED 76, DATA INTEGRITY ERROR 19, ERASED 102, PROGRAM FAIL 6, ERASE FAIL 2, READ FAIL 14, without status 160
+soak: 2 link losses and 4 link ups seen at the core, host sent 8062 frames, 854 replayed; 2 READs kept SUCCESS at a link loss without their DATA IN
+top_tb: test long_soak passed at 22222.1 us
+```
+
+| Run | RTL | Result |
+|---|---|---|
+| second release run | 1f5c47a | 109 errors: DATA IN and READY TO TRANSFER items sent after the relink |
+| this run | 5aef76a | passes |
+
+The soak was not run on the register mend of 7eb2f31, which touches only
+BOOT CONFIRM, or with other seeds.
+
 ### Trial runs
 
 Two findings came from shorter trial runs before the release run, on a
