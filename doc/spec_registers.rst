@@ -159,17 +159,17 @@ details.
      - Block RAMs
      - Fmax over four seeds
    * - golden
-     - 2,752
-     - 1,209
-     - 107
+     - 2,843
+     - 1,461
+     - 120
      - 2
-     - 123.0 to 133.3 MHz
+     - 148.1 to 154.2 MHz
    * - update
-     - 2,767
-     - 1,222
-     - 116
+     - 2,900
+     - 1,532
+     - 129
      - 2
-     - 116.8 to 126.7 MHz
+     - 142.0 to 151.6 MHz
 
 The block exceeds the LUT estimate because it reads 58 counters of 32 bits
 (32 GRANTS, 20 frame and reject counters, 6 link counters). Their read-out

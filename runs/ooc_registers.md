@@ -163,3 +163,18 @@ clk                                        146.71 MHz  target   106.00 MHz  met
 
 The golden image needs 3,057 LUT4s and the update image 3,045, with the
 flip-flop counts of run 4. Seeds 3 and 4 were not run.
+
+## Run 6, the flash guard and BOOT CONFIRM mends
+
+`make ooc-registers` from a clean export of 68acb49 (flash port of 7ccac21,
+BOOT CONFIRM of 7eb2f31), seeds 1 to 4 of each image at 106 MHz, all met:
+
+| Image | LUT4 | Flip-flops | CCU2C | DP16KD | Seeds 1 to 4 |
+|---|---|---|---|---|---|
+| golden | 2,843 | 1,461 | 120 | 2 | 149.30, 154.20, 153.78, 148.10 MHz |
+| update | 2,900 | 1,532 | 129 | 2 | 144.22, 151.58, 151.03, 142.03 MHz |
+
+The counts are yosys's after synthesis. An earlier form of the BOOT CONFIRM
+mend gave the update image 121.9 MHz, so the RELOAD and BOOT CONFIRM keys
+are compared when the request is taken and the record comparison is
+registered.
