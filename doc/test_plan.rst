@@ -452,10 +452,11 @@ Status
 ------
 
 The results below come from one run of every CI target with
-``scripts/run_tests.py`` on a clean checkout of commit 543265b in an empty
-build folder (``.ci/run``), in which 73 of 78 targets passed and the five listed known misses
-failed, in 29 min 6 s beside the share and soak release runs, and from the release runs that each
-row names. The top-level tests ran with ``TOP_SEED`` 1 and the short build's
+``scripts/run_tests.py`` on a clean checkout of commit 404b525 in an empty
+build folder (``.ci/run``), in which 97 of 101 targets passed and the four
+listed known misses failed, in 12 min 15 s, and from the release runs that
+each row names. A row that names an earlier commit was not run again
+outside that CI run. The top-level tests ran with ``TOP_SEED`` 1 and the short build's
 die timing (tR 5 us, tPROG 20 us, tBERS 40 us), the throughput and relink runs
 with the die model's assumed 35 us, 350 us and 1.5 ms. Every top-level test
 applies the common checks, the reset port rule included. A target listed in
@@ -474,26 +475,28 @@ the neighbouring units, so it covers the unit's part of the case only.
      - Result
    * - ``reset_rx_alone``, ``reset_tx_alone``
      - ``test-top-reset_rx_alone``, ``test-top-reset_tx_alone``
-     - pass on 543265b: link_down 54 ns after the reset, relink 85 us
+     - pass on 543265b and in the CI run of 404b525: link_down 54 ns after the reset, relink 85 us
        after it, every open tag ABORTED or lost with its COMMAND; the first
        cycle after the domain's release is logged only, because the
        link-loss sequence holds the whole link layer until the relink
    * - ``reset_core_alone``
      - ``test-top-reset_core_alone``, and the core_clk resets of the tag
        engine, front, SDRAM, register and back-end benches
-     - fails, a listed known miss: a done event that channel 6 had handed
-       on at the reset reached the tag engine for a tag the reset had freed
-       (STALE EVENTS 1); every other check passes (run record *Resets of one
-       domain alone at the pins*)
+     - passes: relink 88.1 us after the reset, STALE EVENTS 0, no done
+       event of a pre-reset tag reaches the tag engine (8939cea); before it a
+       done event handed on at the reset reached the tag engine for a freed
+       tag (run record *Resets of one domain alone at the pins*)
    * - ``reset_nand_alone``
      - ``release-top-reset-nand-alone``, "nand reset" of the back-end bench
-     - passes on the RTL of c11b0de: 5 PROGRAM FAIL, 5 ERASE FAIL and 6
-       READ FAIL for the commands the back end held, 24 queued commands
-       succeed
+     - passes on the short build of 75e3659: 4 PROGRAM FAIL, 3 ERASE FAIL
+       and 4 READ FAIL for the 11 commands the back end held, 29 queued
+       commands end normally
    * - ``reset_sdram_alone``
      - ``release-top-reset-sdram-alone``, ``reset_sdram`` of the SDRAM bench
-     - passes on the RTL of c11b0de: 8 DATA INTEGRITY ERROR, 7 of them
-       READs with their DATA IN, ports open again 1,111 us after the reset
+     - passes on the short build of 75e3659 with seeds 1, 2 and 3, after the
+       bench's per-port request queues were mended (88ed719); on the RTL of
+       c11b0de 8 DATA INTEGRITY ERROR, 7 of them READs with their DATA IN,
+       ports open again 1,111 us after the reset
    * - ``reset_board_read``
      - ``release-top-reset-board-read``
      - passes on the RTL of c11b0de. The three release runs of this
@@ -502,10 +505,10 @@ the neighbouring units, so it covers the unit's part of the case only.
    * - ``reset_first_cycle``
      - the five domain tests above, and the first-cycle accesses of the
        front, tag engine, SDRAM, register and back-end benches
-     - the die command offered after the nand_clk reset and the requests
-       of ports 0, 3 and 5 after the sdram_clk reset were held off and then
-       carried out once; core_clk's done crossing was held off, then met the
-       known miss above; rx_clk and tx_clk log their first cycle only
+     - the requests of ports 0, 3 and 5 after the sdram_clk reset were held
+       off and then carried out once; after 43d8440 and 8939cea nothing can
+       wait at a nand_clk or core_clk port in the first cycle, so those
+       first cycles are logged, as rx_clk's and tx_clk's are
    * - reset port rule
      - ``tb/top/reset_port_rule.sv`` in every RTL build of the top-level
        bench, ``test-top-reset-port-planted``
@@ -514,8 +517,8 @@ the neighbouring units, so it covers the unit's part of the case only.
        of one domain alone at the pins*)
    * - ``clock_stop_mid_frame``
      - ``release-top-relink``, the link bench, ``test-top-link-pins``
-     - passes on 3bc8836: link down 1.05 us after the stop, first frame
-       accepted 84.7 us after the clock returned (top-level long runs
+     - passes on 5aef76a: link down 1.04 us after the stop, first frame
+       accepted 84.6 us after the clock returned (top-level long runs
        record)
    * - ``clock_glitch_short``
      - ``test-top-clock_glitch_short``, ``test-top-clock_glitch_short_high``
@@ -627,6 +630,36 @@ the neighbouring units, so it covers the unit's part of the case only.
        ``update_corrupt``, ``boot_record_power_loss``
      - the register bench
      - pass in ``test-registers``, the watchdog shortened to 40,000 cycles
+   * - ``flash_guard_alias``, ``flash_guard_alias_update``,
+       ``confirm_erased_record``, ``confirm_refused_cases``
+     - the register bench, the update-image smoke run
+     - pass in ``test-registers`` and ``test-registers-smoke``; before
+       7ccac21 and 7eb2f31 a PROGRAM at ``0x800000`` reached the flash and
+       CONFIRMED of a new record read zero; the planted runs fail
+   * - ``abort_nand_startup``, ``linkloss_nand_startup``,
+       ``abort_power_up_startup``
+     - ``test-top-abort_nand_startup``, ``test-top-linkloss_nand_startup``,
+       ``test-top-abort_power_up_startup`` and their planted runs
+     - pass; before 43d8440 every aborted or cut command reached its die
+       0.93 to 1.17 ms later (run record *Link-loss and relink tests at the
+       pins*)
+   * - ``linkloss_egress_queue``, ``linkloss_doorbell_taken``
+     - ``test-top-linkloss_egress_queue``, ``test-top-linkloss_doorbell_taken``
+       and their planted runs
+     - pass; before 3ce6df9 40 DATA IN and READY TO TRANSFER frames left
+       after the two relinks and the taken DOORBELL was lost
+   * - link relink glitch, link clock controls
+     - ``test-link-relink-glitch``, ``test-ddr-resets``,
+       ``test-ddr-resets-top`` and their planted runs
+     - pass; before 1106aee 12 of 48 trials failed, before 4a75c7a all 21
+       clock control pins were driven from LUTs
+   * - read training sweep
+     - ``test-nand-sweep-alike``, ``-skew``, ``-apart``, ``-apart-skew``,
+       ``test-nand-sweep-planted``
+     - pass at 89 points; before 5b1b838 the skewed and apart sets failed
+       near 1.1, 6.1, 11.1, 16.1 and 21.1 ns; ``release-nand-sweep`` was run
+       only before the mend (run record *Read training over the tDQSRE
+       range*)
    * - protocol-model counterexamples
      - ``test-tag-engine-murphi_*`` (five cycle-model cases at the tag
        engine's ports), ``test-top-murphi_*`` (seven message-level cases at
@@ -648,23 +681,21 @@ the neighbouring units, so it covers the unit's part of the case only.
        of the interval, in 129.4 minutes; on 32 dies (3043b16) the backlog
        was lost at 505 decisions
    * - ``long_throughput_read``
-     - passes: 377.7 MB/s of payload over 50 ms at 128 in flight on 3bc8836
-       and on 2601e0e
+     - passes: 377.7 MB/s of payload over 50 ms at 128 in flight on
+       5aef76a, as on 3bc8836 and 2601e0e
    * - ``long_throughput_mix``
-     - passes: 449.7 MB/s on 3bc8836 and on 2601e0e
+     - passes: 449.8 MB/s on 5aef76a (449.7 on 3bc8836 and 2601e0e)
    * - ``long_throughput_program``
-     - 306.7 MB/s on 3bc8836 and on 2601e0e, against the budgets'
-       estimate of 284 MB/s and below 340 MB/s, as expected
+     - 316.9 MB/s on 5aef76a (306.7 on 3bc8836 and 2601e0e), against the
+       budgets' estimate of 284 MB/s and below 340 MB/s, as expected
    * - ``relink``
-     - passes on 3bc8836 and on 2601e0e: first frame 84.7 us after the
-       clock returned
+     - passes on 5aef76a: first frame 84.6 us after the clock returned
    * - ``long_soak``
-     - fails on b7e6390 (the RTL of 1f5c47a), 21.9 ms simulated: each of
-       2,511 commands ended exactly once with a status in its allowed set,
-       and the reference model refused the frames after the link loss at
-       5,914 us, because DATA INs and READY TO TRANSFERs waiting in
-       ``tag_out`` at ``link_down`` were sent after the relink (run record
-       *Share run at window 128 and the soak*)
+     - passes on 5aef76a, 22.2 ms simulated: each of 2,489 commands ended
+       exactly once with a status in its allowed set over two link losses,
+       two nand_clk and one sdram_clk DOMAIN RESET and a board reset; on
+       1f5c47a it failed on items sent after a relink (run record *Share run
+       at window 128 and the soak*)
    * - ``release-coverage``
      - passes on e8025af: every unit at 98.5% or more, the whole at 99.2%
        (4,286 of 4,320) with 29 points excluded (run record *Line coverage

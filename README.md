@@ -20,10 +20,11 @@ it from `.ci/run`. The tools come with the machine image (yosys with
 read_slang, nextpnr-ecp5, ecppack, Verilator 5, Icarus 13); `.ci/run` checks
 for them and installs the Debian packages it needs.
 
-    make release      # out-of-context runs, four full place-and-route seeds, long runs,
+    make release      # out-of-context runs, four place-and-route seeds of each image, long runs,
                       # coverage, netlist smoke test, I/O cell check
-    make pnr          # synthesis, four place-and-route seeds, bitstreams, timing summary
-    make pnr-png      # the placement picture of the committed seed
+    make pnr          # both images: synthesis, four place-and-route seeds each, bitstreams,
+                      # timing summary, boot addresses
+    make pnr-png      # the placement picture of the golden image's released seed
     make model        # Murphi protocol models (rumur), outside CI
 
 `make pnr` places with the floorplan of `constraints/floorplan.py`
@@ -59,104 +60,127 @@ on the development machine; any folder works, set `BUILD=`).
 | `tests/` | test inputs (`cases/`), known misses, planted-fault table |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
-## Release 1.0
+## Release 1.0 and the changes since
 
-Release 1.0 is commit 6813ece. `make release` ran from a clean checkout of
-it into an empty build folder (release run of 6813ece, `runs/pnr_full_routed.md`,
-`runs/top_long_runs.md`). Timing is the release's open item. nextpnr meets
-every clock on the committed seed 1, but on none of seeds 2 to 4, and the
-project's routed timing check, which adds an assumed 0.45 ns of clock
-uncertainty, passes no seed (known issues 1 to 3).
+Release 1.0 is commit 6813ece (`runs/pnr_full_routed.md`,
+`runs/top_long_runs.md`). Since then the RTL has changed in these places,
+and both images were placed and routed afresh on 7eb2f31, which holds all
+of them but the timing-neutral documents and tests that followed; no ECO or
+patch of an earlier layout was used.
 
-Since the release the RTL changed in three places, none of them on a pin
-or constraint: the tag engine's `source_busy` flags are removed (a4b06a9,
-with a k-induction proof), the link layer has an alignment watch that takes
-the link down when the receiver has lost word alignment (2601e0e), and a
-reset of the rx_clk or tx_clk domain alone now starts the link-loss sequence
-(c11b0de). Place and route was not run again on them; the link
-layer alone meets its clocks out of context after the watch (seeds 1 and 2,
-below), and the tag engine alone after the removal.
+- The tag engine's `source_busy` flags are removed (a4b06a9, k-induction
+  proof), and its die queues offer a command only while the channel's
+  `die_cmd` port is empty and open (43d8440).
+- The link layer has an alignment watch (2601e0e), turns a reset of rx_clk
+  or tx_clk alone into the link-loss sequence (c11b0de), stops its
+  forwarded clock at a loss during training instead of sending zero words
+  (1106aee), and drives its gearbox resets and edge clock stops from flops
+  (4a75c7a).
+- The NAND back end opens a channel's `die_cmd` only after its start-up
+  (43d8440), drops done events held at a core_clk reset (8939cea), trains
+  its reads with a cycle flag in the signature, a half-beat eye minimum and
+  one beat for all bits (5b1b838), and picks its done events in fewer logic
+  levels (6bcaf8e).
+- The front drops every item queued for the link before a loss and keeps
+  frames taken before it (3ce6df9).
+- The flash guard judges address bits 22 to 0 (7ccac21), and BOOT CONFIRM
+  confirms only the boot record the update image started with (7eb2f31).
+- `sync_pulse`, which nothing instantiated, is removed.
+
+`make pnr` now builds, places, routes and packs both images: the golden
+image (`UPDATE_IMAGE=0`, next boot address 0x400000) and the update image
+(`UPDATE_IMAGE=1`, boot address 0), four seeds each. Every figure below that
+comes from place and route names its image.
 
 ## Status
 
 The figures below name the commit and the run record they come from. The
-CI figures are from the clean-checkout run of 543265b (`.ci/run`).
+CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 
 ### Met
 
 | Item | Figure | Where it comes from |
 |---|---|---|
 | pin and bank plan, frozen | 284 pins of 365, one VCCIO per bank, every rule of the plan checked against the package database | `make test-pins`, plan frozen at 9982628 (`doc/pins.rst`) |
-| every interface flop in its I/O cell | all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on 6813ece seed 1 (`make io-cells`), `doc/io_timing.rst` |
+| every interface flop in its I/O cell | in both images all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on golden seed 4 and update seed 1 of 7eb2f31, `doc/io_timing.rst` |
 | clock plan check (DR11) | every FREQUENCY line matches the PLL and divider settings in the RTL | `make test-pins` (`scripts/check_clocks.py`) |
-| clock crossings | every crossing of `doc/crossings.csv` is synchronized, and every data crossing of every seed is within its bound; largest on seed 1 nand_clk to core_clk 6.15 ns of 10 and nand_clk to sdram_clk 5.85 ns of 7.5 | `scripts/routed_timing.py` in `make pnr`, release run of 6813ece |
-| nextpnr timing on the committed seed | seed 1: core_clk 87.02 MHz (80), nand_clk 100.49 (100), sdram_clk 138.79 (133.33), nand_dqs_clk 133.80 (100), rx_clk 118.89 (100), tx_clk 246.73 (100); nextpnr lists no hold violation | release run of 6813ece, `runs/pnr_full_routed.md` |
-| bitstream | every seed routed and packed | release run of 6813ece |
+| crossing table | one row for each of the 35 synchronizer instances of the RTL with its real cell, and no row without one; a missing row, a row for an absent instance and a wrong cell each fail | `test-crossings` (`scripts/check_crossings.py`) |
+| clock crossings | every data crossing of every seed of both images is within its bound; closest core_clk to sdram_clk 7.24 ns of 7.5 (update seed 4), largest nand_clk to core_clk 6.64 ns of 10 (golden seed 3) | `scripts/routed_timing.py` in `make pnr` on 7eb2f31, `runs/pnr_full_routed.md` |
+| nextpnr timing on the released seeds | golden seed 4: core_clk 85.49 MHz (80), nand_clk 106.16 (100), sdram_clk 150.81 (133.33), nand_dqs_clk 128.68 (100), rx_clk 124.77 (100), tx_clk 246.43 (100); update seed 1: 83.62, 104.79, 156.25, 130.41, 105.56, 251.57; the routed check with 0.45 ns of assumed uncertainty passes setup on both (worst nand_clk 0.130 and 0.007 ns) | `make pnr` on 7eb2f31, `runs/pnr_full_routed.md` |
+| bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on 7eb2f31 (`scripts/check_boot_address.py`) |
 | protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
-| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | 543265b, `runs/murphi_replays.md` |
+| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 404b525, `runs/murphi_replays.md` |
 | reference model | 98 unit tests written from the specification pass | `make test-refmodel` |
-| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 114.5 to 123.0 on 6813ece and 118.7 to 124.9 after a4b06a9 (106), front 126.1 to 137.2 (106), link core_clk 142.6 to 151.2 on 6813ece and 147.6 to 150.2 after 2601e0e (106), registers 144.8 to 153.8 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 145.0, mover 183.4 (133) | release run of 6813ece and the `runs/ooc_*.md` records |
+| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 120.74 and 111.81 on seeds 1 and 2 after 43d8440 (106), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
-| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.7 us after the clock returned (2 ms limit), link down 1.05 us after the host's clock stopped | `release-top-relink` on 3bc8836 and on 2601e0e, `runs/top_long_runs.md` |
-| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 449.7 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 306.7 MB/s (known issue 4) | release runs of 3bc8836 (the RTL of a4b06a9) and of 2601e0e (with the alignment watch), the same figures on both, `runs/top_long_runs.md` |
-| share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval (127.34 in flight on average): every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
-| line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded, each with its reason; the top-level bench alone reaches 93.6%; the four runs of listed known misses are left out | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
-| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (Verilator, yosys cell models); a release target, since synthesis and the netlist bench's build take about 40 minutes | `release-top-netlist-smoke` on 3bc8836 and on 2601e0e |
-| unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | `make test` |
-| planted faults | every active fault caught (1, 2 in the constraints, 3, 5, 6, 9, 10); 4, 7 and 8 retired when their lines went, 8 with the `source_busy` flags it inverted (`runs/tag_engine_fault8.md`) | `make test-mutants`, `tests/mutants.tsv` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 5aef76a, `runs/top_long_runs.md` |
+| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 449.8 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 316.9 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 5aef76a, `runs/top_long_runs.md` |
+| share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval: every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17); not run again after the die queues' port rule (43d8440) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
+| long soak | 2,489 commands over 22.2 ms of mixed traffic with aborts, two link losses, domain resets and a board reset: every command ends exactly once with an allowed status, and no frame of a tag open at a loss leaves after it | `release-top-long-soak` on 5aef76a, `runs/top_share_soak.md` |
+| line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded; not run again on the RTL since | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
+| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design; not run again on the RTL since | `release-top-netlist-smoke` on 3bc8836 and on 2601e0e |
+| unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | CI run of 404b525 |
+| planted faults | every row of the fault table planted on the line that holds its original text, and every one caught (1, 2 in the constraints, 3, 4, 5, 6, 9, 10); 7 and 8 retired because their text is gone or stands on several lines with a note; a row whose text has moved onto several lines fails the gate | `make test-mutants`, `test-mutants-lost`, `tests/mutants.tsv` |
 | tag engine stall proof | k-induction at depth 10: no tag in two stages, no port event or task management request taken twice, issue events one at a time on distinct channels; a planted copy fails | `test-formal-tag-stall`, `test-formal-tag-stall-planted` |
-| top-level tests against the reference model | smoke, frames, abort, reset, drift, the reset, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | 543265b, `doc/test_plan.rst` |
-| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET, a board reset in a die's page output, each in mid-traffic with each command's status checked against the reset rules and the first-cycle transfers followed | `test-top-reset_rx_alone`, `test-top-reset_tx_alone` on 543265b; `release-top-reset-nand-alone`, `-sdram-alone` and `-board-read` on the RTL of c11b0de; `reset_core_alone` fails (known issue 26), `runs/top_reset_tests.md` |
+| top-level tests against the reference model | smoke, frames, abort, reset, drift, and the reset, start-up, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | CI run of 404b525, `doc/test_plan.rst` |
+| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET (sdram on seeds 1 to 3), each in mid-traffic with each command's status checked against the reset rules and any first-cycle transfer followed; a board reset in a die's page output | `test-top-reset_rx_alone`, `-tx_alone`, `-core_alone` in CI of 404b525; `reset_nand_alone` and `reset_sdram_alone` (seeds 1 to 3) on the short build of 75e3659; `release-top-reset-board-read` on the RTL of c11b0de; `runs/top_reset_tests.md` |
 | reset port rule | an assertion bound into every RTL build on 116 handshakes between units of different reset domains; its planted run fails | `test-top-reset-port-planted`, `runs/top_reset_tests.md` |
-| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state` and `linkloss_data_race` (link_down placed on the cycles around a DATA OUT's data event, both sides and its own cycle hit) pass, each with a planted run | 543265b, `runs/top_link_tests.md` |
-| aborts at every stage | ABORT TASK and ABORT TASK SET each met every stage of the tag engine part's table at the pins, the log counting the stage of each, with the outcome checked per stage and every aborted tag reused at once; the planted run missing tBERS fails | `test-top-abort_sweep_task`, `test-top-abort_sweep_set`, `release-top-abort-sweep-long` (114 trials), `runs/top_abort_sweep.md` |
-| back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm); every log counts erased-page reads | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
+| commands during a channel start-up | READs and ERASEs sent during the start-up after a nand_clk DOMAIN RESET or after power-up, then aborted or cut by a link loss, end ABORTED and never reach their dies, and the aborted ERASEs' blocks keep their data | `test-top-abort_nand_startup`, `-linkloss_nand_startup`, `-abort_power_up_startup`, each with a planted run |
+| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 404b525, `runs/top_link_tests.md` |
+| a short clock stop during training | in the link bench, 48 stops of 1.2 to 1.9 us after the module's READY block: no other word after a READY block before the module leaves training, and a link within 2 ms (81.3 us) | `test-link-relink-glitch` and its planted run |
+| link clock controls from flops | every CLKDIVF, IDDRX2F and ODDRX2F RST pin and ECLKSYNCB STOP pin of the link is driven by a flop, in the link layer alone and in the whole design | `test-ddr-resets`, `test-ddr-resets-top`, `test-ddr-resets-planted` |
+| read training over the whole tDQSRE range | in the back-end bench, training and a read of every die succeed at 89 points from 0 to 25 ns, dies alike or 0 to 0.3 ns apart, with and without 0.4 ns of bit skew | `test-nand-sweep-*` in CI of 404b525; `release-nand-sweep` (1,232 points) not run on the mended trainer |
+| flash guard and BOOT CONFIRM | PROGRAM and ERASE at every bit-23 alias of the golden region and the CONFIRMED page refused in both images; BOOT CONFIRM refused with BOOT STATUS bit 10 when the record it started with is gone, replaced or no longer tried | `test-registers` (`flash_guard_alias`, `flash_guard_alias_update`, `confirm_erased_record`, `confirm_refused_cases`) |
+| aborts at every stage | ABORT TASK and ABORT TASK SET each met every stage of the tag engine part's table at the pins, with the outcome checked per stage and every aborted tag reused at once; the planted run missing tBERS fails | `test-top-abort_sweep_task`, `test-top-abort_sweep_set`, `release-top-abort-sweep-long` (114 trials, on 543265b), `runs/top_abort_sweep.md` |
+| back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm) | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
 | window, weight 0 and retry buffer at the pins | windows of 1 and 2 and a WINDOW write below `inflight`, exactly one grant per round for weight 0 among weight 255, the retry buffer stopping below 16 KiB outstanding | `test-top-window_limit`, `test-top-weight_zero_among`, `test-top-retry_buffer_full`, `runs/top_queue_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
-| CI | clean-checkout `.ci/run` of 543265b: 73 of 78 targets passed and the 5 listed known misses failed, 29 min 6 s beside the share and soak release runs; of the later commits, 7dcb0ed shortens the share and soak planted runs, which pass on 50be413 (12 to 13 minutes each with the bench build); 2800346 drops the data race test's stand-in frame now that the scoreboard matches a late data event itself (`linkloss_data_race`, its planted run, `smoke` and `relink_old_completion` run again and pass); the rest are records and documents | `.ci/run` |
+| CI | clean-checkout `.ci/run` of 404b525: 97 of 101 targets passed and the 4 listed known misses failed, 12 min 15 s; the later commits are run records and documents | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| every clock met on the committed seed and one other | nextpnr meets every clock on seed 1 only (release run of 6813ece); seed 2 misses nand_clk (98.41 MHz), seeds 3 and 4 sdram_clk (131.25, 123.84); the routed check with 0.45 ns of assumed uncertainty passes no seed; the RTL changes since were not placed and routed (known issue 1) |
-| hold | nextpnr cannot see hold on a global clock; the routed check misses 15 checks of seed 1 by at most 0.048 ns in its assumed skew class (known issue 2) |
-| whole-design LUTs | 54,147 LUT4 in nextpnr's count, 64% of the device, against the estimate of 49,500 (known issue 5) |
-| all-program throughput | 306.7 MB/s, below 340 at the die model's tPROG (known issue 4) |
-| share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (known issue 29) |
-| long soak | every command ends exactly once with an allowed status over 21.9 ms of mixed traffic with aborts, link losses, domain resets and a board reset, and the run fails on frames the front sends after a relink (known issue 28) |
-| failing tests | the listed known misses (known issues 11, 26 and 27) and the release runs `share_bound` and `long_soak` (known issues 28 and 29) |
+| every clock met on the released seed and one other | met by the update image (seeds 1 and 3); the golden image meets every clock on seed 4 only, seeds 1 to 3 missing core_clk (78.90 MHz), nand_clk (93.13) and sdram_clk (128.70), and sdram_clk (115.63) (7eb2f31, known issue 1) |
+| hold | nextpnr cannot see hold on a global clock; the routed check misses 30 checks of golden seed 4 and 21 of update seed 1, each by at most 0.048 ns, all in its assumed skew class (known issue 2) |
+| whole-design LUTs | 54,478 LUT4 in nextpnr's count for the golden image (65%) and 54,653 for the update image, against the estimate of 49,500 (known issue 5) |
+| all-program throughput | 316.9 MB/s on 5aef76a, below 340 at the die model's tPROG (known issue 4) |
+| share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (4fced8c, known issue 29) |
+| failing tests | the listed known misses (known issues 11 and 27) and the release run `share_bound` (known issue 29) |
 
 ## Known issues
 
 The CI targets listed in `tests/known_misses.txt` fail and are allowed to
-(known issues 11 and 26 to 28); `scripts/run_tests.py` reports each with its
+(known issues 11 and 27); `scripts/run_tests.py` reports each with its
 reason.
 
-1. Timing of the whole device is met by nextpnr on the committed seed only.
-   In the release run of 6813ece seed 1 meets every clock; seed 2 misses
-   nand_clk at 98.41 MHz, seed 3 sdram_clk at 131.25 and seed 4 sdram_clk at
-   123.84. The release needs one more seed. The paths left are the NAND back
-   end's done arbitration, which picks among eight channels' done registers
-   on both sides of the die in one cycle (`done_pick` in `nand_backend.sv`),
-   the SDRAM scheduler's port pick (`kill_next`, `pend_valid_next` to
-   `pick_q`), whose cells spread along the 125-column SDRAM band, and a port
-   FIFO's block RAM output (4.25 ns clock to output in nextpnr's model) into
-   the write data stage. Three rounds of fixes each moved the worst paths:
-   boundary registers and kept synchronizers (eefcb0b to 0eb6129: core_clk
-   75.4-87.2 to 78.5-85.9, nand_clk 89.4-93.6 to 94.3-99.5), the floorplan
-   and the SDRAM reset and enable fan-outs, and the NAND, link and register
-   block paths (6813ece). `runs/pnr_full_routed.md` keeps each run.
+1. The golden image meets every clock in nextpnr on one seed of four. In
+   `make pnr` on 7eb2f31 golden seed 4 and update seeds 1 and 3 meet every
+   clock; golden seed 1 misses core_clk (78.90 MHz), seed 2 nand_clk (93.13)
+   and sdram_clk (128.70), seed 3 sdram_clk (115.63) and nand_clk (99.16),
+   and update seeds 2 and 4 miss nand_clk and sdram_clk. The misses are
+   spread over units, one or two paths per seed: the die queues' pick over
+   32 dies with its carry chain, fed from the tag engine's pipeline; a mover
+   lane's program path; the SDRAM scheduler's port pick and the sdram_clk
+   reset's fan-out into it; a channel's count logic into the read trainer's
+   signature register; and the NAND done round robin on one seed. Four
+   rounds of fixes each moved the worst paths: boundary registers and kept
+   synchronizers (eefcb0b to 0eb6129), the floorplan and the SDRAM reset and
+   enable fan-outs, the NAND, link and register block paths (6813ece), and
+   the done round robin's two isolated picks (6bcaf8e), which took nand_clk
+   on seed 1 from 98.10 MHz (golden) and 92.23 (update) to 102.92 and 104.79.
+   `runs/pnr_full_routed.md` keeps each run.
 2. The routed timing check (`scripts/routed_timing.py`) rests on assumed
    clock figures, because nextpnr 0.11 counts no delay on an ECP5 global
    network, the Trellis timing database has none, and the ECP5 data sheet's
    skew table could not be consulted. It charges 0.45 ns of uncertainty to
-   every setup path, which leaves seed 1 of 6813ece at -0.401 ns on nand_clk
-   and -0.155 ns on sdram_clk although nextpnr passes both. For hold it
-   charges 0, 0.15, 0.25 or 0.45 ns by where the two clock pins sit on the
-   routed clock tree (`doc/clocks.rst`); 15 checks of seed 1 miss by at most
-   0.048 ns, all between neighbouring tiles on two spines at a tap-region
-   edge, and with 0.45 ns on every check 1,874 would miss. The nand_clk
+   every setup path; on 7eb2f31 the released seeds pass setup with it
+   (golden seed 4, worst nand_clk 0.130 ns; update seed 1, worst nand_clk
+   0.007 ns), and golden seeds 1 to 3 and update seeds 2 to 4 do not. For
+   hold it charges 0, 0.15, 0.25 or 0.45 ns by where the two clock pins sit
+   on the routed clock tree (`doc/clocks.rst`); 30 checks of golden seed 4
+   and 21 of update seed 1 miss by at most 0.048 ns, all in the "other"
+   class, between neighbouring tiles on two spines at a tap-region edge. The nand_clk
    reset global's insertion delay is an assumed 4.0 ns.
 3. nextpnr 0.11 cannot report a hold violation on an ECP5 global clock: the
    shortest clock to output (0.329 ns) exceeds the largest hold time of any
@@ -171,11 +195,12 @@ reason.
 4. All-program traffic cannot reach 340 MB/s at the die model's assumed
    tPROG of 350 us (Micron MT29F16G08ABACA, Features): 32 dies give at most
    352.8 MB/s with no die ever idle and the budget estimates 284 MB/s
-   (`doc/budgets.rst`). The release run of 6813ece measured 306.7 MB/s over
-   50 ms at 128 in flight.
-5. The whole design uses 54,147 LUT4 in nextpnr's count (64%, with carry
-   halves and route-through LUTs) against the estimate's 49,500 (59%), part
-   of it the register stages added for timing (6813ece seed 1). Units over
+   (`doc/budgets.rst`). The release run of 5aef76a measured 316.9 MB/s over
+   50 ms at 128 in flight (306.7 on 6813ece).
+5. The whole design uses 54,478 LUT4 in nextpnr's count for the golden
+   image and 54,653 for the update image (65%, with carry halves and
+   route-through LUTs) against the estimate's 49,500 (59%), part of it the
+   register stages added for timing (7eb2f31). Units over
    their LUT estimates: link 5,836 (4,000), mover 1,700 (1,300), SDRAM
    controller 4,254 (2,500), register block 3,057 (2,500).
 6. The SQ rings keep only the tag of each 64-byte entry, because nothing
@@ -214,8 +239,15 @@ reason.
     (SQ HEAD one fetch ahead, CQ tail ranges in QUEUE STATE, places of
     ABORTED entries from walks), listed in `doc/verification.rst`, and
     accepts replies in any order, which is looser than `doc/interface.rst`.
-13. `sync_pulse` can give a spurious pulse when only its source side is
-    reset, so acknowledgements cross through `async_fifo` instead.
+13. A die command picked just before a nand_clk reset is seen on core_clk
+    can still be written into its channel's closed `die_cmd` port: the die
+    queue checks the port at its pick and the issue writes it 7 to 8
+    core_clk cycles later. Its tag is then ACTIVE, waits through the reset
+    and the start-up of about 1.1 ms, and reaches its die even if aborted
+    meanwhile. Found by reading the RTL, not seen in a run. After a core_clk
+    reset, a command for a die still running an orphaned operation waits in
+    its channel, ACTIVE and not abortable, and holds that channel's other
+    dies.
 14. The top-level short tests draw their traffic from Verilator's random
     seed (`TOP_SEED`, default 1), so a given seed fixes the traffic for one
     build only. A reset of rx_clk, tx_clk or core_clk alone has no source at
@@ -268,8 +300,7 @@ reason.
     through an explicit buffer (`OB`, `BB`) or a tristate cell.
 24. Weaknesses the recent work left: the tag engine's registered inputs take
     an event at most every other cycle and its link-loss walk takes 512
-    cycles; the NAND benches do not exercise the read trainer's full-beat
-    move; the NAND back end's new registered decisions and the link
+    cycles; the NAND back end's new registered decisions and the link
     aligner's have bench assertions, and the NAND ones no planted case; the
     link aligner's observation step may still be about six LUT levels deep;
     the channel's worst path out of context is its bus engine's read-room
@@ -284,15 +315,15 @@ reason.
     (core_clk 104.48 MHz of 106) and `ooc-sdram-ports` on seed 4 (125.22 of
     133); seeds 1 to 3 of both met. Out-of-context runs do not cover the I/O
     cells or hold.
-26. The reset tests at the pins found two differences from the reset
-    rules. A done event that a channel had handed on when a core_clk reset
-    came waits in the back end's nand_clk done queue, crosses once the
-    FIFO's reset handshake ends and reaches the tag engine for a tag the
-    reset had cleared, where the specification drops every done event of
-    an orphaned operation (`test-top-reset_core_alone`, a listed miss).
-    The reset source timing (each domain held 16 cycles of its
-    own clock) is not checked, and the first-cycle outcome of the rx_clk
-    and tx_clk resets is not followed (`runs/top_reset_tests.md`).
+26. The reset tests at the pins do not check the reset source timing (each
+    domain held 16 cycles of its own clock), and after the back end's
+    start-up and done mends (43d8440, 8939cea) nothing can be offered in the
+    first cycle after a nand_clk or core_clk reset, so those first cycles
+    are logged, not exercised; the reset port rule still checks every
+    handshake (`runs/top_reset_tests.md`). The bench's per-port request
+    queues had lost entries to a Verilator 5.046 fault with queues inside
+    unpacked arrays (88ed719); `long_share` keeps its tag sets the same way
+    and was not checked for it.
 27. `clock_glitch_short_high` fails: a 0.5 us stop of the host's clock that
     begins with the clock high adds one bit on every lane. In the link
     testbench the alignment watch (2601e0e) takes such a link down 508.6 us
@@ -301,17 +332,13 @@ reason.
     up, and was not run to the watch's end at the pins. A slip is found only once the host sends a frame, so
     an idle host is not watched, and the LINK LOSSES counter does not tell
     the three causes apart.
-28. The long soak fails on two link-loss faults of the front: DATA INs and
-    READY TO TRANSFERs waiting in `tag_out` when the link went down were
-    sent after the relink, in the middle of the resend, where the tag engine
-    part requires the front to drop it and return its `egress_done`; and a
-    DOORBELL that the front had taken from the link layer 4.6 us before
-    `link_down`, while the ingress still handled a DATA OUT, did not take
-    effect, because the ingress flushes its input skid buffer at
-    `link_down`. Completions queued behind such DATA INs are written after
-    the QUEUE STATE snapshot (`runs/top_share_soak.md`). Until they are
-    fixed, `release-coverage`, which also runs `long_soak` cut short, can
-    stop on it.
+28. The front's link-loss handling (3ce6df9) rests on two facts about the
+    tag engine's item queue: it shows empty for at most one cycle between
+    entries and shows a new entry two cycles after the write. A change to
+    that queue can break it. An `egress_done` that the tag engine takes in
+    the very cycle of `link_down` completes with its own status, while the
+    scoreboard, which sees it after `link_down`, would expect ABORTED; the
+    tests keep their traffic off that cycle.
 29. `share_bound` fails: queue 0 at weight 255 against seven queues of
     weight 0 settles at 22.86% of the grants at window 128, 5.62% below
     31/128, while the others share the rest within 0.01% (100,017 grants
@@ -321,9 +348,7 @@ reason.
     between the host's COMMAND and the tag engine's submit. The arbiter
     behaves as specified; the 5% criterion of the test plan and the "about
     31/W" of the arbiter part do not agree (`runs/top_queue_tests.md`).
-30. Weaknesses of the top-level bench: the scoreboard feeds the model where
-    words leave the link layer, so a frame still in the front's input skid
-    buffer at `link_down` counts as taken (known issue 28); the link
+30. Weaknesses of the top-level bench: the link
     monitor restarts a direction after 0.8 us without a clock edge, before
     the module's 1 us, so stops between the two are not run; `traffic`
     requires a DATA IN for every READ that ends SUCCESS, which a link loss
@@ -333,3 +358,18 @@ reason.
     so each test and each area runs from an initial block of its own to
     keep gcc's compile of the bench to minutes (3a1b129). A test that
     calls another area's tasks grows its own block.
+32. Weaknesses found with the mends of 5b1b838 to 7eb2f31: a channel whose
+    training fails never ends its reads, where READ FAIL would be expected;
+    the trainer would still take a stable span of 50 points or more that
+    ends on something other than a data edge, moves points by 200 taps on
+    the budget's assumed 25 ps per tap, and its latency check on `ONFI`
+    cannot see a one-beat shift of bits 4 to 7; the sweep bench's no-skew
+    cases never failed on the RTL before the mend, so the page behind the
+    reported no-skew failures is not covered; the link's training watch
+    reads lanes without deskew, so the relink bench keeps lane skew under
+    0.6 ns; a link whose receiver realigns after it has sent READY keeps
+    sending READY without a loss, and a reset of the tx_clk part alone while
+    training still sends zero words before the clock stop; a host that
+    erases the record, writes a new one, writes TRIED itself and resets the
+    module could still have the new image confirmed, a step no documented
+    sequence takes.

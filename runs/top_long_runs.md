@@ -66,6 +66,33 @@ bench took 60 minutes, almost all of it gcc on one coroutine of 132,000
 lines holding every test, which 3a1b129 split into one initial block per
 test and area.
 
+## Runs on 5aef76a
+
+The throughput, relink and soak runs were repeated from a clean export of
+5aef76a, which holds the read trainer, the back end's start-up gate and done
+flush, the link's training-loss and clock-control mends and the front's
+link-loss mend (`make -k -j6` into an empty build folder, beside eight
+place-and-route runs). The register mend of 7eb2f31 came after and touches
+only BOOT CONFIRM. The netlist smoke test was not run.
+
+| Run | 2601e0e | 5aef76a |
+|---|---|---|
+| `release-top-long-throughput-read` | 377.7 MB/s | passes, 377.7 MB/s |
+| `release-top-long-throughput-mix` | 449.7 MB/s | passes, 449.8 MB/s |
+| `release-top-long-throughput-program` | 306.7 MB/s | 316.9 MB/s |
+| `release-top-relink` | 84.7 us | passes, 84.6 us |
+| `release-top-long-soak` | fails (on 1f5c47a) | passes |
+
+```
+top_tb: long_throughput_read: 377.7 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: long_throughput_mix: 449.8 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: long_throughput_program: 316.9 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: relink: link down 1.04 us after the stop, module clock stopped 4.03 us, first frame accepted 84.6 us after the clock returned
+```
+
+The all-program figure rose by 10.2 MB/s; the cause was not traced. It
+stays below 340 MB/s (known issue 4).
+
 ## The tRR stop
 
 At 4dadb15 the mix run stopped at 3.266 ms and the program run at 11.65 ms
