@@ -277,6 +277,14 @@ module nand_train
   // a line's taps, registered; T_MOVE's gap leaves time for it to follow bit_index
   always_ff @(posedge clk) line_taps <= 8'(bit_index == 4'(RE_LINE) ? share : target - share);
 
+  // The placement verdict is registered, since its subtraction and compares would otherwise
+  // sit in front of the state register's enable. T_SHARE reads it from its second cycle on,
+  // when it follows the bounds that T_RANGE left.
+  logic placed_ok;
+
+  always_ff @(posedge clk)
+    placed_ok <= &found && share_low <= share_high && at_most(16'(highest - lowest), 16'(HALF_BEAT));
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state          <= T_IDLE;
@@ -438,8 +446,7 @@ module nand_train
           bit_index <= bit_index + 1'b1;
           if (bit_index == 0)
             share <= (share_low + share_high) >> 1;
-          else if (&found && share_low <= share_high &&
-                   at_most(16'(highest - lowest), 16'(HALF_BEAT))) begin
+          else if (placed_ok) begin
             state      <= T_MOVE;
             after_move <= T_LINES;
             move_count <= '0;

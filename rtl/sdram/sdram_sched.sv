@@ -39,6 +39,18 @@ module sdram_sched
   /* verilator lint_on PROCASSINIT */
 );
 
+  // Each group of registers takes its own copy of the reset, asserted at once and released on
+  // the next edge with the others, because one reset net to every register along the SDRAM
+  // band left too little of the sdram_clk period.
+  logic [2:0] group_rst_n;
+
+  for (genvar g = 0; g < 3; g++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) group_rst_n[g] <= 1'b0;
+      else        group_rst_n[g] <= 1'b1;
+  end
+
   // timing in cycles of 7.5 ns, rounded up from the SDRAM model's figures
   localparam int T_RCD = 3;
   localparam int T_RP  = 3;
@@ -212,8 +224,8 @@ module sdram_sched
   // Every signal to a port's FIFOs comes straight from a flip-flop, because the FIFOs lie
   // apart from the scheduler. head_ready sees client_down a cycle late, so a request taken in
   // the first cycle of a client reset is dropped with the others.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) head_ready <= '0;
+  always_ff @(posedge clk or negedge group_rst_n[0])
+    if (!group_rst_n[0]) head_ready <= '0;
     else        head_ready <= ~pend_valid_next & ~client_down;
 
   // round robin: the lowest eligible port above the last one served, else
@@ -238,8 +250,8 @@ module sdram_sched
   // request. A request is never taken twice, because the next commit comes
   // at least five cycles later (activate, tRCD, first column), when both
   // stages have seen the request cleared.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[0])
+    if (!group_rst_n[0]) begin
       pick_valid_q <= 1'b0;
       cand_valid   <= 1'b0;
       cand_fill    <= 1'b0;
@@ -286,8 +298,8 @@ module sdram_sched
   // initialization
   assign wait_done = wait_count[WAIT_BITS-1];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[0])
+    if (!group_rst_n[0]) begin
       phase          <= PHASE_POWERUP;
       wait_count     <= WAIT_BITS'(POWERUP_CYCLES - 1);
       init_refreshes <= '0;
@@ -321,8 +333,8 @@ module sdram_sched
     end
 
   // command outputs
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[0])
+    if (!group_rst_n[0]) begin
       cmd  <= CMD_INHIBIT;
       bank <= '0;
       addr <= '0;
@@ -359,8 +371,8 @@ module sdram_sched
     end
 
   // ports
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[0])
+    if (!group_rst_n[0]) begin
       pend_valid <= '0;
       pend_age   <= '0;
       level      <= '0;
@@ -408,8 +420,8 @@ module sdram_sched
   assign fill_active              = !fill_count[11];
   assign {fill_slot, fill_burst}  = fill_count[10:0];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[1])
+    if (!group_rst_n[1]) begin
       fill_count <= '0;
       ready      <= 1'b0;
     end else begin
@@ -420,8 +432,8 @@ module sdram_sched
   // bursts
   assign rfc_start = refresh_now || (!run && phase == PHASE_REFRESH && wait_done);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[1])
+    if (!group_rst_n[1]) begin
       cur_valid      <= 1'b0;
       nxt_valid      <= 1'b0;
       cur_keep       <= 1'b0;
@@ -499,8 +511,8 @@ module sdram_sched
                           && !(col_now && col_close && cur_bank == cand_slot[1:0]);
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[1])
+    if (!group_rst_n[1]) begin
       can_commit <= 1'b1;
       cur_col_ok <= 1'b0;
       nxt_col_ok <= 1'b0;
@@ -548,8 +560,8 @@ module sdram_sched
   end
 
   // refresh_tick_end marks the last cycle of a refresh interval
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[2])
+    if (!group_rst_n[2]) begin
       refresh_tick     <= '0;
       refresh_tick_end <= 1'b0;
       refresh_owed     <= '0;
@@ -563,8 +575,8 @@ module sdram_sched
 
   // write beats: the port's FIFO is popped one cycle before the word leaves
   // for the pins
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[2])
+    if (!group_rst_n[2]) begin
       wbeat_left <= '0;
       wbeat_more <= 1'b0;
       rbeat_left <= '0;
@@ -605,8 +617,8 @@ module sdram_sched
       ack_ports_next[p]   = ack_valid[1] && ack_port[1] == PORT_BITS'(p);
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge group_rst_n[2])
+    if (!group_rst_n[2]) begin
       wbeat_ports <= '0;
       line_ports  <= '0;
       ack_ports   <= '0;
