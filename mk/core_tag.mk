@@ -8,11 +8,11 @@ TAG_ENGINE_RTL = rtl/common/timaru_pkg.sv rtl/core/tag_engine_pkg.sv rtl/core/ta
 
 TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 4
 
-TEST_TARGETS += test-arbiter test-tag-engine test-ooc-ports
+TEST_TARGETS += test-arbiter test-tag-engine test-tag-engine-close-planted test-ooc-ports
 RELEASE_TARGETS += ooc-arbiter ooc-tag-engine ooc-arbiter-ports ooc-tag-engine-ports
 
-.PHONY: test-arbiter test-tag-engine test-ooc-ports ooc-arbiter ooc-tag-engine ooc-arbiter-ports \
-  ooc-tag-engine-ports
+.PHONY: test-arbiter test-tag-engine test-tag-engine-close-planted tag-engine-build test-ooc-ports \
+  ooc-arbiter ooc-tag-engine ooc-arbiter-ports ooc-tag-engine-ports
 
 test-arbiter:
 	mkdir -p $(CORE_TAG_DIR)
@@ -21,12 +21,26 @@ test-arbiter:
 	  $(ARBITER_RTL) tb/arbiter/arbiter_tb.sv > $(CORE_TAG_DIR)/arbiter_tb.build.log
 	$(CORE_TAG_DIR)/arbiter_tb/arbiter_tb
 
-test-tag-engine:
-	mkdir -p $(CORE_TAG_DIR)
+TAG_ENGINE_TB = $(CORE_TAG_DIR)/tag_engine_tb/tag_engine_tb
+
+test-tag-engine: tag-engine-build
 	verilator --lint-only -Wall --top-module tag_engine $(TAG_ENGINE_RTL)
+	$(TAG_ENGINE_TB)
+
+# the test and its planted run start side by side in CI, so the first one builds the bench
+tag-engine-build:
+	mkdir -p $(CORE_TAG_DIR)
+	flock $(CORE_TAG_DIR)/tag_engine_tb.lock $(MAKE) --no-print-directory $(TAG_ENGINE_TB)
+
+$(TAG_ENGINE_TB): $(TAG_ENGINE_RTL) $(wildcard tb/tag_engine/tag_engine_*.sv*)
 	$(TB_VERILATOR) --top-module tag_engine_tb -Mdir $(CORE_TAG_DIR)/tag_engine_tb -o tag_engine_tb \
 	  -Itb/tag_engine $(TAG_ENGINE_RTL) tb/tag_engine/tag_engine_tb.sv > $(CORE_TAG_DIR)/tag_engine_tb.build.log
-	$(CORE_TAG_DIR)/tag_engine_tb/tag_engine_tb
+
+# die_cmd_close held low at the port while the back end still resets, which must fail first on
+# a command shown while its channel is not ready
+test-tag-engine-close-planted: tag-engine-build
+	! $(TAG_ENGINE_TB) +only_close +plant_close_tied > $(CORE_TAG_DIR)/close-planted.log
+	grep -m1 ERROR $(CORE_TAG_DIR)/close-planted.log | grep -q "shows a die command for tag [0-9]* while not ready"
 
 # out-of-context place and route, seeds side by side
 # $(call ooc_seeds,FLOW,TOP,OUTDIR,FILES)

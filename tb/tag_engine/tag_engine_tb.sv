@@ -37,6 +37,7 @@ module tag_engine_tb;
   logic [8:0]   inflight;
   logic [NUM_CHANNELS-1:0] die_cmd_valid;
   logic [NUM_CHANNELS-1:0] die_cmd_ready;
+  logic                    die_cmd_close;
   die_cmd_t     die_cmd [NUM_CHANNELS];
   logic         die_done_valid;
   logic         die_done_ready;
@@ -45,6 +46,12 @@ module tag_engine_tb;
   logic         link_walk_busy;
 
   tag_engine dut (.*);
+
+  // The planted run keeps close low at the port and still resets the back end.
+  bit close_level = 1'b0;
+  bit plant_close_tied = 1'b0;
+
+  assign die_cmd_close = close_level && !plant_close_tied;
 
   always #6.25 clk = ~clk;
 
@@ -206,15 +213,49 @@ module tag_engine_tb;
   die_done_t   die_done_injected;
   int          commands_total;
 
+  // nand_clk reset
+  // While nand_in_reset is set every channel shows not ready. In the first
+  // cycle ready is low the back end loses each command it holds, except a done
+  // already shown, and report_lost later answers each with DST_FAIL.
+  bit          nand_in_reset;
+  bit          report_lost;
+  int          nand_reset_cycles;
+  bit          die_lost [NUM_DIES];
+  bit          lost_in_reset [NUM_TAGS];
+  int          lost_total;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_fifo.delete();
       die_done_valid <= 1'b0;
       die_done_inject <= 1'b0;
-      for (int d = 0; d < NUM_DIES; d++) die_busy[d] <= 1'b0;
+      nand_reset_cycles <= 0;
+      for (int d = 0; d < NUM_DIES; d++) begin
+        die_busy[d] <= 1'b0;
+        die_lost[d] <= 1'b0;
+      end
     end else begin
+      automatic bit lose = nand_in_reset && nand_reset_cycles == 1;
+      automatic bit shown_done = die_done_valid && !die_done_inject;
+
+      nand_reset_cycles <= nand_in_reset ? nand_reset_cycles + 1 : 0;
+      if (lose) begin
+        automatic int shown = shown_done ? done_fifo[0] : -1;
+        done_fifo.delete();
+        if (shown >= 0) done_fifo.push_back(shown);
+        for (int d = 0; d < NUM_DIES; d++)
+          if (die_busy[d] && d != shown && !die_lost[d]) begin
+            die_lost[d] <= 1'b1;
+            lost_in_reset[die_tag[d]] = 1'b1;
+            lost_total++;
+          end
+      end
+      if (report_lost)
+        for (int d = 0; d < NUM_DIES; d++)
+          if (die_lost[d] && !(d inside {done_fifo})) done_fifo.push_back(d);
+
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        die_cmd_ready[c] <= !hold_channel[c] && $urandom_range(99) < die_cmd_ready_percent;
+        die_cmd_ready[c] <= !nand_in_reset && !hold_channel[c] && $urandom_range(99) < die_cmd_ready_percent;
         if (die_cmd_valid[c] && die_cmd_ready[c]) begin
           automatic int d = {die_cmd[c].die, 3'(c)};
           automatic tag_t t = die_cmd[c].tag;
@@ -240,7 +281,7 @@ module tag_engine_tb;
       end
 
       for (int d = 0; d < NUM_DIES; d++)
-        if (die_busy[d] && die_left[d] >= 0 && !die_hold[d]) begin
+        if (die_busy[d] && die_left[d] >= 0 && !die_hold[d] && !die_lost[d] && !lose) begin
           if (die_left[d] == 0) done_fifo.push_back(d);
           die_left[d] <= die_left[d] - 1;
         end
@@ -249,6 +290,7 @@ module tag_engine_tb;
         if (!die_done_inject) begin
           automatic int d = done_fifo.pop_front();
           die_busy[d] <= 1'b0;
+          die_lost[d] <= 1'b0;
         end
         die_done_valid  <= 1'b0;
         die_done_inject <= 1'b0;
@@ -262,8 +304,8 @@ module tag_engine_tb;
         die_done.tag     <= t;
         die_done.channel <= 3'(d);
         die_done.die     <= 2'(d >> 3);
-        die_done.status  <= die_status[t];
-        die_done.crc     <= die_crc[t];
+        die_done.status  <= die_lost[d] ? DST_FAIL : die_status[t];
+        die_done.crc     <= die_lost[d] ? '0 : die_crc[t];
       end
     end
   end
@@ -342,6 +384,7 @@ module tag_engine_tb;
       egress_crc_ok[t] = 1'b1;
       die_status[t]  = DST_OK;
       die_crc[t]     = {16'hC0DE, 8'(uses[t]), t};
+      lost_in_reset[t] = 1'b0;
     end
   endtask
 
@@ -479,6 +522,7 @@ module tag_engine_tb;
   endtask
 
   `include "tag_engine_tests.svh"
+  `include "tag_engine_close_tests.svh"
 
   initial begin
     submit_valid = 1'b0;
@@ -504,6 +548,9 @@ module tag_engine_tb;
     stale_count = 0;
     link_is_down = 1'b0;
     hold_egress = 1'b0;
+    nand_in_reset = 1'b0;
+    report_lost = 1'b0;
+    lost_total = 0;
     post_wait = 0;
     egress_wait = 0;
     ended_total = 0;
@@ -519,6 +566,7 @@ module tag_engine_tb;
       egress_crc_ok[t] = 1'b1;
       die_status[t] = DST_OK;
       die_crc[t] = '0;
+      lost_in_reset[t] = 1'b0;
     end
     foreach (hold_channel[c]) hold_channel[c] = 1'b0;
     for (int d = 0; d < NUM_DIES; d++) begin
@@ -529,7 +577,16 @@ module tag_engine_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    run_tests();
+    plant_close_tied = $test$plusargs("plant_close_tied");
+    if ($test$plusargs("only_close")) begin
+      test_close();
+    end else begin
+      run_tests();
+      if (!$test$plusargs("only_data_race")) begin
+        wait_quiet();
+        test_close();
+      end
+    end
 
     wait_quiet();
     for (int t = 0; t < NUM_TAGS; t++)
