@@ -144,6 +144,15 @@ or a link loss in that time ends them with ABORTED without a die command,
 and the others are issued once the sequencers are ready. The movers' SDRAM
 ports take no request while nand_clk is in reset.
 
+A DOMAIN RESET of nand_clk first raises ``die_cmd_close`` to the tag engine,
+which then offers no die a command and withdraws an offer not yet taken, and
+asserts the nand_clk reset 16 core_clk cycles later. An issue event taken
+before the close writes its command into the port within six cycles, and the
+back end takes it while nand_clk still runs, so the command ends by the rule
+above for a command the back end had taken. A command therefore never waits
+in a ``die_cmd`` port through a nand_clk reset, and a command in a port is
+taken in the cycle it is shown.
+
 A DOMAIN RESET can cut the bus cycle in progress, because WE_n, CLE, ALE
 and the chip enables change at once. The die may or may not take that
 cycle, and the RESET (``FFh``) of the re-initialization ends any partly

@@ -128,8 +128,8 @@ whatever the state (see Abort and purge).
 
 The die-queue logic raises an issue event for die ``d`` when ``d`` has no
 command outstanding, its queue is not empty, its channel's ``die_cmd`` port
-is empty and shows ready, and no event that touches ``d``'s queue is in the
-pipeline. The issue event pops the head tag. An unmarked tag
+is empty and shows ready, ``die_cmd_close`` is low, and no event that
+touches ``d``'s queue is in the pipeline. The issue event pops the head tag. An unmarked tag
 becomes ACTIVE and its die command is issued. A tag marked aborted posts
 ABORTED instead and the die stays idle, so the next pop follows.
 

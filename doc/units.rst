@@ -224,6 +224,11 @@ Both ports run on ``core_clk``. The back end crosses them to ``nand_clk``.
      - start an operation. Ready stays low until the channel has finished its
        start-up after configuration or a nand_clk reset. The tag engine sends
        at most one command per die until that die reports done
+   * - ``die_cmd_close``
+     - top level to tag engine
+     - level
+     - a nand_clk DOMAIN RESET follows in 16 cycles. The tag engine offers no
+       die command and withdraws an offer not yet taken while it is high
    * - ``die_done``
      - back end to tag engine
      - ``die_done_t``

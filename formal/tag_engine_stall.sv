@@ -20,6 +20,7 @@ module tag_engine_stall
   input  logic         link_up,
   input  logic         link_down,
   input  logic [NUM_CHANNELS-1:0] die_cmd_ready,
+  input  logic         die_cmd_close,
   input  logic         die_done_valid,
   input  die_done_t    die_done
 );

@@ -45,6 +45,7 @@ module tag_engine
   // back end
   output logic [NUM_CHANNELS-1:0] die_cmd_valid,
   input  logic [NUM_CHANNELS-1:0] die_cmd_ready,
+  input  logic         die_cmd_close,
   output die_cmd_t     die_cmd [NUM_CHANNELS],
   input  logic         die_done_valid,
   output logic         die_done_ready,
@@ -215,6 +216,7 @@ module tag_engine
     .done_die      (s4_die),
     .hold          (clearing || lost),
     .clear         (link_down_held),
+    .close         (die_cmd_close),
     .die_cmd_valid,
     .die_cmd_ready,
     .die_cmd

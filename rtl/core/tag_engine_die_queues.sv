@@ -28,6 +28,7 @@ module tag_engine_die_queues
 
   input  logic       hold,
   input  logic       clear,
+  input  logic       close,
 
   output logic [NUM_CHANNELS-1:0] die_cmd_valid,
   input  logic [NUM_CHANNELS-1:0] die_cmd_ready,
@@ -78,8 +79,8 @@ module tag_engine_die_queues
   logic reserve;
   logic cancel;
 
-  assign reserve = state == O_LOAD && !hold && !clear;
-  assign cancel  = state == O_OFFER && clear && !offer_taken;
+  assign reserve = state == O_LOAD && !hold && !clear && !close;
+  assign cancel  = state == O_OFFER && (clear || close) && !offer_taken;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -99,7 +100,7 @@ module tag_engine_die_queues
           offer_die <= picked_die;
           state     <= reserve ? O_OFFER : O_PICK;
         end
-        O_OFFER: if (offer_taken || clear) state <= O_PICK;
+        O_OFFER: if (offer_taken || clear || close) state <= O_PICK;
         default: state <= O_PICK;
       endcase
     end
@@ -166,7 +167,9 @@ module tag_engine_die_queues
   // A port is closed while it holds a command and while the back end shows it not ready, which
   // it does until the channel can start a command at once. A tag left QUEUED meanwhile can still
   // be dropped by an abort or a link loss. The closed flag takes ready a cycle late, to keep the
-  // back end's logic out of the pick.
+  // back end's logic out of the pick. A command already offered can still reach a port after
+  // ready falls, so a nand_clk reset first raises close, which withdraws any offer not yet
+  // taken, and reaches the back end only after a taken one has been written and accepted.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       port_full   <= '0;
@@ -174,7 +177,7 @@ module tag_engine_die_queues
       for (int c = 0; c < NUM_CHANNELS; c++) die_cmd[c] <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        port_closed[c] <= !die_cmd_ready[c];
+        port_closed[c] <= !die_cmd_ready[c] || close;
         if (die_cmd_ready[c]) port_full[c] <= 1'b0;
         if (issued && issued_start && issued_die[2:0] == 3'(c)) begin
           port_full[c]   <= 1'b1;

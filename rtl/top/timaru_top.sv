@@ -264,6 +264,7 @@ module timaru_top
 
   // tag engine
   logic [NUM_CHANNELS-1:0] die_cmd_valid, die_cmd_ready;
+  logic                    die_cmd_close;
   die_cmd_t                die_cmd [NUM_CHANNELS];
   logic                    die_done_valid, die_done_ready;
   die_done_t               die_done;
@@ -304,6 +305,7 @@ module timaru_top
     .link_walk_busy    (link_walk_busy),
     .die_cmd_valid     (die_cmd_valid),
     .die_cmd_ready     (die_cmd_ready),
+    .die_cmd_close     (die_cmd_close),
     .die_cmd           (die_cmd),
     .die_done_valid    (die_done_valid),
     .die_done_ready    (die_done_ready),
@@ -378,12 +380,22 @@ module timaru_top
 
   // The clock unit takes the domain reset requests from copies, so the register
   // block's own registers stay beside its logic. A request is a cycle later.
+  // A nand_clk request first closes the tag engine's channel ports and reaches the clock unit
+  // 16 cycles later. An issue event already taken writes its port within 6 cycles, and the
+  // back end then accepts it while nand_clk still runs, so no command waits in a port through
+  // the channel's start-up, where an abort could no longer drop it.
+  logic [15:0] nand_reset_delay;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
+      nand_reset_delay   <= '0;
+      die_cmd_close      <= 1'b0;
       nand_domain_reset  <= 1'b0;
       sdram_domain_reset <= 1'b0;
     end else begin
-      nand_domain_reset  <= nand_reset_request;
+      nand_reset_delay   <= {nand_reset_delay[14:0], nand_reset_request};
+      die_cmd_close      <= nand_reset_request || nand_reset_delay != '0;
+      nand_domain_reset  <= nand_reset_delay[15];
       sdram_domain_reset <= sdram_reset_request;
     end
 

@@ -37,6 +37,7 @@ module murphi_replay_tb;
   logic [8:0]   inflight;
   logic [NUM_CHANNELS-1:0] die_cmd_valid;
   logic [NUM_CHANNELS-1:0] die_cmd_ready;
+  logic                    die_cmd_close = 1'b0;
   die_cmd_t     die_cmd [NUM_CHANNELS];
   logic         die_done_valid;
   logic         die_done_ready;
