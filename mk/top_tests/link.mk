@@ -49,7 +49,8 @@ release-top-linkloss-data-race-sweep: top-short-build
 # sweep that ends before link_down, each of which must fail
 LINK_TAG_ENGINE = $(BUILD)/link_tests/tag_engine
 
-$(LINK_TAG_ENGINE)/tag_engine_tb: $(TAG_ENGINE_RTL) tb/tag_engine/tag_engine_tb.sv tb/tag_engine/tag_engine_tests.svh
+$(LINK_TAG_ENGINE)/tag_engine_tb: $(TAG_ENGINE_RTL) tb/tag_engine/tag_engine_tb.sv tb/tag_engine/tag_engine_tests.svh \
+  tb/tag_engine/tag_engine_close_tests.svh
 	mkdir -p $(LINK_TAG_ENGINE)
 	$(TB_VERILATOR) --top-module tag_engine_tb -Mdir $(LINK_TAG_ENGINE) -o tag_engine_tb -Itb/tag_engine \
 	  $(TAG_ENGINE_RTL) tb/tag_engine/tag_engine_tb.sv > $(LINK_TAG_ENGINE)/build.log

@@ -106,6 +106,7 @@ endfunction
 // READs of known pages with a PROGRAM in every eight, up to 128 open over 16 queues
 bit loss_traffic_stop = 1'b0;
 bit loss_plant_pending = 1'b0;
+bit loss_last_relink = 1'b0;
 
 task automatic loss_traffic();
   int tags[$];
@@ -134,8 +135,9 @@ task automatic loss_traffic();
       longint key = known_keys[$urandom_range(known_keys.size() - 1)];
       int die = int'(key >> 24);
       command(q, tag, OP_READ, target(die / DIES_PER_CHANNEL, die % DIES_PER_CHANNEL), int'(key & 24'hFFFFFF));
-      // the planted run counts a READ sent after the relink as open at the loss
-      if (loss_plant_pending && loss_count != 0) begin
+      // the planted run counts a READ sent after the last relink as open at the loss, since a
+      // READ sent before a later loss may be open at that loss and end ABORTED rightly
+      if (loss_plant_pending && loss_last_relink) begin
         loss_plant_pending = 1'b0;
         loss_open[tag] = 1'b1;
         loss_open_sent[tag] = tag_sent_time[tag];
@@ -213,6 +215,7 @@ task automatic loss_test_egress_queue();
                        stop, waiting, length / 1000.0, loss_time / 1000.0, loss_open_count));
         wait_link();
         note($sformatf("relink %0.1f us after link_down", ($realtime - loss_time) / 1000.0));
+        loss_last_relink = stop == 1;
         #(100000.0);
       end
       loss_traffic_stop = 1'b1;
