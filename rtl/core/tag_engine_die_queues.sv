@@ -9,8 +9,9 @@ module tag_engine_die_queues
   input  tag_t       append_tag,
   input  logic [4:0] append_die,
   input  logic       pop,
-  input  tag_t       pop_tag,
   input  logic [4:0] pop_die,
+  input  tag_t       next_pop_tag,
+  input  logic [4:0] next_pop_die,
 
   // head offered to the selector as an issue event
   output logic       offer_valid,
@@ -108,14 +109,22 @@ module tag_engine_die_queues
   assign offer_valid = state == O_OFFER;
 
   // lists
-  // A pop reads the next pointer of the head it removes in the write stage, so
-  // an append that reached the same list one cycle earlier is already linked.
-  // A pop that finds its list cleared by a link loss changes nothing.
+  // A pop's tail compare and next pointer are read a cycle ahead, from the event in S3, with
+  // the append then in the write stage folded in, because the tail multiplexer and the
+  // pointer memory in front of the head registers missed core_clk. A pop that finds its list
+  // cleared by a link loss changes nothing.
   logic pop_last;
   tag_t pop_next;
+  logic ahead_append;
+  logic ahead_is_tail;
 
-  assign pop_last = tail[pop_die] == pop_tag;
-  assign pop_next = next_tag[pop_tag];
+  assign ahead_append  = append && !clear && append_die == next_pop_die;
+  assign ahead_is_tail = tail[next_pop_die] == next_pop_tag;
+
+  always_ff @(posedge clk) begin
+    pop_last <= ahead_append ? append_tag == next_pop_tag : ahead_is_tail;
+    pop_next <= ahead_append && linked[next_pop_die] && ahead_is_tail ? append_tag : next_tag[next_pop_tag];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

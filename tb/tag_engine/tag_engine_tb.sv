@@ -63,6 +63,21 @@ module tag_engine_tb;
     $display("%0t ERROR %s", $time, message);
   endtask
 
+  // a pop's tail compare and next pointer, read a cycle ahead, against the lists at the pop
+  int pop_checks = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.die_queues.pop && !dut.die_queues.clear &&
+        dut.die_queues.linked[dut.die_queues.pop_die]) begin
+      automatic logic last = dut.die_queues.tail[dut.die_queues.pop_die] == dut.s4_tag;
+      pop_checks++;
+      if (dut.die_queues.pop_last !== last ||
+          (!last && dut.die_queues.pop_next !== dut.die_queues.next_tag[dut.s4_tag]))
+        fail($sformatf("pop of tag %0d on die %0d: last %0b next %0d read ahead, the lists give %0b and %0d",
+                       dut.s4_tag, dut.die_queues.pop_die, dut.die_queues.pop_last,
+                       dut.die_queues.pop_next, last, dut.die_queues.next_tag[dut.s4_tag]));
+    end
+
   // command records
   // A record follows one command from its submit to its post_done. uses[t]
   // counts the commands that tag t has carried, ends[t] their ends.
@@ -591,7 +606,9 @@ module tag_engine_tb;
     wait_quiet();
     for (int t = 0; t < NUM_TAGS; t++)
       if (ends[t] != uses[t]) fail($sformatf("tag %0d carried %0d commands and ended %0d times", t, uses[t], ends[t]));
-    $display("tag_engine_tb: %0d commands ended, %0d die commands", ended_total, commands_total);
+    $display("tag_engine_tb: %0d commands ended, %0d die commands, %0d pops checked", ended_total, commands_total,
+             pop_checks);
+    if (pop_checks == 0) fail("no pop of a linked list was checked");
     if (errors != 0) $fatal(1, "tag_engine_tb: %0d errors", errors);
     $display("tag_engine_tb: PASS");
     $finish;
