@@ -643,6 +643,18 @@ the neighbouring units, so it covers the unit's part of the case only.
      - pass; before 43d8440 every aborted or cut command reached its die
        0.93 to 1.17 ms later (run record *Link-loss and relink tests at the
        pins*)
+   * - ``reset_nand_issue_race``
+     - ``test-top-reset_nand_issue_race`` and its planted run
+     - passes on 7f4bd7d (6,535.8 us simulated). The nand_clk DOMAIN RESET
+       request is forced 2 and 1 cycles before, in and 2 cycles after the
+       take of an issue offer under READs and ERASEs, and the 30 to 32 tags
+       then open are aborted. The offer at -2 is withdrawn, the others reach
+       their port 3 to 6 cycles after the request and are taken there at
+       once, every tag answered FUNCTION COMPLETE ends ABORTED and no
+       aborted command reaches its die. The planted run (``die_cmd_close``
+       held low, the reset a cycle after the request) fails in its first
+       trial on the ``die_cmd`` rule and on an aborted ERASE that reaches
+       its die 1.17 ms after its abort was answered
    * - ``linkloss_egress_queue``, ``linkloss_doorbell_taken``
      - ``test-top-linkloss_egress_queue``, ``test-top-linkloss_doorbell_taken``
        and their planted runs

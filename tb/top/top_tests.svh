@@ -575,6 +575,7 @@ endtask
 `include "top_murphi_tests.svh"
 `include "top_startup_tests.svh"
 `include "top_relink_tests.svh"
+`include "top_issue_race_tests.svh"
 
 `TOP_AREA(run_reset_test)
 `TOP_AREA(run_link_test)
@@ -584,4 +585,5 @@ endtask
 `TOP_AREA(run_murphi_test)
 `TOP_AREA(run_startup_test)
 `TOP_AREA(run_relink_test)
+`TOP_AREA(run_issue_race_test)
 `endif
