@@ -46,7 +46,7 @@ NAME_REGION = [
     (r"u_regs\.", "core"),
     (r"u_backend\.u_(done_fifo|report_stage)\.", "core"),
     # the crossings and register stages between units bridge two regions and stay free
-    (r"u_backend\.g_channel\[\d\]\.u_(cmd_stage|cmd_fifo|done_stage)\.", None),
+    (r"u_backend\.g_channel\[\d\]\.u_(cmd_stage|cmd_fifo|done_stage|wdata_stage|rdata_stage)\.", None),
     (r"u_backend\.g_channel\[[0-3]\]\.", "channels_left"),
     (r"u_backend\.g_channel\[[4-7]\]\.", "channels_right"),
     (r"u_backend\.g_mover\[\d\]\.g_stage", None),

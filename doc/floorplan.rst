@@ -76,7 +76,8 @@ Regions
 
 The transport core (framing, retry buffer, front, arbiter, tag engine,
 registers), the movers, the configuration flash port, the per-channel command
-crossings and the movers' SDRAM register stages have no region. They are
+crossings, the data stages between each channel and its mover lane, and the
+movers' SDRAM register stages have no region. They are
 bounded by the regions around them, so the core settles between the two link
 halves under the SDRAM band and the movers between the two channel regions.
 Regions for the core and the movers were tried and dropped (see the floorplan

@@ -2,8 +2,8 @@ PNR_DIR = $(BUILD)/pnr
 SEEDS ?= 1 2 3 4
 # the released seed of each image, the one of the last release run that met every clock with
 # the most slack in the routed check
-COMMITTED_SEED_golden = 4
-COMMITTED_SEED_update = 1
+COMMITTED_SEED_golden = 3
+COMMITTED_SEED_update = 2
 PNR_THREADS ?= 2
 # router2 has no iteration limit, so a seed that does not converge is stopped
 PNR_TIMEOUT ?= 3600
