@@ -25,7 +25,7 @@ it names, with their commits.
        bank 0 54.
      - The pin and bank check against the package database and the frozen
        pin list passes in ``test-pins`` on 404b525. Both images were
-       placed and routed on these pins on four seeds each on 7eb2f31.
+       placed and routed on these pins on four seeds each on 78a2ecc.
    * - DR2
      - The clock watcher sat inside the reset it drove. Once the link went
        down, no edge reached core_clk after the clock returned, so the link

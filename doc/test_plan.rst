@@ -491,6 +491,16 @@ the neighbouring units, so it covers the unit's part of the case only.
      - passes on the short build of 75e3659: 4 PROGRAM FAIL, 3 ERASE FAIL
        and 4 READ FAIL for the 11 commands the back end held, 29 queued
        commands end normally
+   * - nand_clk reset at the die command ports
+     - "close" of the tag engine bench (``test-tag-engine``),
+       ``test-tag-engine-close-planted``
+     - passes on 7f1b5c4 and 7f4bd7d: 210 trials of ``die_cmd_close`` from
+       26 cycles before to 8 after the take of an issue offer, then 120
+       resets under traffic (1,015 commands lost, 376 tags queued at a
+       close). No port shows a command while its channel is not ready, none
+       is written more than 6 cycles after the close, and every tag ends
+       once. The planted run ties the close low and fails first on a command
+       shown while its channel is not ready
    * - ``reset_sdram_alone``
      - ``release-top-reset-sdram-alone``, ``reset_sdram`` of the SDRAM bench
      - passes on the short build of 75e3659 with seeds 1, 2 and 3, after the

@@ -64,13 +64,15 @@ on the development machine; any folder works, set `BUILD=`).
 
 Release 1.0 is commit 6813ece (`runs/pnr_full_routed.md`,
 `runs/top_long_runs.md`). Since then the RTL has changed in these places,
-and both images were placed and routed afresh on 7eb2f31, which holds all
-of them but the timing-neutral documents and tests that followed; no ECO or
-patch of an earlier layout was used.
+and both images were placed and routed afresh on the RTL of 7f4bd7d with
+the floorplan of 78a2ecc; the commits after it change tests and documents
+only. No ECO or patch of an earlier layout was used.
 
 - The tag engine's `source_busy` flags are removed (a4b06a9, k-induction
-  proof), and its die queues offer a command only while the channel's
-  `die_cmd` port is empty and open (43d8440).
+  proof), its die queues offer a command only while the channel's
+  `die_cmd` port is empty and open (43d8440), a nand_clk DOMAIN RESET
+  closes those ports 16 core_clk cycles before the reset (7f1b5c4), and a
+  pop's tail compare and next pointer are read a cycle ahead (7f4bd7d).
 - The link layer has an alignment watch (2601e0e), turns a reset of rx_clk
   or tx_clk alone into the link-loss sequence (c11b0de), stops its
   forwarded clock at a loss during training instead of sending zero words
@@ -79,13 +81,17 @@ patch of an earlier layout was used.
 - The NAND back end opens a channel's `die_cmd` only after its start-up
   (43d8440), drops done events held at a core_clk reset (8939cea), trains
   its reads with a cycle flag in the signature, a half-beat eye minimum and
-  one beat for all bits (5b1b838), and picks its done events in fewer logic
-  levels (6bcaf8e).
+  one beat for all bits (5b1b838) with a registered verdict (6ff8b79), and
+  picks its done events in fewer logic levels (6bcaf8e).
+- The SDRAM scheduler's registers take three local copies of the
+  controller's reset (6ff8b79).
 - The front drops every item queued for the link before a loss and keeps
   frames taken before it (3ce6df9).
 - The flash guard judges address bits 22 to 0 (7ccac21), and BOOT CONFIRM
   confirms only the boot record the update image started with (7eb2f31).
 - `sync_pulse`, which nothing instantiated, is removed.
+- The floorplan leaves the data stages between each channel and its mover
+  lane without a region (78a2ecc).
 
 `make pnr` now builds, places, routes and packs both images: the golden
 image (`UPDATE_IMAGE=0`, next boot address 0x400000) and the update image
@@ -102,21 +108,20 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | Item | Figure | Where it comes from |
 |---|---|---|
 | pin and bank plan, frozen | 284 pins of 365, one VCCIO per bank, every rule of the plan checked against the package database | `make test-pins`, plan frozen at 9982628 (`doc/pins.rst`) |
-| every interface flop in its I/O cell | in both images all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on golden seed 4 and update seed 1 of 7eb2f31, `doc/io_timing.rst` |
+| every interface flop in its I/O cell | in both images all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on golden seed 3 and update seed 2 of 78a2ecc, `doc/io_timing.rst` |
 | clock plan check (DR11) | every FREQUENCY line matches the PLL and divider settings in the RTL | `make test-pins` (`scripts/check_clocks.py`) |
 | crossing table | one row for each of the 35 synchronizer instances of the RTL with its real cell, and no row without one; a missing row, a row for an absent instance and a wrong cell each fail | `test-crossings` (`scripts/check_crossings.py`) |
-| clock crossings | every data crossing of every seed of both images is within its bound; closest core_clk to sdram_clk 7.24 ns of 7.5 (update seed 4), largest nand_clk to core_clk 6.64 ns of 10 (golden seed 3) | `scripts/routed_timing.py` in `make pnr` on 7eb2f31, `runs/pnr_full_routed.md` |
-| nextpnr timing on the released seeds | golden seed 4: core_clk 85.49 MHz (80), nand_clk 106.16 (100), sdram_clk 150.81 (133.33), nand_dqs_clk 128.68 (100), rx_clk 124.77 (100), tx_clk 246.43 (100); update seed 1: 83.62, 104.79, 156.25, 130.41, 105.56, 251.57; the routed check with 0.45 ns of assumed uncertainty passes setup on both (worst nand_clk 0.130 and 0.007 ns) | `make pnr` on 7eb2f31, `runs/pnr_full_routed.md` |
-| bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on 7eb2f31 (`scripts/check_boot_address.py`) |
+| clock crossings | every data crossing of every seed of both images is within its bound; closest nand_clk to nand_dqs_clk 1.309 ns of 1.5 (update seed 2), largest nand_clk to core_clk 6.73 ns of 10 (update seed 3) | `scripts/routed_timing.py` in `make pnr` on 78a2ecc, `runs/pnr_full_routed.md` |
+| every clock met in nextpnr on the released seed and one other | golden image on seeds 1 and 3, update image on seeds 1 to 4; released golden seed 3: core_clk 86.12 MHz (80), nand_clk 110.01 (100), sdram_clk 152.84 (133.33), nand_dqs_clk 144.01 (100), rx_clk 123.89 (100), tx_clk 237.08 (100); released update seed 2: 83.89, 105.29, 150.72, 138.60, 121.46, 238.61; the routed check with 0.45 ns of assumed uncertainty finds no setup miss on either (worst nand_clk 0.460 and 0.052 ns) | `make pnr` on 78a2ecc (RTL of 7f4bd7d), `runs/pnr_full_routed.md` |
+| bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on 78a2ecc (`scripts/check_boot_address.py`) |
 | protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
 | protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 404b525, `runs/murphi_replays.md` |
 | reference model | 98 unit tests written from the specification pass | `make test-refmodel` |
 | out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 120.74 and 111.81 on seeds 1 and 2 after 43d8440 (106), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
-| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 5aef76a, `runs/top_long_runs.md` |
-| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 449.8 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 316.9 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 5aef76a, `runs/top_long_runs.md` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 7f1b5c4, `runs/top_long_runs.md` |
+| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 7f1b5c4, `runs/top_long_runs.md` |
 | share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval: every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17); not run again after the die queues' port rule (43d8440) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
-| long soak | 2,489 commands over 22.2 ms of mixed traffic with aborts, two link losses, domain resets and a board reset: every command ends exactly once with an allowed status, and no frame of a tag open at a loss leaves after it | `release-top-long-soak` on 5aef76a, `runs/top_share_soak.md` |
 | line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded; not run again on the RTL since | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
 | netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design; not run again on the RTL since | `release-top-netlist-smoke` on 3bc8836 and on 2601e0e |
 | unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | CI run of 404b525 |
@@ -125,7 +130,7 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | top-level tests against the reference model | smoke, frames, abort, reset, drift, and the reset, start-up, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | CI run of 404b525, `doc/test_plan.rst` |
 | each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET (sdram on seeds 1 to 3), each in mid-traffic with each command's status checked against the reset rules and any first-cycle transfer followed; a board reset in a die's page output | `test-top-reset_rx_alone`, `-tx_alone`, `-core_alone` in CI of 404b525; `reset_nand_alone` and `reset_sdram_alone` (seeds 1 to 3) on the short build of 75e3659; `release-top-reset-board-read` on the RTL of c11b0de; `runs/top_reset_tests.md` |
 | reset port rule | an assertion bound into every RTL build on 116 handshakes between units of different reset domains; its planted run fails | `test-top-reset-port-planted`, `runs/top_reset_tests.md` |
-| commands during a channel start-up | READs and ERASEs sent during the start-up after a nand_clk DOMAIN RESET or after power-up, then aborted or cut by a link loss, end ABORTED and never reach their dies, and the aborted ERASEs' blocks keep their data | `test-top-abort_nand_startup`, `-linkloss_nand_startup`, `-abort_power_up_startup`, each with a planted run |
+| commands during a channel start-up | READs and ERASEs sent during the start-up after a nand_clk DOMAIN RESET or after power-up, then aborted or cut by a link loss, end ABORTED and never reach their dies, and the aborted ERASEs' blocks keep their data; a nand_clk DOMAIN RESET requested 2 and 1 cycles before, in and 2 cycles after the take of an issue offer leaves no command waiting in a closed port, and no aborted command reaches its die; a bench rule in every top-level build fails a test whose `die_cmd` port shows a command the back end does not take | `test-top-abort_nand_startup`, `-linkloss_nand_startup`, `-abort_power_up_startup`, `-reset_nand_issue_race`, each with a planted run; the close sweep of the tag engine bench and `test-tag-engine-close-planted` |
 | link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 404b525, `runs/top_link_tests.md` |
 | a short clock stop during training | in the link bench, 48 stops of 1.2 to 1.9 us after the module's READY block: no other word after a READY block before the module leaves training, and a link within 2 ms (81.3 us) | `test-link-relink-glitch` and its planted run |
 | link clock controls from flops | every CLKDIVF, IDDRX2F and ODDRX2F RST pin and ECLKSYNCB STOP pin of the link is driven by a flop, in the link layer alone and in the whole design | `test-ddr-resets`, `test-ddr-resets-top`, `test-ddr-resets-planted` |
@@ -141,12 +146,12 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 
 | Item | State |
 |---|---|
-| every clock met on the released seed and one other | met by the update image (seeds 1 and 3); the golden image meets every clock on seed 4 only, seeds 1 to 3 missing core_clk (78.90 MHz), nand_clk (93.13) and sdram_clk (128.70), and sdram_clk (115.63) (7eb2f31, known issue 1) |
-| hold | nextpnr cannot see hold on a global clock; the routed check misses 30 checks of golden seed 4 and 21 of update seed 1, each by at most 0.048 ns, all in its assumed skew class (known issue 2) |
-| whole-design LUTs | 54,478 LUT4 in nextpnr's count for the golden image (65%) and 54,653 for the update image, against the estimate of 49,500 (known issue 5) |
-| all-program throughput | 316.9 MB/s on 5aef76a, below 340 at the die model's tPROG (known issue 4) |
+| hold | nextpnr cannot see hold on a global clock; the routed check misses 18 checks of golden seed 3 and 13 of update seed 2, each by at most 0.048 ns, all in its assumed skew class (known issue 2) |
+| whole-design LUTs | 54,720 LUT4 in nextpnr's count for the golden image (65%) and 54,770 for the update image, against the estimate of 49,500 (known issue 5) |
+| all-program throughput | 314.2 MB/s on 7f1b5c4, below 340 at the die model's tPROG (known issue 4) |
+| long soak | `release-top-long-soak` fails on 7f1b5c4 with one error: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
 | share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (4fced8c, known issue 29) |
-| failing tests | the listed known misses (known issues 11 and 27) and the release run `share_bound` (known issue 29) |
+| failing tests | the listed known misses (known issues 11 and 27) and the release runs `share_bound` (known issue 29) and `long_soak` (known issue 33) |
 
 ## Known issues
 
@@ -154,34 +159,35 @@ The CI targets listed in `tests/known_misses.txt` fail and are allowed to
 (known issues 11 and 27); `scripts/run_tests.py` reports each with its
 reason.
 
-1. The golden image meets every clock in nextpnr on one seed of four. In
-   `make pnr` on 7eb2f31 golden seed 4 and update seeds 1 and 3 meet every
-   clock; golden seed 1 misses core_clk (78.90 MHz), seed 2 nand_clk (93.13)
-   and sdram_clk (128.70), seed 3 sdram_clk (115.63) and nand_clk (99.16),
-   and update seeds 2 and 4 miss nand_clk and sdram_clk. The misses are
-   spread over units, one or two paths per seed: the die queues' pick over
-   32 dies with its carry chain, fed from the tag engine's pipeline; a mover
-   lane's program path; the SDRAM scheduler's port pick and the sdram_clk
-   reset's fan-out into it; a channel's count logic into the read trainer's
-   signature register; and the NAND done round robin on one seed. Four
-   rounds of fixes each moved the worst paths: boundary registers and kept
-   synchronizers (eefcb0b to 0eb6129), the floorplan and the SDRAM reset and
-   enable fan-outs, the NAND, link and register block paths (6813ece), and
-   the done round robin's two isolated picks (6bcaf8e), which took nand_clk
-   on seed 1 from 98.10 MHz (golden) and 92.23 (update) to 102.92 and 104.79.
-   `runs/pnr_full_routed.md` keeps each run.
+1. Timing closure has little margin, and a seed that meets every clock is
+   not the rule. In `make pnr` on 78a2ecc the golden image meets every
+   clock on seeds 1 and 3 and misses rx_clk on seed 2 (95.96 MHz) and
+   core_clk on seed 4 (79.64), while the update image meets on all four.
+   Each miss is one routed path of 6 to 12 levels, most of its delay in
+   routing, and the paths move between units from one netlist to the next:
+   on the two runs before, the die queues' pop, a mover lane's staging
+   logic, a channel's die state, the SDRAM scheduler's candidate registers,
+   the flash port and the link framer. Six rounds of fixes each removed
+   the paths they aimed at: boundary registers and kept synchronizers
+   (eefcb0b to 0eb6129), the floorplan and the SDRAM reset and enable
+   fan-outs and the NAND, link and register paths (6813ece), the done round
+   robin (6bcaf8e), the SDRAM scheduler's reset copies and the trainer's
+   verdict (6ff8b79), the die queues' pop (7f4bd7d) and the channels' data
+   stages in the floorplan (78a2ecc), which raised nand_clk to 101.13 MHz or
+   more on every seed. `runs/pnr_full_routed.md` keeps each run.
 2. The routed timing check (`scripts/routed_timing.py`) rests on assumed
    clock figures, because nextpnr 0.11 counts no delay on an ECP5 global
    network, the Trellis timing database has none, and the ECP5 data sheet's
    skew table could not be consulted. It charges 0.45 ns of uncertainty to
-   every setup path; on 7eb2f31 the released seeds pass setup with it
-   (golden seed 4, worst nand_clk 0.130 ns; update seed 1, worst nand_clk
-   0.007 ns), and golden seeds 1 to 3 and update seeds 2 to 4 do not. For
-   hold it charges 0, 0.15, 0.25 or 0.45 ns by where the two clock pins sit
-   on the routed clock tree (`doc/clocks.rst`); 30 checks of golden seed 4
-   and 21 of update seed 1 miss by at most 0.048 ns, all in the "other"
-   class, between neighbouring tiles on two spines at a tap-region edge. The nand_clk
-   reset global's insertion delay is an assumed 4.0 ns.
+   every setup path; on 78a2ecc the released seeds pass setup with it
+   (golden seed 3, worst core_clk 0.438 ns; update seed 2, worst nand_clk
+   0.052 ns), and the other six seeds do not (worst -0.871 ns, rx_clk on
+   golden seed 2). For hold it charges 0, 0.15, 0.25 or 0.45 ns by where
+   the two clock pins sit on the routed clock tree (`doc/clocks.rst`); 18
+   checks of golden seed 3 and 13 of update seed 2 miss by at most
+   0.048 ns, all in the "other" class, and the worst on any seed is
+   0.059 ns. The nand_clk reset global's insertion delay is an assumed
+   4.0 ns.
 3. nextpnr 0.11 cannot report a hold violation on an ECP5 global clock: the
    shortest clock to output (0.329 ns) exceeds the largest hold time of any
    input (0.278 ns) in its model, so its hold check finds nothing. It also
@@ -195,12 +201,12 @@ reason.
 4. All-program traffic cannot reach 340 MB/s at the die model's assumed
    tPROG of 350 us (Micron MT29F16G08ABACA, Features): 32 dies give at most
    352.8 MB/s with no die ever idle and the budget estimates 284 MB/s
-   (`doc/budgets.rst`). The release run of 5aef76a measured 316.9 MB/s over
-   50 ms at 128 in flight (306.7 on 6813ece).
-5. The whole design uses 54,478 LUT4 in nextpnr's count for the golden
-   image and 54,653 for the update image (65%, with carry halves and
-   route-through LUTs) against the estimate's 49,500 (59%), part of it the
-   register stages added for timing (7eb2f31). Units over
+   (`doc/budgets.rst`). The release run of 7f1b5c4 measured 314.2 MB/s over
+   50 ms at 128 in flight (316.9 on 5aef76a, 306.7 on 6813ece).
+5. The whole design uses 54,720 LUT4 in nextpnr's count for the golden
+   image and 54,770 for the update image (65%, with carry halves and
+   route-through LUTs, on 78a2ecc) against the estimate's 49,500 (59%),
+   part of it the register stages added for timing. Units over
    their LUT estimates: link 5,836 (4,000), mover 1,700 (1,300), SDRAM
    controller 4,254 (2,500), register block 3,057 (2,500).
 6. The SQ rings keep only the tag of each 64-byte entry, because nothing
@@ -239,15 +245,13 @@ reason.
     (SQ HEAD one fetch ahead, CQ tail ranges in QUEUE STATE, places of
     ABORTED entries from walks), listed in `doc/verification.rst`, and
     accepts replies in any order, which is looser than `doc/interface.rst`.
-13. A die command picked just before a nand_clk reset is seen on core_clk
-    can still be written into its channel's closed `die_cmd` port: the die
-    queue checks the port at its pick and the issue writes it 7 to 8
-    core_clk cycles later. Its tag is then ACTIVE, waits through the reset
-    and the start-up of about 1.1 ms, and reaches its die even if aborted
-    meanwhile. Found by reading the RTL, not seen in a run. After a core_clk
-    reset, a command for a die still running an orphaned operation waits in
-    its channel, ACTIVE and not abortable, and holds that channel's other
-    dies.
+13. After a core_clk reset, a command for a die still running an orphaned
+    operation waits in its channel, ACTIVE and not abortable, and holds that
+    channel's other dies until the operation ends. Found by reading the RTL,
+    not seen in a run. A nand_clk DOMAIN RESET closes the channel ports 16
+    core_clk cycles before the reset (7f1b5c4), so no command waits in a
+    port through the channel's start-up; a PLL A loss of lock or a board
+    reset resets core_clk as well and needs no such close.
 14. The top-level short tests draw their traffic from Verilator's random
     seed (`TOP_SEED`, default 1), so a given seed fixes the traffic for one
     build only. A reset of rx_clk, tx_clk or core_clk alone has no source at
@@ -373,3 +377,20 @@ reason.
     erases the record, writes a new one, writes TRIED itself and resets the
     module could still have the new image confirmed, a step no documented
     sequence takes.
+33. `release-top-long-soak` fails on 7f1b5c4 with one error: the REGISTER
+    RESPONSE to its second WINDOW write came 275 us after the host sent the
+    frame, and the soak waits 200 us. The interface sets no bound on a
+    register access. The frame went out after the soak's whole 2 ms wait for
+    the host's queue of unsent frames to fall to two, so it waited behind
+    COMMAND and DATA OUT frames the host could not yet send; why the host's
+    frames moved that slowly under 121 open commands was not traced. Every
+    one of the 2,712 commands ended once with an allowed status
+    (`runs/top_long_runs.md`).
+34. Weaknesses of the die command port close (7f1b5c4, 7f4bd7d): the close
+    covers only the DOMAIN RESET, which is the one source that resets
+    nand_clk without core_clk; `reset_nand_issue_race` takes about 8.5
+    minutes of CI because each trial waits for the channels' start-up; the
+    tag engine bench mixes no link loss or ABORT TASK SET with the closes;
+    the bypass of the die queues' look-ahead for an append in the write
+    stage is never exercised, because no issue event for a die is raised
+    while an event that touches its queue is in the pipeline.

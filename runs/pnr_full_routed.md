@@ -1,5 +1,91 @@
 # Routed full-size place and route
 
+## Both images on 7f4bd7d with the data-stage floorplan (78a2ecc)
+
+`make pnr` from clean exports into empty build folders, both images, seeds
+1 to 4, heap placer, router2 with two threads, eight runs side by side.
+Three runs led to the released layout, each after the RTL or floorplan mend
+that the one before called for. The last reused the synthesis of the second,
+whose RTL is the same (7f4bd7d).
+
+| Run | Change | Golden seeds met | Update seeds met |
+|---|---|---|---|
+| 6ff8b79 | SDRAM scheduler reset copies, trainer verdict registered | 3, 4 (1 and 2 stopped) | 3, 4 (1 and 2 stopped) |
+| 7f1b5c4 | die command port close before a nand_clk DOMAIN RESET | 1 | 1, 2, 3, 4 |
+| 7f4bd7d | die queues' pop values read a cycle ahead | 1, 2, 3 | 3 |
+| 7f4bd7d, 78a2ecc | data stages of each channel without a region | 1, 3 | 1, 2, 3, 4 |
+
+Seeds 1 and 2 of 6ff8b79 were stopped once the close was written; its
+seeds 3 and 4 gave the same figures as the run of the same commit on the
+machine before. Synthesis of 7f4bd7d gave 41,264 LUT4 (golden) and 41,320
+(update). nextpnr counts 54,720 LUT4 (65%) and 54,770, 82 DP16KD (39%) and
+266 of 365 I/O in both. Every seed of both images routed and packed.
+
+nextpnr Fmax in MHz on 78a2ecc (`pnr.log`, the last report of each run):
+
+| Clock (target) | golden 1 | golden 2 | golden 3 | golden 4 | update 1 | update 2 | update 3 | update 4 |
+|---|---|---|---|---|---|---|---|---|
+| core_clk (80) | 90.32 | 81.37 | 86.12 | 79.64 | 87.77 | 83.89 | 83.52 | 82.07 |
+| nand_clk (100) | 101.13 | 102.06 | 110.01 | 109.12 | 104.79 | 105.29 | 111.61 | 106.18 |
+| sdram_clk (133.33) | 150.74 | 135.81 | 152.84 | 147.10 | 134.01 | 150.72 | 138.87 | 139.82 |
+| nand_dqs_clk (100) | 137.12 | 140.31 | 144.01 | 154.56 | 134.19 | 138.60 | 144.05 | 137.16 |
+| rx_clk (100) | 130.92 | 95.96 | 123.89 | 118.67 | 118.04 | 121.46 | 133.00 | 109.83 |
+| tx_clk (100) | 227.43 | 223.16 | 237.08 | 231.32 | 241.96 | 238.61 | 241.08 | 220.56 |
+
+Both images meet every clock in nextpnr on their released seed and at
+least one other: golden seeds 1 and 3, update seeds 1 to 4. The routed
+check (0.45 ns assumed setup uncertainty) finds no setup miss on golden
+seed 3 (worst core_clk 0.438 ns, nand_clk 0.460, sdram_clk 0.507, rx_clk
+1.478) and update seed 2 (core_clk 0.129, nand_clk 0.052, sdram_clk 0.415,
+rx_clk 1.317), which are the released seeds (`COMMITTED_SEED_golden`,
+`COMMITTED_SEED_update`). Its hold check leaves 18 misses on golden seed 3
+and 13 on update seed 2, each at most 0.048 ns and all in the assumed
+"other" skew class; on the other seeds the worst is 0.059 ns.
+
+```
+== golden image
+seed 3: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 3:   core_clk: 7 hold misses, worst -0.046 ns (other)
+seed 3:   nand_clk: 9 hold misses, worst -0.048 ns (other)
+seed 3:   rx_clk: 1 hold misses, worst -0.019 ns (other)
+seed 3:   sdram_clk: 1 hold misses, worst -0.041 ns (other)
+release timing: NOT MET
+== update image
+seed 2: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 2:   core_clk: 5 hold misses, worst -0.044 ns (other)
+seed 2:   nand_clk: 7 hold misses, worst -0.046 ns (other)
+seed 2:   sdram_clk: 1 hold misses, worst -0.044 ns (other)
+release timing: NOT MET
+boot addresses: met (golden 0x400000, update 0)
+```
+
+Every crossing of every seed of both images is within its bound of the
+corrected crossing table; the closest is nand_clk to nand_dqs_clk, 1.309 ns
+of 1.5 (update seed 2), and the largest nand_clk to core_clk path is 6.73 ns
+of 10 (update seed 3). `check_io_cells.py` finds all 266 port bits on both
+released seeds, 242 with their registers in their I/O cells and 19 listed
+exceptions, and `check_boot_address.py` reads BOOTADDR 0x400000 from the
+golden bitstream and none from the update bitstream.
+
+The paths that missed, and what followed:
+
+| Run, seed | Clock | Path | Levels | Then |
+|---|---|---|---|---|
+| 7f1b5c4 golden 4 | core_clk 12.70 ns | the S4 die through the tail multiplexer and the next-pointer memory into a die queue's head register | 10 | 7f4bd7d reads both a cycle ahead |
+| 7f1b5c4 golden 3, 7f4bd7d golden 4 | nand_clk 10.24 and 10.76 ns | a mover lane's staging logic through its channel's write data stage, pinned in the channel region, and back | 9 and 10 | 78a2ecc frees the data stages |
+| 7f1b5c4 golden 2 | nand_clk 10.92 ns | a channel's held command into its sequencer's die state | 8 | not changed |
+| 7f4bd7d update 1, 4 | sdram_clk 8.32 and 7.86 ns | the scheduler's port state into its candidate registers | 8 and 7 | not changed |
+| 7f4bd7d update 1 | core_clk 13.12 ns | the flash port into the register block | 12 | not changed |
+| 7f4bd7d update 4 | rx_clk 10.97 ns | the framer's own state | 6 | not changed |
+| 78a2ecc golden 2 | rx_clk 10.43 ns | the training detector into the framer | 6 | open |
+| 78a2ecc golden 4 | core_clk 12.56 ns | the back end's report of a lost command into its report stage | 11 | open |
+
+With the data stages free, nand_clk met on all eight seeds for the first
+time (101.13 to 111.61 MHz, against 91.60 to 111.50 on 7f1b5c4). The
+remaining misses are one routed path each, spread over units, as on every
+run before (known issue 1). The placement picture (`runs/placement.png`) is
+golden seed 3.
+
 ## Both images on 7eb2f31, four seeds each
 
 `make pnr` from a clean export of 7eb2f31 into an empty build folder: the

@@ -66,6 +66,43 @@ bench took 60 minutes, almost all of it gcc on one coroutine of 132,000
 lines holding every test, which 3a1b129 split into one initial block per
 test and area.
 
+## Runs on 7f1b5c4
+
+The throughput, relink and soak runs were repeated from a clean export of
+7f1b5c4, which adds BOOT CONFIRM's record check, the SDRAM scheduler's reset
+copies, the trainer's registered verdict and the die command port close to
+5aef76a (`make -k -j5` into an empty build folder, beside place-and-route
+runs and CI). 7f4bd7d, which reads the die queues' pop values a cycle ahead,
+came after; its smoke, abort and reset logs are identical to 7f1b5c4's.
+
+| Run | 5aef76a | 7f1b5c4 |
+|---|---|---|
+| `release-top-long-throughput-read` | 377.7 MB/s | passes, 377.7 MB/s |
+| `release-top-long-throughput-mix` | 449.8 MB/s | passes, 451.4 MB/s |
+| `release-top-long-throughput-program` | 316.9 MB/s | 314.2 MB/s |
+| `release-top-relink` | 84.6 us | passes, 84.6 us |
+| `release-top-long-soak` | passes | fails, one error |
+
+```
+top_tb: long_throughput_mix: 451.4 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: long_throughput_program: 314.2 MB/s of payload over 50000 us after 2000 us of warm-up, inflight peak 128
+top_tb: soak: 2712 commands sent, 2712 ended: SUCCESS 2478, ABORTED 63, DATA INTEGRITY ERROR 13, ERASED 132, PROGRAM FAIL 2, ERASE FAIL 0, READ FAIL 5, without status 19
+top_tb: test long_soak FAILED with 1 errors, first: 14219091750 top_tb: error: no REGISTER RESPONSE for address 0010
+```
+
+The soak's one error is its second WINDOW write, whose REGISTER RESPONSE
+came 275 us after the host sent the frame (14,014.1 and 14,289.4 us),
+against the bench's 200 us wait. The interface sets no bound on a register
+access. A rerun with frame prints showed the write sent 2.02 ms after the
+first WINDOW write, the soak's whole 2 ms wait for the host's queue of
+unsent frames to fall to two, so the frame went out behind COMMAND and DATA
+OUT frames the host could not yet send, and the module sent RESPONSE, READY
+TO TRANSFER and DATA IN frames throughout the 275 us. Why the host's frames
+moved that slowly was not traced. Every command
+ended once with an allowed status, and no other check failed. The run sent
+2,712 commands where 5aef76a's sent 2,489, since the RTL changes between
+the two moved its traffic.
+
 ## Runs on 5aef76a
 
 The throughput, relink and soak runs were repeated from a clean export of
