@@ -117,7 +117,7 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
 | protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 404b525, `runs/murphi_replays.md` |
 | reference model | 98 unit tests written from the specification pass | `make test-refmodel` |
-| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 120.74 and 111.81 on seeds 1 and 2 after 43d8440 (106), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
+| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 118.95 to 131.13 on seeds 1 to 4 after 7f4bd7d (106; with its ports registered at the die's edges 102.59 to 114.53, seed 4 missing), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
 | relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 7f1b5c4, `runs/top_long_runs.md` |
 | 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 7f1b5c4, `runs/top_long_runs.md` |

@@ -237,3 +237,22 @@ into registers and `tag_out` through a skid buffer, so `tag_out_ready` is a
 register (see the front's record). On a synthesis of the tag engine alone,
 every output comes from a register and every input meets at most one LUT
 before a register.
+
+## After the port close and the pop look-ahead
+
+On 2251b2e (tag engine RTL of 7f4bd7d, with `die_cmd_close` and the die
+queues' pop values read a cycle ahead), `make ooc-tag-engine` meets 106 MHz
+on every seed and `make ooc-tag-engine-ports` misses on seed 4:
+
+| Seed | plain (MHz) | wrapped (MHz) |
+|---|---|---|
+| 1 | 131.13 | 107.69 |
+| 2 | 120.92 | 114.53 |
+| 3 | 119.20 | 111.83 |
+| 4 | 118.95 | 102.59 |
+
+The wrapped seed 4's worst path runs from the registered `post_done` input
+through the selector's pick and the post count's carry chain into the die
+queues' pick, 12 logic cells (2.54 ns logic, 7.21 ns routing). In the
+whole design core_clk meets on golden seeds 1 and 3 and on every update
+seed of 78a2ecc.
