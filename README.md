@@ -134,7 +134,7 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 404b525, `runs/top_link_tests.md` |
 | a short clock stop during training | in the link bench, 48 stops of 1.2 to 1.9 us after the module's READY block: no other word after a READY block before the module leaves training, and a link within 2 ms (81.3 us) | `test-link-relink-glitch` and its planted run |
 | link clock controls from flops | every CLKDIVF, IDDRX2F and ODDRX2F RST pin and ECLKSYNCB STOP pin of the link is driven by a flop, in the link layer alone and in the whole design | `test-ddr-resets`, `test-ddr-resets-top`, `test-ddr-resets-planted` |
-| read training over the whole tDQSRE range | in the back-end bench, training and a read of every die succeed at 89 points from 0 to 25 ns, dies alike or 0 to 0.3 ns apart, with and without 0.4 ns of bit skew | `test-nand-sweep-*` in CI of 404b525; `release-nand-sweep` (1,232 points) not run on the mended trainer |
+| read training over the whole tDQSRE range | in the back-end bench, training and a read of every die succeed at 89 points from 0 to 25 ns, dies alike or 0 to 0.3 ns apart, with and without 0.4 ns of bit skew | `test-nand-sweep-*` in CI; `release-nand-sweep` on d9fd2c4 (RTL of 7f4bd7d): 0 of 1,232 points failed, every 0.1 ns from 0 to 25 ns and the narrow bands at 25 ps, in each of the four sets, `runs/nand_read_training.md` |
 | flash guard and BOOT CONFIRM | PROGRAM and ERASE at every bit-23 alias of the golden region and the CONFIRMED page refused in both images; BOOT CONFIRM refused with BOOT STATUS bit 10 when the record it started with is gone, replaced or no longer tried | `test-registers` (`flash_guard_alias`, `flash_guard_alias_update`, `confirm_erased_record`, `confirm_refused_cases`) |
 | aborts at every stage | ABORT TASK and ABORT TASK SET each met every stage of the tag engine part's table at the pins, with the outcome checked per stage and every aborted tag reused at once; the planted run missing tBERS fails | `test-top-abort_sweep_task`, `test-top-abort_sweep_set`, `release-top-abort-sweep-long` (114 trials, on 543265b), `runs/top_abort_sweep.md` |
 | back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm) | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |

@@ -48,5 +48,15 @@ the bits end more than half a beat apart.
 
 Each half of the mend was needed: the new signature with the old trainer
 still failed skew at 11 and 16 ns, and the old signature with the new trainer
-failed edge-aligned at 4.06, 9 and 15 ns. `release-nand-sweep` was not run on
-the mended trainer.
+failed edge-aligned at 4.06, 9 and 15 ns.
+
+`release-nand-sweep` on a clean export of d9fd2c4 (RTL of 7f4bd7d, which
+adds the registered verdict of 6ff8b79 to the mended trainer), six points
+side by side, 36 minutes:
+
+```
+nand sweep alike: 0 of 308 points failed
+nand sweep skew: 0 of 308 points failed
+nand sweep apart: 0 of 308 points failed
+nand sweep apart-skew: 0 of 308 points failed
+```
