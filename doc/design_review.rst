@@ -6,7 +6,7 @@ and worked concrete cases through it. Each row holds one failing case they
 showed, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The tests are those of the `test plan
 <test_plan.rst>`_, whose status section gives the target and the result of
-each in the clean-checkout CI run of commit 404b525 and in the release runs
+each in the clean-checkout CI run of commit 3002045 and in the release runs
 it names, with their commits.
 
 .. list-table::
@@ -24,7 +24,7 @@ it names, with their commits.
      - DQ[63:48] and DQM[7:6] move to bank 1, which then uses 41 pins and
        bank 0 54.
      - The pin and bank check against the package database and the frozen
-       pin list passes in ``test-pins`` on 404b525. Both images were
+       pin list passes in ``test-pins`` on 3002045. Both images were
        placed and routed on these pins on four seeds each on 78a2ecc.
    * - DR2
      - The clock watcher sat inside the reset it drove. Once the link went
@@ -37,7 +37,7 @@ it names, with their commits.
      - ``relink`` passes at the pins on 5aef76a: the link goes down 1.04 us
        after the host's clock stops inside a DATA OUT, and the first frame is
        accepted 84.6 us after the clock returns. The link bench and
-       ``test-top-link-pins`` pass on 404b525.
+       ``test-top-link-pins`` pass on 3002045.
    * - DR3
      - With only rx_clk reset on link loss, a clock stop in the middle of a
        DATA OUT left the framer inside the old payload, old sequence
@@ -48,8 +48,8 @@ it names, with their commits.
        resent after QUEUE STATE.
      - ``relink``, ``linkloss_read_in_egress``, ``linkloss_data_race`` and
        ``relink_old_completion`` pass at the pins against the model on
-       404b525. ``reset_rx_alone`` and ``reset_tx_alone`` pass at the pins on
-       404b525, since a reset of one link part now starts the link-loss
+       3002045. ``reset_rx_alone`` and ``reset_tx_alone`` pass at the pins on
+       3002045, since a reset of one link part now starts the link-loss
        sequence (c11b0de).
    * - DR4
      - A READ aborted in tR had its tag reused, and the first page reached
@@ -62,7 +62,7 @@ it names, with their commits.
      - The abort sweep at the pins (``test-top-abort_sweep_task``) aborts
        READs in tR and in their mover transfer among every other stage and
        reuses each tag at once for a READ of another page, whose DATA IN must
-       carry that page, and passes on 404b525. The message model passes
+       carry that page, and passes on 3002045. The message model passes
        with an abort and tag reuse (``link_abort``, ``link_reuse_abort``).
    * - DR5
      - A COMMAND refused for lack of a CQ slot, then a DOORBELL over its
@@ -76,7 +76,7 @@ it names, with their commits.
      - ``refusal_then_doorbell`` and ``doorbell_unwritten_slot`` pass in
        ``test-front``, the dropped grant of a stale slot in
        ``test-tag-engine``, and ``relink_ignore_queue_state`` at the pins,
-       where no void slot is granted, on 404b525.
+       where no void slot is granted, on 3002045.
    * - DR6
      - A window of 64 capped all-program throughput at about 311 MB/s at
        300 us tPROG, and a larger window overflowed a 64-entry die FIFO
@@ -109,7 +109,7 @@ it names, with their commits.
        tags is free, and a link monitor checks sequence numbers and CRCs.
        The ordering section states each outcome.
      - The scoreboard runs in every top-level test, all of which pass on
-       404b525 except the listed misses, and the planted run with one
+       3002045 except the listed misses, and the planted run with one
        RESPONSE status changed fails on the model's error as it must.
    * - DR9
      - A weight of 0 as the only backlogged queue reloaded the credits at
@@ -118,7 +118,7 @@ it names, with their commits.
      - Weights are zero-based and credits reload to weight plus one.
      - ``weight_zero_alone`` passes in ``test-arbiter``, and
        ``weight_zero_among`` at the pins gives the weight-0 queue exactly one
-       grant in each of three rounds of 513 on 404b525.
+       grant in each of three rounds of 513 on 3002045.
    * - DR10
      - The netlist smoke test could not run, because yosys maps 512x36
        memories to PDPW16KD, which has only a black box.
@@ -133,7 +133,7 @@ it names, with their commits.
      - major
      - CI checks the pins against the frozen list and each constraint
        frequency against the PLL and divider settings.
-     - Passes in ``test-pins`` on 404b525, where core_clk at 8 MHz and a
+     - Passes in ``test-pins`` on 3002045, where core_clk at 8 MHz and a
        LOCATE moved within its bank are among the planted constraint cases.
        ``test-mutants`` catches all eight active planted faults, two of them
        in the constraints.
@@ -147,7 +147,7 @@ it names, with their commits.
        delay is bounded by the commands ahead of it.
      - ``abort_queued_reuse`` passes in ``test-tag-engine``, and at the pins
        the replay of the message model's queued-abort counterexample and the
-       abort sweep's die-queue stage pass on 404b525. Both models find the early post when it is
+       abort sweep's die-queue stage pass on 3002045. Both models find the early post when it is
        planted.
    * - DR13
      - After a relink the resend of an old RESPONSE for tag 9 arrives after
@@ -157,7 +157,7 @@ it names, with their commits.
      - Each RESPONSE carries its CQ POINTER and the SQ head. QUEUE STATE
        comes first and the host identifies completions by queue and CQ
        POINTER, as its obligations state.
-     - ``relink_old_completion`` passes at the pins on 404b525: the
+     - ``relink_old_completion`` passes at the pins on 3002045: the
        resent RESPONSE carries the old CQ POINTER and the new command's
        another, and each command ends once. ``relink_ignore_queue_state``
        passes, and the message model fails for a host that takes CQ head from
@@ -171,7 +171,7 @@ it names, with their commits.
        confirmation, and an unconfirmed update is never loaded again at
        power-up.
      - ``update_unconfirmed_fallback`` and ``boot_record_power_loss`` pass
-       in ``test-registers`` on 404b525, with the watchdog shortened to
+       in ``test-registers`` on 3002045, with the watchdog shortened to
        40,000 cycles. The bench models the device's reload, which is an open
        point below.
    * - DR15
@@ -180,7 +180,7 @@ it names, with their commits.
      - major
      - A page whose 4,096 data bytes and four CRC bytes are all ``0xFF``
        ends with ERASED, no DATA IN, DATA CRC ``0x25C1FE13``.
-     - ``erased_page_read`` passes at the pins on 404b525: ERASED with no
+     - ``erased_page_read`` passes at the pins on 3002045: ERASED with no
        DATA IN and DATA CRC ``0x25C1FE13`` for an erased page, SUCCESS for a
        page programmed with ``0xFF``, DATA INTEGRITY ERROR for a damaged
        stored CRC.

@@ -452,9 +452,10 @@ Status
 ------
 
 The results below come from one run of every CI target with
-``scripts/run_tests.py`` on a clean checkout of commit 404b525 in an empty
-build folder (``.ci/run``), in which 97 of 101 targets passed and the four
-listed known misses failed, in 12 min 15 s, and from the release runs that
+``scripts/run_tests.py`` on a clean checkout of commit 3002045 in an empty
+build folder (``.ci/run``), in which 100 of 104 targets passed and the four
+listed known misses failed, in 32 min 25 s beside three release runs, and
+from the release runs that
 each row names. A row that names an earlier commit was not run again
 outside that CI run. The top-level tests ran with ``TOP_SEED`` 1 and the short build's
 die timing (tR 5 us, tPROG 20 us, tBERS 40 us), the throughput and relink runs
@@ -475,7 +476,7 @@ the neighbouring units, so it covers the unit's part of the case only.
      - Result
    * - ``reset_rx_alone``, ``reset_tx_alone``
      - ``test-top-reset_rx_alone``, ``test-top-reset_tx_alone``
-     - pass on 543265b and in the CI run of 404b525: link_down 54 ns after the reset, relink 85 us
+     - pass on 543265b and in the CI run of 3002045: link_down 54 ns after the reset, relink 85 us
        after it, every open tag ABORTED or lost with its COMMAND; the first
        cycle after the domain's release is logged only, because the
        link-loss sequence holds the whole link layer until the relink
@@ -488,9 +489,10 @@ the neighbouring units, so it covers the unit's part of the case only.
        tag (run record *Resets of one domain alone at the pins*)
    * - ``reset_nand_alone``
      - ``release-top-reset-nand-alone``, "nand reset" of the back-end bench
-     - passes on the short build of 75e3659: 4 PROGRAM FAIL, 3 ERASE FAIL
-       and 4 READ FAIL for the 11 commands the back end held, 29 queued
-       commands end normally
+     - passes on the short build of 75e3659 and on d9fd2c4 with the
+       ``die_cmd`` rule bound: 4 PROGRAM FAIL, 3 ERASE FAIL and 4 READ FAIL
+       for the 11 commands the back end held, 29 queued commands end
+       normally
    * - nand_clk reset at the die command ports
      - "close" of the tag engine bench (``test-tag-engine``),
        ``test-tag-engine-close-planted``

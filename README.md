@@ -101,7 +101,7 @@ comes from place and route names its image.
 ## Status
 
 The figures below name the commit and the run record they come from. The
-CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
+CI figures are from the clean-checkout run of 3002045 (`.ci/run`).
 
 ### Met
 
@@ -115,23 +115,23 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | every clock met in nextpnr on the released seed and one other | golden image on seeds 1 and 3, update image on seeds 1 to 4; released golden seed 3: core_clk 86.12 MHz (80), nand_clk 110.01 (100), sdram_clk 152.84 (133.33), nand_dqs_clk 144.01 (100), rx_clk 123.89 (100), tx_clk 237.08 (100); released update seed 2: 83.89, 105.29, 150.72, 138.60, 121.46, 238.61; the routed check with 0.45 ns of assumed uncertainty finds no setup miss on either (worst nand_clk 0.460 and 0.052 ns) | `make pnr` on 78a2ecc (RTL of 7f4bd7d), `runs/pnr_full_routed.md` |
 | bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on 78a2ecc (`scripts/check_boot_address.py`) |
 | protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
-| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 404b525, `runs/murphi_replays.md` |
+| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 3002045, `runs/murphi_replays.md` |
 | reference model | 98 unit tests written from the specification pass | `make test-refmodel` |
 | out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 118.95 to 131.13 on seeds 1 to 4 after 7f4bd7d (106; with its ports registered at the die's edges 102.59 to 114.53, seed 4 missing), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
-| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 7f1b5c4, `runs/top_long_runs.md` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 7f1b5c4 and on d9fd2c4, `runs/top_long_runs.md` |
 | 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 7f1b5c4, `runs/top_long_runs.md` |
 | share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval: every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17); not run again after the die queues' port rule (43d8440) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
 | line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded; not run again on the RTL since | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
-| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design; not run again on the RTL since | `release-top-netlist-smoke` on 3bc8836 and on 2601e0e |
-| unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | CI run of 404b525 |
+| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (1,302.8 us, the same end as the RTL run) | `release-top-netlist-smoke` on d9fd2c4 (RTL of 7f4bd7d) |
+| unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | CI run of 3002045 |
 | planted faults | every row of the fault table planted on the line that holds its original text, and every one caught (1, 2 in the constraints, 3, 4, 5, 6, 9, 10); 7 and 8 retired because their text is gone or stands on several lines with a note; a row whose text has moved onto several lines fails the gate | `make test-mutants`, `test-mutants-lost`, `tests/mutants.tsv` |
 | tag engine stall proof | k-induction at depth 10: no tag in two stages, no port event or task management request taken twice, issue events one at a time on distinct channels; a planted copy fails | `test-formal-tag-stall`, `test-formal-tag-stall-planted` |
-| top-level tests against the reference model | smoke, frames, abort, reset, drift, and the reset, start-up, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | CI run of 404b525, `doc/test_plan.rst` |
-| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET (sdram on seeds 1 to 3), each in mid-traffic with each command's status checked against the reset rules and any first-cycle transfer followed; a board reset in a die's page output | `test-top-reset_rx_alone`, `-tx_alone`, `-core_alone` in CI of 404b525; `reset_nand_alone` and `reset_sdram_alone` (seeds 1 to 3) on the short build of 75e3659; `release-top-reset-board-read` on the RTL of c11b0de; `runs/top_reset_tests.md` |
+| top-level tests against the reference model | smoke, frames, abort, reset, drift, and the reset, start-up, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | CI run of 3002045, `doc/test_plan.rst` |
+| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET (sdram on seeds 1 to 3), each in mid-traffic with each command's status checked against the reset rules and any first-cycle transfer followed; a board reset in a die's page output | `test-top-reset_rx_alone`, `-tx_alone`, `-core_alone` in CI of 3002045; `reset_nand_alone` on d9fd2c4 (11 commands the back end held end with their failure status, 29 queued ones normally, the `die_cmd` rule bound) and on 75e3659, `reset_sdram_alone` (seeds 1 to 3) on the short build of 75e3659; `release-top-reset-board-read` on the RTL of c11b0de; `runs/top_reset_tests.md` |
 | reset port rule | an assertion bound into every RTL build on 116 handshakes between units of different reset domains; its planted run fails | `test-top-reset-port-planted`, `runs/top_reset_tests.md` |
 | commands during a channel start-up | READs and ERASEs sent during the start-up after a nand_clk DOMAIN RESET or after power-up, then aborted or cut by a link loss, end ABORTED and never reach their dies, and the aborted ERASEs' blocks keep their data; a nand_clk DOMAIN RESET requested 2 and 1 cycles before, in and 2 cycles after the take of an issue offer leaves no command waiting in a closed port, and no aborted command reaches its die; a bench rule in every top-level build fails a test whose `die_cmd` port shows a command the back end does not take | `test-top-abort_nand_startup`, `-linkloss_nand_startup`, `-abort_power_up_startup`, `-reset_nand_issue_race`, each with a planted run; the close sweep of the tag engine bench and `test-tag-engine-close-planted` |
-| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 404b525, `runs/top_link_tests.md` |
+| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 3002045, `runs/top_link_tests.md` |
 | a short clock stop during training | in the link bench, 48 stops of 1.2 to 1.9 us after the module's READY block: no other word after a READY block before the module leaves training, and a link within 2 ms (81.3 us) | `test-link-relink-glitch` and its planted run |
 | link clock controls from flops | every CLKDIVF, IDDRX2F and ODDRX2F RST pin and ECLKSYNCB STOP pin of the link is driven by a flop, in the link layer alone and in the whole design | `test-ddr-resets`, `test-ddr-resets-top`, `test-ddr-resets-planted` |
 | read training over the whole tDQSRE range | in the back-end bench, training and a read of every die succeed at 89 points from 0 to 25 ns, dies alike or 0 to 0.3 ns apart, with and without 0.4 ns of bit skew | `test-nand-sweep-*` in CI; `release-nand-sweep` on d9fd2c4 (RTL of 7f4bd7d): 0 of 1,232 points failed, every 0.1 ns from 0 to 25 ns and the narrow bands at 25 ps, in each of the four sets, `runs/nand_read_training.md` |
@@ -140,7 +140,7 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm) | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
 | window, weight 0 and retry buffer at the pins | windows of 1 and 2 and a WINDOW write below `inflight`, exactly one grant per round for weight 0 among weight 255, the retry buffer stopping below 16 KiB outstanding | `test-top-window_limit`, `test-top-weight_zero_among`, `test-top-retry_buffer_full`, `runs/top_queue_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
-| CI | clean-checkout `.ci/run` of 404b525: 97 of 101 targets passed and the 4 listed known misses failed, 12 min 15 s; the later commits are run records and documents | `.ci/run` |
+| CI | clean-checkout `.ci/run` of 3002045: 100 of 104 targets passed and the 4 listed known misses failed, 32 min 25 s on a machine also running three throughput release runs (12 min 15 s for 101 targets on 404b525 alone); the later commits are run records and documents | `.ci/run` |
 
 ### Open
 
@@ -149,7 +149,7 @@ CI figures are from the clean-checkout run of 404b525 (`.ci/run`).
 | hold | nextpnr cannot see hold on a global clock; the routed check misses 18 checks of golden seed 3 and 13 of update seed 2, each by at most 0.048 ns, all in its assumed skew class (known issue 2) |
 | whole-design LUTs | 54,720 LUT4 in nextpnr's count for the golden image (65%) and 54,770 for the update image, against the estimate of 49,500 (known issue 5) |
 | all-program throughput | 314.2 MB/s on 7f1b5c4, below 340 at the die model's tPROG (known issue 4) |
-| long soak | `release-top-long-soak` fails on 7f1b5c4 with one error: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
+| long soak | `release-top-long-soak` fails on 7f1b5c4, and on d9fd2c4 with the same error at the same time and the same counts, with one error: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
 | share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (4fced8c, known issue 29) |
 | failing tests | the listed known misses (known issues 11 and 27) and the release runs `share_bound` (known issue 29) and `long_soak` (known issue 33) |
 
@@ -377,9 +377,9 @@ reason.
     erases the record, writes a new one, writes TRIED itself and resets the
     module could still have the new image confirmed, a step no documented
     sequence takes.
-33. `release-top-long-soak` fails on 7f1b5c4 with one error: the REGISTER
-    RESPONSE to its second WINDOW write came 275 us after the host sent the
-    frame, and the soak waits 200 us. The interface sets no bound on a
+33. `release-top-long-soak` fails on 7f1b5c4 and d9fd2c4 with one error:
+    the REGISTER RESPONSE to its second WINDOW write came 275 us after the
+    host sent the frame, and the soak waits 200 us. The interface sets no bound on a
     register access. The frame went out after the soak's whole 2 ms wait for
     the host's queue of unsent frames to fall to two, so it waited behind
     COMMAND and DATA OUT frames the host could not yet send; why the host's
