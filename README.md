@@ -120,7 +120,7 @@ CI figures are from the clean-checkout run of 3002045 (`.ci/run`).
 | out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 118.95 to 131.13 on seeds 1 to 4 after 7f4bd7d (106; with its ports registered at the die's edges 102.59 to 114.53, seed 4 missing), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
 | relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 7f1b5c4 and on d9fd2c4, `runs/top_long_runs.md` |
-| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 7f1b5c4, `runs/top_long_runs.md` |
+| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 7f1b5c4 and on d9fd2c4 (RTL of 7f4bd7d), the same figures, `runs/top_long_runs.md` |
 | share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval: every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17); not run again after the die queues' port rule (43d8440) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
 | line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded; not run again on the RTL since | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
 | netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (1,302.8 us, the same end as the RTL run) | `release-top-netlist-smoke` on d9fd2c4 (RTL of 7f4bd7d) |
@@ -148,7 +148,7 @@ CI figures are from the clean-checkout run of 3002045 (`.ci/run`).
 |---|---|
 | hold | nextpnr cannot see hold on a global clock; the routed check misses 18 checks of golden seed 3 and 13 of update seed 2, each by at most 0.048 ns, all in its assumed skew class (known issue 2) |
 | whole-design LUTs | 54,720 LUT4 in nextpnr's count for the golden image (65%) and 54,770 for the update image, against the estimate of 49,500 (known issue 5) |
-| all-program throughput | 314.2 MB/s on 7f1b5c4, below 340 at the die model's tPROG (known issue 4) |
+| all-program throughput | 314.2 MB/s on 7f1b5c4 and d9fd2c4, below 340 at the die model's tPROG (known issue 4) |
 | long soak | `release-top-long-soak` fails on 7f1b5c4, and on d9fd2c4 with the same error at the same time and the same counts, with one error: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
 | share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (4fced8c, known issue 29) |
 | failing tests | the listed known misses (known issues 11 and 27) and the release runs `share_bound` (known issue 29) and `long_soak` (known issue 33) |

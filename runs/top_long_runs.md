@@ -101,9 +101,13 @@ TO TRANSFER and DATA IN frames throughout the 275 us. Why the host's frames
 moved that slowly was not traced. Every command
 ended once with an allowed status, and no other check failed. The run sent
 2,712 commands where 5aef76a's sent 2,489, since the RTL changes between
-the two moved its traffic. The soak on d9fd2c4 (RTL of 7f4bd7d, with the
-`die_cmd` rule bound) ended with the same error at the same time and the
-same counts.
+the two moved its traffic.
+
+The same five runs on a clean export of d9fd2c4 (RTL of 7f4bd7d, the
+`die_cmd` rule bound) gave the same figures: reads 377.7, mix 451.4 and
+programs 314.2 MB/s, relink 84.6 us, and the soak's one error at the same
+time with the same counts. `release-top-reset-nand-alone` and
+`release-top-netlist-smoke` pass there.
 
 ## Runs on 5aef76a
 
