@@ -721,329 +721,6 @@ the neighbouring units, so it covers the unit's part of the case only.
        commands ended exactly once with a status in its allowed set. It
        passed on 5aef76a (run record *Runs on 7f1b5c4*)
    * - ``release-coverage``
-     - the short top-level build with line coverage running every short and
-       long test (the throughput runs cut to 2 ms after 2 ms of warm-up, the
-       share run to 5,000 grants after 1,000), merged with every unit bench
-       built with line coverage; the runs of listed known misses are left
-       out
-     - every run passes, and each unit of the size table and the whole of
-       ``rtl/`` reach 90% of their lines after the exclusions list, whose
-       every entry names unreached points and gives its reason
-   * - ``release-top-netlist-smoke``
-     - ``smoke`` on the netlist that synthesis hands to place and route,
-       written from its JSON, with the yosys ECP5 logic cell models and the
-       I/O and clock primitives of ``sim/cells``
-     - ``smoke`` passes
-
-Line coverage comes from the short build, where every test runs at the die
-timing it was written for. The long tests run cut, because the lines they
-reach are reached early and the rest repeats them. Their own pass criteria
-still apply. Over 1 ms after 0.5 ms of warm-up the 70/30 mix measured
-327.7 MB/s and failed, so the throughput runs keep 2 ms of warm-up.
-Coverage costs about 7% of run time (``smoke`` took 65 s with it and 61 s
-without).
-
-On the netlist the tag engine's ready signals and the front's read strobe
-are absorbed into LUTs, so the reference model gets no events there and is
-turned off. ``smoke`` then rests on its own checks (the ID register, eight
-bytes of the configuration flash read back through the flash registers,
-the PROGRAM and READ statuses and the page read back), the link monitor,
-the host model's completion rules and the die and SDRAM models.
-
-Protocol models
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - Size
-     - Checks
-   * - message-level link replay and tag lifecycle
-     - two tags on two queues and two dies, a sequence space of 4, one
-       link loss
-     - one end per tag, no stale data to a reused tag, frames in order, no
-       deadlock
-   * - cycle-level tag pipeline
-     - two tags and two dies, the four stages, the selector and its two
-       stall rules
-     - the same properties, cycle by cycle
-
-Each counterexample a model finds becomes a directed test named after it.
-
-Status
-------
-
-The results below come from one run of every CI target with
-``scripts/run_tests.py`` on a clean checkout of commit 3002045 in an empty
-build folder (``.ci/run``), in which 100 of 104 targets passed and the four
-listed known misses failed, in 32 min 25 s beside three release runs, and
-from the release runs that
-each row names. A row that names an earlier commit was not run again
-outside that CI run. The top-level tests ran with ``TOP_SEED`` 1 and the short build's
-die timing (tR 5 us, tPROG 20 us, tBERS 40 us), the throughput and relink runs
-with the die model's assumed 35 us, 350 us and 1.5 ms. Every top-level test
-applies the common checks, the reset port rule included. A target listed in
-``tests/known_misses.txt`` fails and is reported with its reason. Each run
-record named below keeps the figures, run times and what failed on the way.
-
-Where a unit bench also carries a case, the bench test is named by its title
-or ``+test`` name. A unit bench checks its unit against its own stand-ins for
-the neighbouring units, so it covers the unit's part of the case only.
-
-.. list-table:: Directed tests
-   :header-rows: 1
-
-   * - Test
-     - Target
-     - Result
-   * - ``reset_rx_alone``, ``reset_tx_alone``
-     - ``test-top-reset_rx_alone``, ``test-top-reset_tx_alone``
-     - pass on 543265b and in the CI run of 3002045: link_down 54 ns after the reset, relink 85 us
-       after it, every open tag ABORTED or lost with its COMMAND; the first
-       cycle after the domain's release is logged only, because the
-       link-loss sequence holds the whole link layer until the relink
-   * - ``reset_core_alone``
-     - ``test-top-reset_core_alone``, and the core_clk resets of the tag
-       engine, front, SDRAM, register and back-end benches
-     - passes: relink 88.1 us after the reset, STALE EVENTS 0, no done
-       event of a pre-reset tag reaches the tag engine (8939cea); before it a
-       done event handed on at the reset reached the tag engine for a freed
-       tag (run record *Resets of one domain alone at the pins*)
-   * - ``reset_nand_alone``
-     - ``release-top-reset-nand-alone``, "nand reset" of the back-end bench
-     - passes on the short build of 75e3659 and on d9fd2c4 with the
-       ``die_cmd`` rule bound: 4 PROGRAM FAIL, 3 ERASE FAIL and 4 READ FAIL
-       for the 11 commands the back end held, 29 queued commands end
-       normally
-   * - nand_clk reset at the die command ports
-     - "close" of the tag engine bench (``test-tag-engine``),
-       ``test-tag-engine-close-planted``
-     - passes on 7f1b5c4 and 7f4bd7d: 210 trials of ``die_cmd_close`` from
-       26 cycles before to 8 after the take of an issue offer, then 120
-       resets under traffic (1,015 commands lost, 376 tags queued at a
-       close). No port shows a command while its channel is not ready, none
-       is written more than 6 cycles after the close, and every tag ends
-       once. The planted run ties the close low and fails first on a command
-       shown while its channel is not ready
-   * - ``reset_sdram_alone``
-     - ``release-top-reset-sdram-alone``, ``reset_sdram`` of the SDRAM bench
-     - passes on the short build of 75e3659 with seeds 1, 2 and 3, after the
-       bench's per-port request queues were mended (88ed719); on the RTL of
-       c11b0de 8 DATA INTEGRITY ERROR, 7 of them READs with their DATA IN,
-       ports open again 1,111 us after the reset
-   * - ``reset_board_read``
-     - ``release-top-reset-board-read``
-     - passes on the RTL of c11b0de. The three release runs of this
-       part ran from a build of the bench with the other areas' tests left
-       out
-   * - ``reset_first_cycle``
-     - the five domain tests above, and the first-cycle accesses of the
-       front, tag engine, SDRAM, register and back-end benches
-     - the requests of ports 0, 3 and 5 after the sdram_clk reset were held
-       off and then carried out once; after 43d8440 and 8939cea nothing can
-       wait at a nand_clk or core_clk port in the first cycle, so those
-       first cycles are logged, as rx_clk's and tx_clk's are
-   * - reset port rule
-     - ``tb/top/reset_port_rule.sv`` in every RTL build of the top-level
-       bench, ``test-top-reset-port-planted``
-     - 116 handshakes watched in every top-level test; the planted transfer
-       during the board reset fails the run as it must (run record *Resets
-       of one domain alone at the pins*)
-   * - ``clock_stop_mid_frame``
-     - ``release-top-relink``, the link bench, ``test-top-link-pins``
-     - passes on 5aef76a: link down 1.04 us after the stop, first frame
-       accepted 84.6 us after the clock returned (top-level long runs
-       record)
-   * - ``clock_glitch_short``
-     - ``test-top-clock_glitch_short``, ``test-top-clock_glitch_short_high``
-     - ``clock_glitch_short`` passes: stops of 0.5 us from the clock low
-       at headers, in payloads and between frames give no link-down and the
-       damaged frames are replayed, and stops about the 1 us limit give no
-       link-down or the whole sequence. ``clock_glitch_short_high`` fails,
-       a listed known miss: a stop from the clock high slips every lane by a
-       bit, and the test wants a frame within 150 us where the alignment
-       watch takes the link down after 500 us
-   * - ``linkloss_read_in_egress``
-     - ``test-top-linkloss_read_in_egress`` and its planted run
-     - passes; the planted run fails on its own check (run record
-       *Link-loss and relink tests at the pins*)
-   * - ``linkloss_data_race``
-     - ``test-top-linkloss_data_race``, ``release-top-linkloss-data-race-sweep``,
-       "data event around link_down" of the tag engine bench and
-       ``test-tag-engine-race-planted``
-     - passes: link_down placed from 4 cycles before to 4 after the data
-       received event at the pins, every PROGRAM ends once with ABORTED, no
-       die list linked while the link is down, the tag then reused on its
-       die; in the tag engine bench the event is taken from 14 cycles before
-       to 17 after link_down in 62 trials
-   * - ``relink_old_completion``
-     - ``test-top-relink_old_completion`` and its planted run
-     - passes
-   * - ``relink_ignore_queue_state``
-     - ``test-top-relink_ignore_queue_state`` and its planted run
-     - passes
-   * - ``link_replay``
-     - ``test-top-frames``, the link bench, ``test-top-link-pins``
-     - passes
-   * - ``retry_buffer_full``
-     - ``test-top-retry_buffer_full``, ``test-top-queues-planted-retry``
-     - passes: at most 12,400 unacknowledged bytes at the pins, the module
-       stalls with a 4,120-byte DATA IN waiting, every page read back after
-       the ACKs resume (run record *Queue, window, arbiter and back-end tests
-       at the pins*)
-   * - ``receive_full_nak``
-     - "full receive buffer" of the link bench
-     - passes in ``test-link``
-   * - ``abort_sweep``
-     - ``test-top-abort_sweep_task``, ``test-top-abort_sweep_set``,
-       ``test-top-abort-sweep-planted``, ``release-top-abort-sweep-long``,
-       and the tag engine bench's sweeps
-     - passes: ABORT TASK and ABORT TASK SET each meet every stage the tag
-       engine part names, counted per stage at the selector, each outcome
-       checked against the stage's row and every aborted tag reused at once;
-       the planted run without tBERS fails naming it; the long run passes in
-       114 trials on 4dd695f (run record *Abort sweep at the pins*). Link
-       loss against each stage is not swept at the pins
-   * - ``abort_same_cycle``
-     - the abort sweep, "abort and die done together" of the tag engine bench
-     - passes; at the pins one abort and die done reached the selector
-       together and the die done was taken first
-   * - ``abort_queued_reuse``
-     - ``test-top-murphi_queued_abort``, the abort sweep, the tag engine bench
-     - passes
-   * - ``abort_read_reuse``
-     - the abort sweep, ``test-top-abort``
-     - passes, every reused READ's DATA IN carrying its own page
-   * - ``abort_egress``
-     - the abort sweep, the tag engine bench
-     - passes
-   * - ``abort_task_set_walk``
-     - ``test-top-abort_sweep_set``, ``test-top-abort``
-     - passes
-   * - ``tag_open_reject``, ``refusal_then_doorbell``,
-       ``doorbell_unwritten_slot``
-     - the front and tag engine benches, ``test-top-relink_ignore_queue_state``
-     - pass; not run at the pins outside a relink
-   * - ``unexpected_data``
-     - the front bench, the abort sweep
-     - passes
-   * - ``weight_zero_alone``
-     - "weight 0 alone" of the arbiter bench
-     - passes in ``test-arbiter``
-   * - ``weight_zero_among``
-     - ``test-top-weight_zero_among``, ``test-top-queues-planted-round``
-     - passes: three rounds of 513 grants, one grant per round for the
-       weight-0 queue, every queue backlogged at every decision
-   * - ``share_bound``
-     - ``release-top-share-bound``
-     - fails: queue 0 at 22.86%, 5.62% below 31/128, the other seven equal
-       within 0.01%, over 100,017 grants after 10,000 on 4fced8c
-   * - ``window_limit``
-     - ``test-top-window_limit``
-     - passes at windows of 1 and 2 and a write from 48 in flight down to 4;
-       windows of 128 and 256 are not run under traffic
-   * - ``programs_one_die_129``
-     - "129 programs to one die" of the tag engine bench
-     - passes, without the window
-   * - ``erased_page_read``
-     - ``test-top-erased_page_read``
-     - passes: ERASED with no DATA IN and DATA CRC ``0x25C1FE13``, SUCCESS
-       for the all-``0xFF`` page, DATA INTEGRITY ERROR with DATA IN for a
-       damaged stored CRC; every top-level log counts its erased-page reads
-   * - ``crc_fault_program``
-     - ``test-top-crc_fault_program``
-     - passes: DATA INTEGRITY ERROR, no confirm to the die, the row still
-       reads ERASED
-   * - ``crc_fault_read``
-     - ``test-top-crc_fault_read``
-     - passes
-   * - ``invalid_command``
-     - "invalid command" of the tag engine bench, ``test-top-weight_zero_among``
-     - passes
-   * - ``flash_guard``, ``update_sequence``, ``update_unconfirmed_fallback``,
-       ``update_corrupt``, ``boot_record_power_loss``
-     - the register bench
-     - pass in ``test-registers``, the watchdog shortened to 40,000 cycles
-   * - ``flash_guard_alias``, ``flash_guard_alias_update``,
-       ``confirm_erased_record``, ``confirm_refused_cases``
-     - the register bench, the update-image smoke run
-     - pass in ``test-registers`` and ``test-registers-smoke``; before
-       7ccac21 and 7eb2f31 a PROGRAM at ``0x800000`` reached the flash and
-       CONFIRMED of a new record read zero; the planted runs fail
-   * - ``abort_nand_startup``, ``linkloss_nand_startup``,
-       ``abort_power_up_startup``
-     - ``test-top-abort_nand_startup``, ``test-top-linkloss_nand_startup``,
-       ``test-top-abort_power_up_startup`` and their planted runs
-     - pass; before 43d8440 every aborted or cut command reached its die
-       0.93 to 1.17 ms later (run record *Link-loss and relink tests at the
-       pins*)
-   * - ``reset_nand_issue_race``
-     - ``test-top-reset_nand_issue_race`` and its planted run
-     - passes on 7f4bd7d (6,535.8 us simulated). The nand_clk DOMAIN RESET
-       request is forced 2 and 1 cycles before, in and 2 cycles after the
-       take of an issue offer under READs and ERASEs, and the 30 to 32 tags
-       then open are aborted. The offer at -2 is withdrawn, the others reach
-       their port 3 to 6 cycles after the request and are taken there at
-       once, every tag answered FUNCTION COMPLETE ends ABORTED and no
-       aborted command reaches its die. The planted run (``die_cmd_close``
-       held low, the reset a cycle after the request) fails in its first
-       trial on the ``die_cmd`` rule and on an aborted ERASE that reaches
-       its die 1.17 ms after its abort was answered
-   * - ``linkloss_egress_queue``, ``linkloss_doorbell_taken``
-     - ``test-top-linkloss_egress_queue``, ``test-top-linkloss_doorbell_taken``
-       and their planted runs
-     - pass; before 3ce6df9 40 DATA IN and READY TO TRANSFER frames left
-       after the two relinks and the taken DOORBELL was lost
-   * - link relink glitch, link clock controls
-     - ``test-link-relink-glitch``, ``test-ddr-resets``,
-       ``test-ddr-resets-top`` and their planted runs
-     - pass; before 1106aee 12 of 48 trials failed, before 4a75c7a all 21
-       clock control pins were driven from LUTs
-   * - read training sweep
-     - ``test-nand-sweep-alike``, ``-skew``, ``-apart``, ``-apart-skew``,
-       ``test-nand-sweep-planted``
-     - pass at 89 points; before 5b1b838 the skewed and apart sets failed
-       near 1.1, 6.1, 11.1, 16.1 and 21.1 ns; ``release-nand-sweep`` was run
-       only before the mend (run record *Read training over the tDQSRE
-       range*)
-   * - protocol-model counterexamples
-     - ``test-tag-engine-murphi_*`` (five cycle-model cases at the tag
-       engine's ports), ``test-top-murphi_*`` (seven message-level cases at
-       the pins), each case file read line by line, and two planted runs
-     - nine pass; ``murphi_pipe_append_while_lost``,
-       ``murphi_queued_abort_set`` and ``murphi_sq_head_after_abort`` fail on
-       premises of their cases and are listed known misses (run record
-       *Protocol-model counterexamples replayed on the design*)
-
-.. list-table:: Release runs
-   :header-rows: 1
-
-   * - Run
-     - Result
-   * - ``long_share``
-     - passes on 1f5c47a: 100,016 grants after 10,000 of warm-up, every
-       share within 0.06% of its target, every queue backlogged at every one
-       of 9,371,755 decisions, 127.34 in flight on average and 128 for 86.8%
-       of the interval, in 129.4 minutes; on 32 dies (3043b16) the backlog
-       was lost at 505 decisions
-   * - ``long_throughput_read``
-     - passes: 377.7 MB/s of payload over 50 ms at 128 in flight on
-       5aef76a, as on 3bc8836 and 2601e0e
-   * - ``long_throughput_mix``
-     - passes: 449.8 MB/s on 5aef76a (449.7 on 3bc8836 and 2601e0e)
-   * - ``long_throughput_program``
-     - 316.9 MB/s on 5aef76a (306.7 on 3bc8836 and 2601e0e), against the
-       budgets' estimate of 284 MB/s and below 340 MB/s, as expected
-   * - ``relink``
-     - passes on 5aef76a: first frame 84.6 us after the clock returned
-   * - ``long_soak``
-     - passes on 5aef76a, 22.2 ms simulated: each of 2,489 commands ended
-       exactly once with a status in its allowed set over two link losses,
-       two nand_clk and one sdram_clk DOMAIN RESET and a board reset; on
-       1f5c47a it failed on items sent after a relink (run record *Share run
-       at window 128 and the soak*)
-   * - ``release-coverage``
      - passes on e8025af: every unit at 98.5% or more, the whole at 99.2%
        (4,286 of 4,320) with 29 points excluded (run record *Line coverage
        per unit*)
