@@ -15,6 +15,7 @@ module link_ack
   output logic [11:0] control_ackseq,
   output logic [7:0]  control_reason,
   input  logic        control_taken,
+  input  logic        control_taken_nak,
 
   output logic        peer_valid,
   output logic        peer_nak,
@@ -81,8 +82,11 @@ module link_ack
       end
 
       // negative acknowledgement, at most one per ACKSEQ until a frame is
-      // accepted or the hold time has passed
-      if (control_taken && nak_pending) begin
+      // accepted or the hold time has passed. The retry unit chose the kind of
+      // control frame a cycle before control_taken, so a NAK requested in that
+      // cycle stays pending behind the ACK, and a frame accepted in that cycle
+      // (ACKSEQ moved on after the NAK was chosen) lifts the hold.
+      if (control_taken && control_taken_nak) begin
         nak_pending <= 1'b0;
         nak_blocked <= 1'b1;
         nak_timer   <= '0;
@@ -91,7 +95,7 @@ module link_ack
         control_reason <= event_data.value[7:0];
       end
 
-      if (accept || nak_timer == 11'(NAK_HOLD - 1)) nak_blocked <= 1'b0;
+      if (accept || control_ackseq != ackseq_sent || nak_timer == 11'(NAK_HOLD - 1)) nak_blocked <= 1'b0;
       if (nak_blocked) nak_timer <= nak_timer + 11'd1;
     end
 
@@ -111,7 +115,7 @@ module link_ack
       peer_ackseq   <= event_data.value;
       header_error  <= event_valid && event_data.kind == EV_HEADER_ERROR;
       payload_error <= nak_request && event_data.value[7:0] == NAK_PAYLOAD_CRC;
-      nak_sent      <= control_taken && nak_pending;
+      nak_sent      <= control_taken && control_taken_nak;
     end
 
 endmodule

@@ -248,7 +248,7 @@ module link_core
   /* verilator lint_on PINCONNECTEMPTY */
 
   // acknowledgement, retry buffer
-  logic        control_request, control_nak, control_taken;
+  logic        control_request, control_nak, control_taken, control_taken_nak;
   logic [11:0] control_ackseq;
   logic [7:0]  control_reason;
   logic        peer_valid, peer_nak;
@@ -268,6 +268,7 @@ module link_core
     .control_ackseq  (control_ackseq),
     .control_reason  (control_reason),
     .control_taken   (control_taken),
+    .control_taken_nak (control_taken_nak),
     .peer_valid      (peer_valid),
     .peer_nak        (peer_nak),
     .peer_ackseq     (peer_ackseq),
@@ -293,6 +294,7 @@ module link_core
     .control_ackseq  (control_ackseq),
     .control_reason  (control_reason),
     .control_taken   (control_taken),
+    .control_taken_nak (control_taken_nak),
     .out_valid       (out_valid),
     .out_data        (out_data),
     .out_level       (out_level),

@@ -24,6 +24,7 @@ module link_retry
   input  logic [11:0] control_ackseq,
   input  logic [7:0]  control_reason,
   output logic        control_taken,
+  output logic        control_taken_nak,
 
   output logic        out_valid,
   output logic [64:0] out_data,
@@ -229,7 +230,9 @@ module link_retry
       if (issued) read_word <= buffer_read_data;
     end
 
-  // control frames
+  // control frames; the kind is chosen a cycle before control_taken, and
+  // control_taken_nak reports it with control_taken
+  assign control_taken_nak = control_is_nak;
   assign control_word0 = header_word0(control_is_nak ? FT_NAK : FT_ACK, control_seq, '0, '0, '0);
   assign control_param = {40'h0, control_is_nak ? control_why : 8'h00};
   assign control_word1 = header_word1(control_param,
