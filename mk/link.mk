@@ -116,3 +116,31 @@ test-link-relink-glitch-planted: link-relink-build
 	! $(LINK_BUILD)/relink/link_relink_tb +plant_quiet > $(LINK_BUILD)/relink-planted-quiet.log 2>&1
 	grep -q "errors, first: trial 0 (.*): link not up within 2000 us of the clock's return" \
 	  $(LINK_BUILD)/relink-planted-quiet.log
+
+# A DATA OUT refused for room in the cycle the retry unit chooses an ACK. The test and its
+# planted run share one build, so the first one builds it under a lock.
+LINK_NAK_ROOM_TB = sim/models/link_host.sv tb/top/link_monitor.sv tb/link/link_nak_room_tb.sv
+
+TEST_TARGETS += test-link-nak-room test-link-nak-room-planted
+
+.PHONY: test-link-nak-room test-link-nak-room-planted link-nak-room-build
+
+$(LINK_BUILD)/nak_room/link_nak_room_tb: $(LINK_RTL) $(LINK_CELLS) $(LINK_NAK_ROOM_TB)
+	mkdir -p $(LINK_BUILD)
+	$(LINK_SIM) --top-module link_nak_room_tb -Mdir $(LINK_BUILD)/nak_room -o link_nak_room_tb $(LINK_RTL) \
+	  $(LINK_NAK_ROOM_TB) > $(LINK_BUILD)/nak_room.log
+
+link-nak-room-build:
+	mkdir -p $(LINK_BUILD)
+	flock $(LINK_BUILD)/nak_room.lock $(MAKE) --no-print-directory $(LINK_BUILD)/nak_room/link_nak_room_tb
+
+test-link-nak-room: link-nak-room-build
+	$(LINK_BUILD)/nak_room/link_nak_room_tb > $(LINK_BUILD)/nak_room-run.log 2>&1 || \
+	  { tail -30 $(LINK_BUILD)/nak_room-run.log; exit 1; }
+	grep -E "trials, |PASS" $(LINK_BUILD)/nak_room-run.log
+
+# a sweep whose DATA INs all end before the refusal must fail on its coverage check
+test-link-nak-room-planted: link-nak-room-build
+	! $(LINK_BUILD)/nak_room/link_nak_room_tb +plant_room_early > $(LINK_BUILD)/nak_room-planted.log 2>&1
+	grep -q "errors, first: .*no trial refused a frame for room in the cycle the ACK was chosen" \
+	  $(LINK_BUILD)/nak_room-planted.log
