@@ -576,6 +576,7 @@ endtask
 `include "top_startup_tests.svh"
 `include "top_relink_tests.svh"
 `include "top_issue_race_tests.svh"
+`include "top_nak_tests.svh"
 
 `TOP_AREA(run_reset_test)
 `TOP_AREA(run_link_test)
@@ -586,4 +587,5 @@ endtask
 `TOP_AREA(run_startup_test)
 `TOP_AREA(run_relink_test)
 `TOP_AREA(run_issue_race_test)
+`TOP_AREA(run_nak_test)
 `endif
