@@ -2,14 +2,17 @@ PNR_DIR = $(BUILD)/pnr
 SEEDS ?= 1 2 3 4
 # the released seed of each image, the one of the last release run that met every clock with
 # the most slack in the routed check
-COMMITTED_SEED_golden = 3
-COMMITTED_SEED_update = 2
+COMMITTED_SEED_golden = 7
+COMMITTED_SEED_update = 4
 PNR_THREADS ?= 2
 # router2 has no iteration limit, so a seed that does not converge is stopped
 PNR_TIMEOUT ?= 3600
 
 IMAGES = golden update
-PNR_SEEDS = $(foreach image,$(IMAGES),$(addprefix pnr-$(image)-seed-,$(SEEDS)))
+
+# each image also places its released seed when SEEDS leaves it out
+IMAGE_SEEDS = $(sort $(SEEDS) $(COMMITTED_SEED_$(1)))
+PNR_SEEDS = $(foreach image,$(IMAGES),$(addprefix pnr-$(image)-seed-,$(call IMAGE_SEEDS,$(image))))
 
 RELEASE_TARGETS += pnr
 
@@ -17,11 +20,9 @@ RELEASE_TARGETS += pnr
 
 # Each image must meet every clock on the committed seed and one other.
 pnr: $(addprefix pnr-,$(IMAGES))
-	status=0; for image in $(IMAGES); do \
-	  echo "== $$image image"; \
-	  scripts/pnr_summary.py $(PNR_DIR)/$$image $$([ $$image = golden ] && echo $(COMMITTED_SEED_golden) \
-	    || echo $(COMMITTED_SEED_update)) $(SEEDS) || status=1; \
-	done; \
+	status=0; \
+	$(foreach image,$(IMAGES),echo "== $(image) image"; scripts/pnr_summary.py $(PNR_DIR)/$(image) \
+	  $(COMMITTED_SEED_$(image)) $(call IMAGE_SEEDS,$(image)) || status=1;) \
 	scripts/check_boot_address.py --golden $(PNR_DIR)/golden/seed$(COMMITTED_SEED_golden)/timaru.bit \
 	  --update $(PNR_DIR)/update/seed$(COMMITTED_SEED_update)/timaru.bit || status=1; \
 	exit $$status
@@ -34,9 +35,9 @@ PNR_TIMING ?=
 
 # $(call pnr_image,IMAGE,NETLIST,BOOT_ADDRESS)
 define pnr_image
-pnr-$(1): $(addprefix pnr-$(1)-seed-,$(SEEDS))
+pnr-$(1): $(addprefix pnr-$(1)-seed-,$(call IMAGE_SEEDS,$(1)))
 
-$(addprefix pnr-$(1)-seed-,$(SEEDS)): pnr-$(1)-seed-%: $(2) $(FLOORPLAN)
+$(addprefix pnr-$(1)-seed-,$(call IMAGE_SEEDS,$(1))): pnr-$(1)-seed-%: $(2) $(FLOORPLAN)
 	mkdir -p $(PNR_DIR)/$(1)/seed$$*
 	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $$< --lpf $(LPF) \
 	  --placer heap --router router2 --threads $(PNR_THREADS) $(PNR_TIMING) --seed $$* \
