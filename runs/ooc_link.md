@@ -57,6 +57,21 @@ lane sweep (rx_clk, `link_rx_align.sv`), both about 7 ns with 4 to 5 ns of
 routing. The clock-to-clock paths the report lists are single register hops
 into the first synchronizer stage, 0.9 to 1.6 ns.
 
+## After f71a705
+
+`make ooc-link` on the working tree at f71a705, where link_retry reports the
+kind of control frame it took and link_ack acts on it, beside the
+whole-design place-and-route runs:
+
+| Seed | core_clk (106) | rx_clk (133) | tx_clk (133) |
+|---|---|---|---|
+| 1 | 141.86 | 155.18 | 267.52 |
+| 2 | 143.29 | 153.66 | 248.88 |
+| 3 | 139.45 | 147.82 | 250.75 |
+| 4 | 151.79 | 149.70 | 271.67 |
+
+Every clock meets its target on all four seeds.
+
 ## How it got there
 
 Achieved Fmax in MHz over the seeds of each run. The first four runs had

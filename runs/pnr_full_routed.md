@@ -1,5 +1,79 @@
 # Routed full-size place and route
 
+## Both images on f71a705 (NAK kind reported by the retry unit)
+
+f71a705 changes only the link layer's ACK and NAK bookkeeping: link_retry
+reports the kind of control frame it took, and link_ack clears, holds and
+counts a NAK only when a NAK left. `make -j10 pnr` ran from the working tree
+at f71a705 into an empty build folder (heap placer, router2 with two
+threads, eight runs side by side, with the long runs of the same commit
+beside them). Golden seeds 5 to 8 ran after, on the same synthesis, because
+no golden seed of 1 to 4 passed setup in the routed check. The floorplan is
+that of 78a2ecc. Synthesis gave 41,246 LUT4 (golden) and 41,364 (update);
+nextpnr counts 54,680 (65%) and 54,838, and 82 DP16KD (39%).
+
+nextpnr Fmax in MHz (`pnr.log`, the last report of each run):
+
+| Clock (target) | g1 | g2 | g3 | g4 | g5 | g6 | g7 | g8 | u1 | u2 | u3 | u4 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| core_clk (80) | 78.69 | 88.61 | 89.90 | 84.74 | 85.35 | 86.78 | 90.12 | 82.85 | 88.44 | 90.10 | 87.52 | 90.26 |
+| nand_clk (100) | 104.83 | 103.70 | 106.64 | 99.94 | 103.44 | 95.52 | 107.50 | 113.29 | 109.58 | 102.91 | 101.62 | 106.51 |
+| sdram_clk (133.33) | 141.30 | 138.54 | 140.98 | 147.62 | 142.71 | 143.91 | 148.70 | 149.86 | 142.41 | 148.35 | 150.11 | 143.04 |
+| nand_dqs_clk (100) | 146.82 | 141.56 | 129.60 | 148.17 | 143.80 | 130.96 | 148.30 | 134.10 | 134.01 | 143.93 | 133.00 | 140.61 |
+| rx_clk (100) | 110.96 | 138.72 | 120.98 | 107.49 | 106.17 | 128.78 | 111.56 | 122.55 | 133.58 | 118.22 | 137.42 | 123.90 |
+| tx_clk (100) | 226.35 | 207.94 | 243.49 | 225.38 | 204.37 | 259.47 | 241.60 | 247.83 | 238.66 | 213.08 | 256.67 | 227.12 |
+
+The golden image meets every clock in nextpnr on seeds 2, 3, 5, 7 and 8 and
+the update image on seeds 1 to 4. The routed check's worst setup slack with
+0.45 ns of assumed uncertainty, in ns:
+
+| Seed | core_clk | nand_clk | sdram_clk | rx_clk |
+|---|---|---|---|---|
+| golden 2 | 0.764 | -0.093 | -0.168 | 2.341 |
+| golden 3 | 0.926 | 0.173 | -0.043 | 1.284 |
+| golden 5 | 0.333 | -0.117 | 0.043 | 0.131 |
+| golden 7 | 0.954 | 0.248 | 0.325 | 0.586 |
+| golden 8 | -0.020 | 0.723 | 0.377 | 1.390 |
+| update 1 | 0.743 | 0.424 | 0.028 | 2.064 |
+| update 2 | 0.951 | -0.167 | 0.309 | 1.091 |
+| update 3 | 0.624 | -0.291 | 0.388 | 2.273 |
+| update 4 | 0.971 | 0.161 | 0.059 | 1.479 |
+
+Golden seed 7 and update seed 4 pass setup on every clock and are the
+released seeds (update seed 1 passes too, with less slack). Golden seed 3,
+released on 78a2ecc, misses sdram_clk by 0.043 ns on an SDRAM port's
+write-buffer EBR output (4.26 ns clock to output) routed ten rows to its
+stage register (2.83 ns). The released layouts' hold checks leave 24 misses
+on golden seed 7 and 41 on update seed 4, all in the assumed "other" skew
+class, the worst 0.048 and 0.065 ns; on any seed the worst is 0.067 ns
+(golden seed 2). These hold misses are why `scripts/pnr_summary.py` reports
+`release timing: NOT MET` for both images.
+
+```
+== golden image
+seed 7: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 7:   core_clk: 10 hold misses, worst -0.048 ns (other)
+seed 7:   nand_clk: 13 hold misses, worst -0.046 ns (other)
+seed 7:   sdram_clk: 1 hold misses, worst -0.038 ns (other)
+release timing: NOT MET
+== update image
+seed 4: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 4:   core_clk: 14 hold misses, worst -0.046 ns (other)
+seed 4:   nand_clk: 27 hold misses, worst -0.065 ns (other)
+release timing: NOT MET
+boot addresses: met (golden 0x400000, update 0)
+```
+
+Every crossing of every seed of both images is within its bound; the
+closest is nand_clk to nand_dqs_clk, 1.305 ns of 1.5 (update seed 1), and
+the largest nand_clk to core_clk path 7.03 ns of 10 (golden seed 1).
+`check_io_cells.py` finds all 266 port bits on both released seeds, 242
+with their registers in their I/O cells and 19 listed exceptions, and
+`io_budget.py` ran on both. `check_boot_address.py` reads BOOTADDR 0x400000
+from the golden bitstream of seed 7 and none from the update bitstream of
+seed 4. `runs/placement.png` is golden seed 7. No ECO or patch of the
+layout of 78a2ecc was used.
+
 ## Both images on 7f4bd7d with the data-stage floorplan (78a2ecc)
 
 `make pnr` from clean exports into empty build folders, both images, seeds

@@ -66,6 +66,34 @@ bench took 60 minutes, almost all of it gcc on one coroutine of 132,000
 lines holding every test, which 3a1b129 split into one initial block per
 test and area.
 
+## Runs on f71a705
+
+The throughput, relink, soak and netlist smoke runs were repeated from a
+clean export of f71a705, where the link layer sends a NAK requested in the
+cycle an ACK is chosen behind that ACK and counts NAKS SENT only for NAKs
+that left (`make -k -j6` into an empty build folder, beside eight
+place-and-route runs).
+
+| Run | d9fd2c4 | f71a705 |
+|---|---|---|
+| `release-top-long-throughput-read` | 377.7 MB/s | passes, 377.7 MB/s |
+| `release-top-long-throughput-mix` | 451.4 MB/s | passes, 451.4 MB/s |
+| `release-top-long-throughput-program` | 314.2 MB/s | 314.2 MB/s |
+| `release-top-relink` | 84.6 us | passes, 84.6 us (module clock stopped 4.03 us) |
+| `release-top-long-soak` | fails, one error | fails, the same error |
+| `release-top-netlist-smoke` | passes, 1,302.8 us | passes, 1,302.8 us |
+
+```
+top_tb: relink: link down 1.04 us after the stop, module clock stopped 4.03 us, first frame accepted 84.6 us after the clock returned
+top_tb: soak: 2712 commands sent, 2712 ended: SUCCESS 2478, ABORTED 63, DATA INTEGRITY ERROR 13, ERASED 132, PROGRAM FAIL 2, ERASE FAIL 0, READ FAIL 5, without status 19
+top_tb: test long_soak FAILED with 1 errors, first: 14219091750 top_tb: error: no REGISTER RESPONSE for address 0010
+```
+
+The soak's one error comes at the same time with the same counts as on
+d9fd2c4, so the NAK mend does not account for the slow host frames behind
+it. Whether the soak met a NAK in an ACK's choosing cycle at all was not
+looked at.
+
 ## Runs on 7f1b5c4
 
 The throughput, relink and soak runs were repeated from a clean export of
