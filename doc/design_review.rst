@@ -25,7 +25,8 @@ it names, with their commits.
        bank 0 54.
      - The pin and bank check against the package database and the frozen
        pin list passes in ``test-pins`` on 3002045. Both images were
-       placed and routed on these pins on four seeds each on 78a2ecc.
+       placed and routed on these pins on f71a705 (golden seeds 1 to 8, update
+       seeds 1 to 4).
    * - DR2
      - The clock watcher sat inside the reset it drove. Once the link went
        down, no edge reached core_clk after the clock returned, so the link

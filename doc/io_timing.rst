@@ -66,7 +66,7 @@ found in another form than its listing fails the check.
      - Every pin, each with its reason (reference clock, reset, flash
        port, status levels).
 
-On 6813ece seed 1, and on golden seed 3 and update seed 2 of 78a2ecc, the
+On 6813ece seed 1, and on golden seed 7 and update seed 4 of f71a705, the
 check passes: all 266 port bits are found, 242 have
 their registers in their I/O cells on the expected clock, and 19 are listed
 exceptions. Each SDRAM DQ pin has its own tristate register, which drives

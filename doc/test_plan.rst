@@ -131,6 +131,20 @@ Link
    * - ``receive_full_nak``
      - the front stops reading while the host sends DATA OUTs
      - the module sends NAK with reason ``0x03`` and the replays succeed
+   * - ``nak_ack_race``
+     - a NOP, then a COMMAND with a damaged CRC word whose end is swept in
+       20 ns steps across the choice of the NOP's ACK, with the host's clock
+       100 to 300 ppm off
+     - every damaged COMMAND draws a NAK with the NOP's ACKSEQ within 2 us
+       of its end and ends after the replay, at least one point per clock
+       offset falls in the cycle the ACK is chosen, and NAKS SENT equals
+       the NAKs the host received
+   * - NAK for room as an ACK is chosen (link bench, ``test-link-nak-room``)
+     - the front stops reading, and the ninth frame is refused for room at
+       swept offsets around the choice of the ACK of the first eight
+     - every refusal draws NAK ``0x03`` with the eighth frame's ACKSEQ
+       within 2 us, at least three trials fall in the choosing cycle, and
+       NAKS SENT rises by the NAKs the host received
    * - ``linkloss_egress_queue``
      - two stops of the host's clock (1.1 to 3 us), each with 20 or more
        DATA INs waiting in the egress, over up to 128 READs and PROGRAMs
@@ -452,9 +466,10 @@ Status
 ------
 
 The results below come from one run of every CI target with
-``scripts/run_tests.py`` on a clean checkout of commit 3002045 in an empty
-build folder (``.ci/run``), in which 100 of 104 targets passed and the four
-listed known misses failed, in 32 min 25 s beside three release runs, and
+``scripts/run_tests.py`` on a clean checkout of commit 35201bd in an empty
+build folder (``.ci/run``), in which 104 of 108 targets passed and the four
+listed known misses failed, in 31 min 24 s beside the fault gate and the
+link's out-of-context runs, and
 from the release runs that
 each row names. A row that names an earlier commit was not run again
 outside that CI run. The top-level tests ran with ``TOP_SEED`` 1 and the short build's
@@ -476,7 +491,7 @@ the neighbouring units, so it covers the unit's part of the case only.
      - Result
    * - ``reset_rx_alone``, ``reset_tx_alone``
      - ``test-top-reset_rx_alone``, ``test-top-reset_tx_alone``
-     - pass on 543265b and in the CI run of 3002045: link_down 54 ns after the reset, relink 85 us
+     - pass in the CI run of 35201bd; on 543265b and 3002045 link_down 54 ns after the reset, relink 85 us
        after it, every open tag ABORTED or lost with its COMMAND; the first
        cycle after the domain's release is logged only, because the
        link-loss sequence holds the whole link layer until the relink
@@ -572,6 +587,19 @@ the neighbouring units, so it covers the unit's part of the case only.
    * - ``receive_full_nak``
      - "full receive buffer" of the link bench
      - passes in ``test-link``
+   * - ``nak_ack_race``
+     - ``test-top-nak_ack_race``, ``test-top-nak-ack-race-planted``, fault
+       rows 11 and 12
+     - passes on f71a705: 227 points, 6 in the choosing cycle, NAKS SENT
+       227 against 227 NAKs at the host; on ab72311 the 5 points in the
+       choosing cycle drew no NAK and NAKS SENT read 217 against 212. The
+       planted run fails on its coverage check (run record *NAK requested
+       in the cycle an ACK is chosen*)
+   * - NAK for room as an ACK is chosen
+     - ``test-link-nak-room``, ``test-link-nak-room-planted``
+     - passes on f71a705: 32 trials, 3 in the choosing cycle, NAKS SENT
+       equal to the host's NAKs; on ab72311 the 3 choosing-cycle trials drew
+       no NAK. Fault rows 11 and 12 are caught by it
    * - ``abort_sweep``
      - ``test-top-abort_sweep_task``, ``test-top-abort_sweep_set``,
        ``test-top-abort-sweep-planted``, ``release-top-abort-sweep-long``,
@@ -706,17 +734,17 @@ the neighbouring units, so it covers the unit's part of the case only.
        was lost at 505 decisions
    * - ``long_throughput_read``
      - passes: 377.7 MB/s of payload over 50 ms at 128 in flight on
-       7f1b5c4 and d9fd2c4, as on 5aef76a, 3bc8836 and 2601e0e
+       7f1b5c4, d9fd2c4 and f71a705, as on 5aef76a, 3bc8836 and 2601e0e
    * - ``long_throughput_mix``
-     - passes: 451.4 MB/s on 7f1b5c4 and d9fd2c4 (449.8 on 5aef76a)
+     - passes: 451.4 MB/s on 7f1b5c4, d9fd2c4 and f71a705 (449.8 on 5aef76a)
    * - ``long_throughput_program``
-     - 314.2 MB/s on 7f1b5c4 and d9fd2c4 (316.9 on 5aef76a), against the
+     - 314.2 MB/s on 7f1b5c4, d9fd2c4 and f71a705 (316.9 on 5aef76a), against the
        budgets' estimate of 284 MB/s and below 340 MB/s, as expected
    * - ``relink``
-     - passes on 7f1b5c4 and d9fd2c4: first frame 84.6 us after the clock
+     - passes on 7f1b5c4, d9fd2c4 and f71a705: first frame 84.6 us after the clock
        returned
    * - ``long_soak``
-     - fails on 7f1b5c4 and d9fd2c4 with one error, a REGISTER RESPONSE
+     - fails on 7f1b5c4, d9fd2c4 and f71a705 with one error, a REGISTER RESPONSE
        275 us after its frame against the soak's 200 us wait; each of 2,712
        commands ended exactly once with a status in its allowed set. It
        passed on 5aef76a (run record *Runs on 7f1b5c4*)
@@ -725,7 +753,7 @@ the neighbouring units, so it covers the unit's part of the case only.
        (4,286 of 4,320) with 29 points excluded (run record *Line coverage
        per unit*)
    * - ``release-top-netlist-smoke``
-     - passes on d9fd2c4, 3bc8836 and 2601e0e
+     - passes on f71a705, d9fd2c4, 3bc8836 and 2601e0e
 
 .. list-table:: Protocol model runs
    :header-rows: 1

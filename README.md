@@ -64,9 +64,10 @@ on the development machine; any folder works, set `BUILD=`).
 
 Release 1.0 is commit 6813ece (`runs/pnr_full_routed.md`,
 `runs/top_long_runs.md`). Since then the RTL has changed in these places,
-and both images were placed and routed afresh on the RTL of 7f4bd7d with
-the floorplan of 78a2ecc; the commits after it change tests and documents
-only. No ECO or patch of an earlier layout was used.
+and both images were placed and routed afresh on the RTL of f71a705 with
+the floorplan of 78a2ecc, and released on golden seed 7 and update seed 4
+(35201bd); the commits after it change tests and documents only. No ECO or
+patch of an earlier layout was used.
 
 - The tag engine's `source_busy` flags are removed (a4b06a9, k-induction
   proof), its die queues offer a command only while the channel's
@@ -85,6 +86,10 @@ only. No ECO or patch of an earlier layout was used.
   picks its done events in fewer logic levels (6bcaf8e).
 - The SDRAM scheduler's registers take three local copies of the
   controller's reset (6ff8b79).
+- The link layer's retry unit reports the kind of control frame it took,
+  so a NAK requested in the cycle an ACK is chosen is sent behind that ACK,
+  and the 16 us NAK hold and NAKS SENT start only from a NAK that left
+  (f71a705).
 - The front drops every item queued for the link before a loss and keeps
   frames taken before it (3ce6df9).
 - The flash guard judges address bits 22 to 0 (7ccac21), and BOOT CONFIRM
@@ -92,6 +97,7 @@ only. No ECO or patch of an earlier layout was used.
 - `sync_pulse`, which nothing instantiated, is removed.
 - The floorplan leaves the data stages between each channel and its mover
   lane without a region (78a2ecc).
+- `make pnr` places each image's released seed as well as `SEEDS` (35201bd).
 
 `make pnr` now builds, places, routes and packs both images: the golden
 image (`UPDATE_IMAGE=0`, next boot address 0x400000) and the update image
@@ -101,38 +107,39 @@ comes from place and route names its image.
 ## Status
 
 The figures below name the commit and the run record they come from. The
-CI figures are from the clean-checkout run of 3002045 (`.ci/run`).
+CI figures are from the clean-checkout run of 35201bd (`.ci/run`).
 
 ### Met
 
 | Item | Figure | Where it comes from |
 |---|---|---|
 | pin and bank plan, frozen | 284 pins of 365, one VCCIO per bank, every rule of the plan checked against the package database | `make test-pins`, plan frozen at 9982628 (`doc/pins.rst`) |
-| every interface flop in its I/O cell | in both images all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on golden seed 3 and update seed 2 of 78a2ecc, `doc/io_timing.rst` |
+| every interface flop in its I/O cell | in both images all 266 port bits of the routed design found and located as the LPF gives; 242 with their registers in their I/O cells on the expected clock, 19 listed exceptions, each with its reason | `scripts/check_io_cells.py` on golden seed 7 and update seed 4 of f71a705, `doc/io_timing.rst` |
 | clock plan check (DR11) | every FREQUENCY line matches the PLL and divider settings in the RTL | `make test-pins` (`scripts/check_clocks.py`) |
 | crossing table | one row for each of the 35 synchronizer instances of the RTL with its real cell, and no row without one; a missing row, a row for an absent instance and a wrong cell each fail | `test-crossings` (`scripts/check_crossings.py`) |
-| clock crossings | every data crossing of every seed of both images is within its bound; closest nand_clk to nand_dqs_clk 1.309 ns of 1.5 (update seed 2), largest nand_clk to core_clk 6.73 ns of 10 (update seed 3) | `scripts/routed_timing.py` in `make pnr` on 78a2ecc, `runs/pnr_full_routed.md` |
-| every clock met in nextpnr on the released seed and one other | golden image on seeds 1 and 3, update image on seeds 1 to 4; released golden seed 3: core_clk 86.12 MHz (80), nand_clk 110.01 (100), sdram_clk 152.84 (133.33), nand_dqs_clk 144.01 (100), rx_clk 123.89 (100), tx_clk 237.08 (100); released update seed 2: 83.89, 105.29, 150.72, 138.60, 121.46, 238.61; the routed check with 0.45 ns of assumed uncertainty finds no setup miss on either (worst nand_clk 0.460 and 0.052 ns) | `make pnr` on 78a2ecc (RTL of 7f4bd7d), `runs/pnr_full_routed.md` |
-| bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on 78a2ecc (`scripts/check_boot_address.py`) |
+| clock crossings | every data crossing of every seed of both images is within its bound; closest nand_clk to nand_dqs_clk 1.305 ns of 1.5 (update seed 1), largest nand_clk to core_clk 7.03 ns of 10 (golden seed 1) | `scripts/routed_timing.py` in `make pnr` on f71a705, `runs/pnr_full_routed.md` |
+| every clock met in nextpnr on the released seed and one other | golden image on seeds 2, 3, 5, 7 and 8 of 1 to 8, update image on seeds 1 to 4; released golden seed 7: core_clk 90.12 MHz (80), nand_clk 107.50 (100), sdram_clk 148.70 (133.33), nand_dqs_clk 148.30 (100), rx_clk 111.56 (100), tx_clk 241.60 (100); released update seed 4: 90.26, 106.51, 143.04, 140.61, 123.90, 227.12; the routed check with 0.45 ns of assumed uncertainty finds no setup miss on either (worst golden nand_clk 0.248 ns, update sdram_clk 0.059 ns) | `make pnr` on f71a705 (floorplan of 78a2ecc), golden seeds 5 to 8 on the same synthesis, `runs/pnr_full_routed.md` |
+| bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on f71a705 (`scripts/check_boot_address.py`) |
 | protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
-| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 3002045, `runs/murphi_replays.md` |
+| protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 35201bd, `runs/murphi_replays.md` |
 | reference model | 98 unit tests written from the specification pass | `make test-refmodel` |
-| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 118.95 to 131.13 on seeds 1 to 4 after 7f4bd7d (106; with its ports registered at the die's edges 102.59 to 114.53, seed 4 missing), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 143.3 to 147.5, rx_clk 138.7 to 152.5, tx_clk 256.6 to 271.2 after 1106aee (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
+| out-of-context units | arbiter 174.0 to 181.9 MHz (106), tag engine 118.95 to 131.13 on seeds 1 to 4 after 7f4bd7d (106; with its ports registered at the die's edges 102.59 to 114.53, seed 4 missing), front 125.6 on seed 1 after 3ce6df9 (106), link core_clk 139.45 to 151.79, rx_clk 147.82 to 155.18, tx_clk 248.88 to 271.67 after f71a705 (106, 133, 133), registers golden 148.1 to 154.2 and update 142.0 to 151.6 after 7eb2f31 (106), SDRAM controller sdram_clk 202.7 to 213.0 (178), NAND channel 141.36 and 146.63 after 5b1b838, mover 183.4 (133) | release run of 6813ece, the runs named in the commits, and the `runs/ooc_*.md` records |
 | SDRAM efficiency | 94.8% with six ports of 4 KiB traffic and refresh (above 70% required) | `runs/sdram_efficiency.md` |
-| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on 7f1b5c4 and on d9fd2c4, `runs/top_long_runs.md` |
-| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on 7f1b5c4 and on d9fd2c4 (RTL of 7f4bd7d), the same figures, `runs/top_long_runs.md` |
+| relink after clock loss | whole design at the pins with traffic in flight: first frame accepted 84.6 us after the clock returned (2 ms limit), link down 1.04 us after the host's clock stopped | `release-top-relink` on f71a705, as on 7f1b5c4 and d9fd2c4, `runs/top_long_runs.md` |
+| 340 MB/s with 128 outstanding | 4 KiB reads 377.7 MB/s and the 70/30 mix 451.4 MB/s of payload over 50 ms after 2 ms of warm-up, 128 in flight at the peak, with the die model's assumed timing; all programs 314.2 MB/s (known issue 4) | `release-top-long-throughput-read`, `-mix`, `-program` on f71a705, the same figures as on 7f1b5c4 and d9fd2c4, `runs/top_long_runs.md` |
 | share within 5% of weight at 128 in flight | 100,016 grants after 10,000 of warm-up over 32 queues, the window of 128 full for 86.8% of the interval: every share within 0.06% of its weight share and every queue backlogged at every one of 9,371,755 decisions, with ERASEs on two dies of each channel (known issue 17); not run again after the die queues' port rule (43d8440) | `release-top-long-share` on 1f5c47a, 129.4 minutes, `runs/top_share_soak.md` |
 | line coverage, per unit | every unit at 98.5% or more and the whole at 99.2% (4,286 of 4,320) over the top-level and unit benches, with 29 unreachable points excluded; not run again on the RTL since | `make release-coverage` on e8025af (107 minutes), `runs/coverage.md`, `tests/coverage_exclusions.txt` |
-| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (1,302.8 us, the same end as the RTL run) | `release-top-netlist-smoke` on d9fd2c4 (RTL of 7f4bd7d) |
-| unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | CI run of 3002045 |
-| planted faults | every row of the fault table planted on the line that holds its original text, and every one caught (1, 2 in the constraints, 3, 4, 5, 6, 9, 10); 7 and 8 retired because their text is gone or stands on several lines with a note; a row whose text has moved onto several lines fails the gate | `make test-mutants`, `test-mutants-lost`, `tests/mutants.tsv` |
+| netlist smoke test | the `smoke` test passes on the synthesized netlist of the whole design (1,302.8 us, the same end as the RTL run) | `release-top-netlist-smoke` on f71a705 and d9fd2c4 |
+| unit testbenches | link, front, arbiter, tag engine, registers, SDRAM, NAND back end, each seen to fail on a planted error | CI run of 35201bd |
+| planted faults | every row of the fault table planted on the line that holds its original text, and every one caught (1, 2 in the constraints, 3, 4, 5, 6, 9, 10, and 11 and 12, which put back the NAK handling before f71a705); 7 and 8 retired because their text is gone or stands on several lines with a note; a row whose text has moved onto several lines fails the gate | `make test-mutants`, `test-mutants-lost`, `tests/mutants.tsv` |
 | tag engine stall proof | k-induction at depth 10: no tag in two stages, no port event or task management request taken twice, issue events one at a time on distinct channels; a planted copy fails | `test-formal-tag-stall`, `test-formal-tag-stall-planted` |
-| top-level tests against the reference model | smoke, frames, abort, reset, drift, and the reset, start-up, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | CI run of 3002045, `doc/test_plan.rst` |
-| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET (sdram on seeds 1 to 3), each in mid-traffic with each command's status checked against the reset rules and any first-cycle transfer followed; a board reset in a die's page output | `test-top-reset_rx_alone`, `-tx_alone`, `-core_alone` in CI of 3002045; `reset_nand_alone` on d9fd2c4 (11 commands the back end held end with their failure status, 29 queued ones normally, the `die_cmd` rule bound) and on 75e3659, `reset_sdram_alone` (seeds 1 to 3) on the short build of 75e3659; `release-top-reset-board-read` on the RTL of c11b0de; `runs/top_reset_tests.md` |
+| top-level tests against the reference model | smoke, frames, abort, reset, drift, and the reset, start-up, link-loss, abort sweep, queue, window and back-end tests below, each with its planted run | CI run of 35201bd, `doc/test_plan.rst` |
+| each reset alone at the pins | rx_clk, tx_clk and core_clk alone (their reset synchronizer inputs held by the bench), nand_clk and sdram_clk through DOMAIN RESET (sdram on seeds 1 to 3), each in mid-traffic with each command's status checked against the reset rules and any first-cycle transfer followed; a board reset in a die's page output | `test-top-reset_rx_alone`, `-tx_alone`, `-core_alone` in CI of 35201bd; `reset_nand_alone` on d9fd2c4 (11 commands the back end held end with their failure status, 29 queued ones normally, the `die_cmd` rule bound) and on 75e3659, `reset_sdram_alone` (seeds 1 to 3) on the short build of 75e3659; `release-top-reset-board-read` on the RTL of c11b0de; `runs/top_reset_tests.md` |
 | reset port rule | an assertion bound into every RTL build on 116 handshakes between units of different reset domains; its planted run fails | `test-top-reset-port-planted`, `runs/top_reset_tests.md` |
 | commands during a channel start-up | READs and ERASEs sent during the start-up after a nand_clk DOMAIN RESET or after power-up, then aborted or cut by a link loss, end ABORTED and never reach their dies, and the aborted ERASEs' blocks keep their data; a nand_clk DOMAIN RESET requested 2 and 1 cycles before, in and 2 cycles after the take of an issue offer leaves no command waiting in a closed port, and no aborted command reaches its die; a bench rule in every top-level build fails a test whose `die_cmd` port shows a command the back end does not take | `test-top-abort_nand_startup`, `-linkloss_nand_startup`, `-abort_power_up_startup`, `-reset_nand_issue_race`, each with a planted run; the close sweep of the tag engine bench and `test-tag-engine-close-planted` |
-| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 3002045, `runs/top_link_tests.md` |
+| link loss and relink at the pins | `clock_glitch_short`, `linkloss_read_in_egress`, `relink_old_completion`, `relink_ignore_queue_state`, `linkloss_data_race`, `linkloss_egress_queue` (no DATA IN or READY TO TRANSFER of a tag open at either of two losses leaves after it) and `linkloss_doorbell_taken` (a DOORBELL the front took before the loss takes effect) pass, each with a planted run | CI run of 35201bd, `runs/top_link_tests.md` |
 | a short clock stop during training | in the link bench, 48 stops of 1.2 to 1.9 us after the module's READY block: no other word after a READY block before the module leaves training, and a link within 2 ms (81.3 us) | `test-link-relink-glitch` and its planted run |
+| a NAK due as an ACK is chosen | a payload CRC failure at the pins and a refusal for room in the link bench, each swept across the cycle in which the ACK is chosen: every bad or refused frame draws a NAK with the right ACKSEQ within 2 us, and NAKS SENT equals the NAKs the host received (227 points at host clock offsets of 100 to 300 ppm, 6 in the choosing cycle; 32 link trials, 3 in it); on ab72311, before the mend, 5 of the points and 3 of the trials drew no NAK and NAKS SENT ran ahead of the host's count | `test-top-nak_ack_race`, `test-link-nak-room` and their planted runs, fault rows 11 and 12, `runs/link_nak_ack_race.md` |
 | link clock controls from flops | every CLKDIVF, IDDRX2F and ODDRX2F RST pin and ECLKSYNCB STOP pin of the link is driven by a flop, in the link layer alone and in the whole design | `test-ddr-resets`, `test-ddr-resets-top`, `test-ddr-resets-planted` |
 | read training over the whole tDQSRE range | in the back-end bench, training and a read of every die succeed at 89 points from 0 to 25 ns, dies alike or 0 to 0.3 ns apart, with and without 0.4 ns of bit skew | `test-nand-sweep-*` in CI; `release-nand-sweep` on d9fd2c4 (RTL of 7f4bd7d): 0 of 1,232 points failed, every 0.1 ns from 0 to 25 ns and the narrow bands at 25 ps, in each of the four sets, `runs/nand_read_training.md` |
 | flash guard and BOOT CONFIRM | PROGRAM and ERASE at every bit-23 alias of the golden region and the CONFIRMED page refused in both images; BOOT CONFIRM refused with BOOT STATUS bit 10 when the record it started with is gone, replaced or no longer tried | `test-registers` (`flash_guard_alias`, `flash_guard_alias_update`, `confirm_erased_record`, `confirm_refused_cases`) |
@@ -140,16 +147,16 @@ CI figures are from the clean-checkout run of 3002045 (`.ci/run`).
 | back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm) | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
 | window, weight 0 and retry buffer at the pins | windows of 1 and 2 and a WINDOW write below `inflight`, exactly one grant per round for weight 0 among weight 255, the retry buffer stopping below 16 KiB outstanding | `test-top-window_limit`, `test-top-weight_zero_among`, `test-top-retry_buffer_full`, `runs/top_queue_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
-| CI | clean-checkout `.ci/run` of 3002045: 100 of 104 targets passed and the 4 listed known misses failed, 32 min 25 s on a machine also running three throughput release runs (12 min 15 s for 101 targets on 404b525 alone); the later commits are run records and documents | `.ci/run` |
+| CI | clean-checkout `.ci/run` of 35201bd: 104 of 108 targets passed and the 4 listed known misses failed, 31 min 24 s on a machine also running the fault gate and the link's out-of-context runs; the later commits are run records and documents | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| hold | nextpnr cannot see hold on a global clock; the routed check misses 18 checks of golden seed 3 and 13 of update seed 2, each by at most 0.048 ns, all in its assumed skew class (known issue 2) |
-| whole-design LUTs | 54,720 LUT4 in nextpnr's count for the golden image (65%) and 54,770 for the update image, against the estimate of 49,500 (known issue 5) |
-| all-program throughput | 314.2 MB/s on 7f1b5c4 and d9fd2c4, below 340 at the die model's tPROG (known issue 4) |
-| long soak | `release-top-long-soak` fails on 7f1b5c4, and on d9fd2c4 with the same error at the same time and the same counts, with one error: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
+| hold | nextpnr cannot see hold on a global clock; the routed check misses 24 checks of golden seed 7 and 41 of update seed 4, each by at most 0.065 ns, all in its assumed skew class (known issue 2) |
+| whole-design LUTs | 54,680 LUT4 in nextpnr's count for the golden image (65%) and 54,838 for the update image, against the estimate of 49,500 (known issue 5) |
+| all-program throughput | 314.2 MB/s on 7f1b5c4, d9fd2c4 and f71a705, below 340 at the die model's tPROG (known issue 4) |
+| long soak | `release-top-long-soak` fails on 7f1b5c4, d9fd2c4 and f71a705 with the same error at the same time and the same counts: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
 | share bound | `share_bound` fails: queue 0 at weight 255 settles at 22.86%, 5.62% below 31/128 (4fced8c, known issue 29) |
 | failing tests | the listed known misses (known issues 11 and 27) and the release runs `share_bound` (known issue 29) and `long_soak` (known issue 33) |
 
@@ -160,12 +167,17 @@ The CI targets listed in `tests/known_misses.txt` fail and are allowed to
 reason.
 
 1. Timing closure has little margin, and a seed that meets every clock is
-   not the rule. In `make pnr` on 78a2ecc the golden image meets every
-   clock on seeds 1 and 3 and misses rx_clk on seed 2 (95.96 MHz) and
-   core_clk on seed 4 (79.64), while the update image meets on all four.
-   Each miss is one routed path of 6 to 12 levels, most of its delay in
-   routing, and the paths move between units from one netlist to the next:
-   on the two runs before, the die queues' pop, a mover lane's staging
+   not the rule. In `make pnr` on f71a705 the golden image meets every
+   clock on seeds 2, 3, 5, 7 and 8 of 1 to 8 and misses core_clk on seed 1
+   (78.69 MHz) and nand_clk on seeds 4 and 6 (99.94 and 95.52), while the
+   update image meets on all four; of these only golden seed 7 and update
+   seeds 1 and 4 also pass setup in the routed check. Each miss is one
+   routed path of 6 to 13 levels, most of its delay in routing, and the
+   paths move between units from one netlist to the next: on f71a705 the
+   back end's nand_alive copy through to its report stage (core_clk, 13
+   levels, 9.97 ns of routing), a channel's read-training verdict into its
+   poll logic and a channel's RE_n toggle into its read data (nand_clk);
+   on the runs before, the die queues' pop, a mover lane's staging
    logic, a channel's die state, the SDRAM scheduler's candidate registers,
    the flash port and the link framer. Six rounds of fixes each removed
    the paths they aimed at: boundary registers and kept synchronizers
@@ -179,14 +191,14 @@ reason.
    clock figures, because nextpnr 0.11 counts no delay on an ECP5 global
    network, the Trellis timing database has none, and the ECP5 data sheet's
    skew table could not be consulted. It charges 0.45 ns of uncertainty to
-   every setup path; on 78a2ecc the released seeds pass setup with it
-   (golden seed 3, worst core_clk 0.438 ns; update seed 2, worst nand_clk
-   0.052 ns), and the other six seeds do not (worst -0.871 ns, rx_clk on
-   golden seed 2). For hold it charges 0, 0.15, 0.25 or 0.45 ns by where
-   the two clock pins sit on the routed clock tree (`doc/clocks.rst`); 18
-   checks of golden seed 3 and 13 of update seed 2 miss by at most
-   0.048 ns, all in the "other" class, and the worst on any seed is
-   0.059 ns. The nand_clk reset global's insertion delay is an assumed
+   every setup path; on f71a705 the released seeds pass setup with it
+   (golden seed 7, worst nand_clk 0.248 ns; update seed 4, worst sdram_clk
+   0.059 ns), as does update seed 1, and the other nine seeds do not (worst
+   -0.919 ns, nand_clk on golden seed 6). For hold it charges 0, 0.15, 0.25 or 0.45 ns by where
+   the two clock pins sit on the routed clock tree (`doc/clocks.rst`); 24
+   checks of golden seed 7 and 41 of update seed 4 miss by at most
+   0.048 and 0.065 ns, all in the "other" class, and the worst on any seed
+   is 0.067 ns. The nand_clk reset global's insertion delay is an assumed
    4.0 ns.
 3. nextpnr 0.11 cannot report a hold violation on an ECP5 global clock: the
    shortest clock to output (0.329 ns) exceeds the largest hold time of any
@@ -201,11 +213,12 @@ reason.
 4. All-program traffic cannot reach 340 MB/s at the die model's assumed
    tPROG of 350 us (Micron MT29F16G08ABACA, Features): 32 dies give at most
    352.8 MB/s with no die ever idle and the budget estimates 284 MB/s
-   (`doc/budgets.rst`). The release run of 7f1b5c4 measured 314.2 MB/s over
-   50 ms at 128 in flight (316.9 on 5aef76a, 306.7 on 6813ece).
-5. The whole design uses 54,720 LUT4 in nextpnr's count for the golden
-   image and 54,770 for the update image (65%, with carry halves and
-   route-through LUTs, on 78a2ecc) against the estimate's 49,500 (59%),
+   (`doc/budgets.rst`). The release runs of 7f1b5c4, d9fd2c4 and f71a705
+   measured 314.2 MB/s over 50 ms at 128 in flight (316.9 on 5aef76a, 306.7
+   on 6813ece).
+5. The whole design uses 54,680 LUT4 in nextpnr's count for the golden
+   image and 54,838 for the update image (65%, with carry halves and
+   route-through LUTs, on f71a705) against the estimate's 49,500 (59%),
    part of it the register stages added for timing. Units over
    their LUT estimates: link 5,836 (4,000), mover 1,700 (1,300), SDRAM
    controller 4,254 (2,500), register block 3,057 (2,500).
@@ -377,7 +390,7 @@ reason.
     erases the record, writes a new one, writes TRIED itself and resets the
     module could still have the new image confirmed, a step no documented
     sequence takes.
-33. `release-top-long-soak` fails on 7f1b5c4 and d9fd2c4 with one error:
+33. `release-top-long-soak` fails on 7f1b5c4, d9fd2c4 and f71a705 with one error:
     the REGISTER RESPONSE to its second WINDOW write came 275 us after the
     host sent the frame, and the soak waits 200 us. The interface sets no bound on a
     register access. The frame went out after the soak's whole 2 ms wait for
@@ -385,7 +398,8 @@ reason.
     COMMAND and DATA OUT frames the host could not yet send; why the host's
     frames moved that slowly under 121 open commands was not traced. Every
     one of the 2,712 commands ended once with an allowed status
-    (`runs/top_long_runs.md`).
+    (`runs/top_long_runs.md`). The NAK mend of f71a705 left the error, its
+    time and the counts unchanged.
 34. Weaknesses of the die command port close (7f1b5c4, 7f4bd7d): the close
     covers only the DOMAIN RESET, which is the one source that resets
     nand_clk without core_clk; `reset_nand_issue_race` takes about 8.5
@@ -394,3 +408,15 @@ reason.
     the bypass of the die queues' look-ahead for an append in the write
     stage is never exercised, because no issue event for a die is raised
     while an event that touches its queue is in the pipeline.
+35. Weaknesses of the NAK tests (f71a705): `nak_ack_race` damages only a
+    COMMAND's CRC word and `link_nak_room` covers the refusal for room in
+    the link bench only, so a sequence gap NAK (reason 0x02) in the choosing
+    cycle and a refusal for room at the pins are not aimed at. Whether a
+    point hits the choosing cycle depends on the clock phase; both tests
+    read internal link signals to place and count their hits and fail when
+    none hits, while their pass criteria are taken at the pins and through
+    NAKS SENT. Fault rows 11 and 12 are written, not drawn, because the
+    fault table's operators cannot make either line.
+36. The flash port's `busy` also rises for one cycle after a start whose
+    command is not one it runs, because it counts the registered start.
+    Found by reading the RTL, not seen in a run.
