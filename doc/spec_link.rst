@@ -42,7 +42,10 @@ states.
 
 ACK is sent within 2 us of accepting a frame and after every 8 accepted
 frames, whichever comes first. An ACK or NAK waits for the frame being sent
-to end, because frames are never interleaved.
+to end, because frames are never interleaved. The kind of control frame is chosen
+a cycle before it is taken, so a NAK that falls due while an ACK is chosen
+goes out right behind that ACK. The 16 us NAK hold and NAKS SENT start only
+from a NAK that was sent.
 
 Transmit path
 -------------
