@@ -626,6 +626,57 @@ test-routed-timing`` holds a pair whose check passes in one tile, with a
 shorter path from a third register of the tile, and fails when the launching
 register moves to the lower spine of the same tap column.
 
+Hold fix
+~~~~~~~~
+
+nextpnr 0.11 neither sees nor repairs hold on an ECP5 global clock, so the
+flow repairs the misses of the routed check itself. ``make pnr`` places and
+routes each seed into its ``unfixed`` folder, and ``flow/hold_fix.sh`` runs
+the routed check on that result. Where the seed met every clock in nextpnr and
+the check misses on hold alone, the same nextpnr command runs again with
+``flow/hold_fix.py`` after routing, and its outputs are the seed's.
+
+- ``routed_timing.py --hold-fix-list`` writes each hold miss with the routed
+  arcs of its shortest path, last arc first, and the minimum delay the path
+  lacks plus 20 ps. For each arc it also gives the maximum delay the arc may
+  gain: every path through it must keep 100 ps more setup slack than the worst
+  of its clock (or than zero, where the worst is negative), and stay 100 ps
+  below the worst path of its crossing or pin group, so that no setup figure
+  and no worst path of nextpnr's report moves.
+- The second run places and routes exactly as the first, because nextpnr is
+  deterministic for one netlist, command and seed. The script does not rely on
+  that: it compares every routed net's wires and pips with the first run's
+  routed JSON and stops nextpnr on any difference, and checks that each listed
+  arc has the delay the list gives.
+- For each miss, largest first, it takes the last arc of the path that can be
+  lengthened: the part of the net's route that serves that arc alone is
+  unbound and routed again from the same branch wire, over free general
+  routing wires (the H00 to H06 and V00 to V06 spans) within four tiles of
+  its two ends, on the shortest detour whose minimum delay covers what the
+  path lacks and whose maximum delay stays within the arc's allowance. An ECP5
+  pip's delay grows with the pips bound below its source wire, so each detour
+  is timed again once bound, and kept only if it still does both. The other
+  arcs of the net keep their delays, which the script checks. A distributed
+  RAM's write address and data reach the RAM through the RAMW slice on fixed
+  wires, so such a miss is fixed on the arc into the RAMW slice, which serves
+  the RAM's four parts at once.
+- A miss that no arc of its path can cover stops nextpnr, as does a route left
+  open. nextpnr writes the routed JSON, SDF and configuration of the fixed
+  routing in the same run, so the SDF still comes from a routing run.
+
+``scripts/pnr_summary.py`` then runs the routed check on the fixed seed and
+fails it where any setup slack, worst path or crossing figure differs from the
+first run's, and where the committed seed keeps any hold miss.
+``flow/hold_fix_probe`` (``make test-hold-fix``) places four flip-flops on
+both sides of the edge between the spines of taps C13 and C31 with a counter
+beside them. Its first run misses hold twice by 0.046 ns in the other class,
+as the released layouts did. The fixed run meets the routed check, loads
+again into nextpnr with no arc left to route, and packs. A first run whose
+routing differs in one pip, and a miss of 5 ns, each stop the fix.
+
+The fix removes the misses of the assumed classes. It does not make the
+classes less assumed, and the uniform 0.45 ns figures are left as they were.
+
 Probe run
 ---------
 

@@ -33,18 +33,27 @@ pnr: $(addprefix pnr-,$(IMAGES))
 FLOORPLAN = constraints/floorplan.py
 PNR_TIMING ?=
 
+# $(call pnr_command,NETLIST,SEED): the place-and-route command of one seed, less its outputs
+pnr_command = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(1) --lpf $(LPF) --placer heap \
+  --router router2 --threads $(PNR_THREADS) $(PNR_TIMING) --seed $(2) --pre-place $(FLOORPLAN)
+
+# Each seed is placed and routed into unfixed/; flow/hold_fix.sh then runs the routed check on that
+# result and, where it misses on hold alone, runs the same command again with flow/hold_fix.py after
+# routing, which lengthens the arcs of the hold misses (doc/clocks.rst, section Hold fix). The seed's
+# folder holds the final outputs either way.
+HOLD_FIX = flow/hold_fix.sh flow/hold_fix.py scripts/routed_timing.py
+
 # $(call pnr_image,IMAGE,NETLIST,BOOT_ADDRESS)
 define pnr_image
 pnr-$(1): $(addprefix pnr-$(1)-seed-,$(call IMAGE_SEEDS,$(1)))
 
-$(addprefix pnr-$(1)-seed-,$(call IMAGE_SEEDS,$(1))): pnr-$(1)-seed-%: $(2) $(FLOORPLAN)
-	mkdir -p $(PNR_DIR)/$(1)/seed$$*
-	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $$< --lpf $(LPF) \
-	  --placer heap --router router2 --threads $(PNR_THREADS) $(PNR_TIMING) --seed $$* \
-	  --pre-place $(FLOORPLAN) --report $(PNR_DIR)/$(1)/seed$$*/report.json \
-	  --write $(PNR_DIR)/$(1)/seed$$*/routed.json --sdf $(PNR_DIR)/$(1)/seed$$*/timaru.sdf \
-	  --textcfg $(PNR_DIR)/$(1)/seed$$*/timaru.config \
-	  --log $(PNR_DIR)/$(1)/seed$$*/pnr.log > /dev/null 2>&1; echo $$$$? > $(PNR_DIR)/$(1)/seed$$*/exit_code
+$(addprefix pnr-$(1)-seed-,$(call IMAGE_SEEDS,$(1))): pnr-$(1)-seed-%: $(2) $(FLOORPLAN) $(HOLD_FIX)
+	mkdir -p $(PNR_DIR)/$(1)/seed$$*/unfixed
+	-timeout $(PNR_TIMEOUT) $(call pnr_command,$$<,$$*) \
+	  --report $(PNR_DIR)/$(1)/seed$$*/unfixed/report.json --write $(PNR_DIR)/$(1)/seed$$*/unfixed/routed.json \
+	  --sdf $(PNR_DIR)/$(1)/seed$$*/unfixed/timaru.sdf --textcfg $(PNR_DIR)/$(1)/seed$$*/unfixed/timaru.config \
+	  --log $(PNR_DIR)/$(1)/seed$$*/unfixed/pnr.log > /dev/null 2>&1; echo $$$$? > $(PNR_DIR)/$(1)/seed$$*/unfixed/exit_code
+	-timeout $(PNR_TIMEOUT) flow/hold_fix.sh $(PNR_DIR)/$(1)/seed$$* -- $(call pnr_command,$$<,$$*)
 	-ecppack --compress --bootaddr $(3) $(PNR_DIR)/$(1)/seed$$*/timaru.config $(PNR_DIR)/$(1)/seed$$*/timaru.bit \
 	  > $(PNR_DIR)/$(1)/seed$$*/ecppack.log 2>&1; echo $$$$? > $(PNR_DIR)/$(1)/seed$$*/ecppack_exit_code
 endef

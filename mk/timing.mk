@@ -55,3 +55,11 @@ test-crossings:
 	! scripts/check_crossings.py --table $(CROSSINGS_BUILD)/absent.csv > $(CROSSINGS_BUILD)/absent.log 2>&1
 	grep -qF "No such file" $(CROSSINGS_BUILD)/absent.log
 	@echo "test-crossings: table met, 4 bad cases failed as expected"
+
+# the hold fix of flow/hold_fix.sh and flow/hold_fix.py on a probe with two hold misses, then an
+# altered first run and a miss no detour covers, each of which must stop it
+TEST_TARGETS += test-hold-fix
+
+.PHONY: test-hold-fix
+test-hold-fix:
+	flow/hold_fix_probe/run.sh $(TIMING_BUILD)/hold_fix

@@ -2,6 +2,7 @@
 import argparse
 import csv
 import json
+import math
 import os
 import re
 import sys
@@ -743,6 +744,72 @@ class Timing:
         return lines
 
 
+# the hold fix's list (flow/hold_fix.py)
+
+HOLD_FIX_MARGIN_PS = 20  # hold slack above zero that the fix aims at
+SETUP_KEEP_PS = 100  # a lengthened path stays this far inside its clock's or crossing's worst path
+DOWNSTREAM_LIMIT = 2000  # pins searched below an arc for the endpoints it feeds
+
+
+def hold_fix_list(timing, hold, same, pairs, pins):
+    """Each hold miss with the routed arcs of its shortest path, last arc first, the delay the
+    path lacks, and for each arc how much maximum delay it may gain: the least allowance of the
+    endpoints below it, an endpoint's allowance keeping each path into it SETUP_KEEP_PS inside the
+    worst setup slack of its clock (or zero, where that is larger) and inside the worst path of its
+    crossing or pin group, so that neither the setup figures nor nextpnr's worst paths move."""
+    allowance = {}
+
+    def allow(node, value):
+        allowance[node] = min(value, allowance.get(node, value))
+
+    for entries in same.values():
+        worst = max(0.0, min(e["slack"] for e in entries)) if entries else 0.0
+        for e in entries:
+            allow(e["node"], e["slack"] - worst - SETUP_KEEP_PS)
+    for entries in pairs.values():
+        top = max(e["phys"] for e in entries)
+        for e in entries:
+            allow(e["node"], top - e["phys"] - SETUP_KEEP_PS)
+    by_capture = defaultdict(list)
+    for e in pins:
+        by_capture[e["capture"]].append(e)
+    for entries in by_capture.values():
+        top = max(e["max"] for e in entries)
+        for e in entries:
+            allow(e["node"], top - e["max"] - SETUP_KEEP_PS)
+
+    def cap_below(node):
+        seen, stack, caps = {node}, [node], []
+        while stack:
+            u = stack.pop()
+            if u in allowance:
+                caps.append(allowance[u])
+            for (v, _, _, _) in timing.fanout[u]:
+                if v not in seen:
+                    if len(seen) >= DOWNSTREAM_LIMIT:
+                        return 0
+                    seen.add(v)
+                    stack.append(v)
+        return max(0, int(min(caps))) if caps else 0
+
+    misses = []
+    for clock in sorted(hold):
+        for e in hold[clock]:
+            if e["hold_slack"] >= 0:
+                continue
+            path = timing.walk_early(e["node"], e["early"])
+            arcs = []
+            for u, v in reversed(list(zip(path, path[1:]))):
+                kind, dmin, dmax, _ = timing.arc[(u, v)]
+                if kind == "routing":
+                    arcs.append({"driver": list(timing.keys[u]), "sink": list(timing.keys[v]),
+                                 "min_ps": int(round(dmin)), "max_ps": int(round(dmax)), "cap_ps": cap_below(v)})
+            misses.append({"endpoint": f"{e['cell']}.{e['port']}", "clock": clock, "class": e["class"],
+                           "slack_ps": int(round(e["hold_slack"])),
+                           "need_ps": math.ceil(-e["hold_slack"]) + HOLD_FIX_MARGIN_PS, "arcs": arcs})
+    return {"margin_ps": HOLD_FIX_MARGIN_PS, "setup_keep_ps": SETUP_KEEP_PS, "misses": misses}
+
+
 # checks
 
 class Report:
@@ -1127,6 +1194,9 @@ def run(args):
         say("routed timing met: every clock for setup and hold, every crossing within its bound")
     summary["met"] = not out.failures
     summary["failures"] = out.failures
+    if args.hold_fix_list:
+        with open(args.hold_fix_list, "w") as f:
+            json.dump(hold_fix_list(timing, hold, same, pairs, pins), f, indent=1)
     if args.summary:
         with open(args.summary, "w") as f:
             json.dump(summary, f, indent=1)
@@ -1143,6 +1213,7 @@ def main():
     parser.add_argument("--globals", default=TRELLIS_GLOBALS, help="the device's tap and spine table from Trellis")
     parser.add_argument("--worst", type=int, default=5, help="paths listed per clock and per crossing")
     parser.add_argument("--summary", help="write the figures and failures as JSON")
+    parser.add_argument("--hold-fix-list", help="write each hold miss with the arcs of its path for flow/hold_fix.py")
     args = parser.parse_args()
     try:
         return run(args)
