@@ -8,9 +8,11 @@
 # the net's route that serves that arc alone is unbound and routed again from the same branch wire
 # over free general-routing wires near the two ends, on the shortest detour whose minimum delay is
 # at least the old one plus what the path lacks, and whose maximum delay grows by no more than the
-# list allows for setup. nextpnr then writes the routed JSON, SDF and configuration of the fixed
+# list allows for setup. nextpnr's router then runs again, must leave every net as it is, and times
+# the fixed routing, and nextpnr writes the routed JSON, SDF, report and configuration of the fixed
 # routing, so the SDF still comes from the routing run. Any arc that cannot be fixed, any net whose
-# route is left broken, and any difference from the first run stops nextpnr with an error.
+# route is left broken, any net the router changes and any difference from the first run stops
+# nextpnr with an error.
 #
 # Environment: HOLD_FIX_LIST (the list), HOLD_FIX_REFERENCE (the first run's routed JSON),
 # HOLD_FIX_REPORT (the record this script writes, JSON).
@@ -19,6 +21,10 @@ import heapq
 import json
 import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+from check_routing import routing as read_routing  # noqa: E402
 
 RE_WIRE = re.compile(r"^X(\d+)/Y(\d+)/(.+)$")
 # general routing wires: zero-length, one-, two- and six-tile spans
@@ -56,20 +62,14 @@ def routing_of(net):
 
 def compare_with_reference(path):
     """Every routed net of the first run must carry the same wires and pips here."""
-    modules = json.load(open(path))["modules"]
-    top = next(iter(modules.values()))
+    try:
+        reference = read_routing(path)
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        raise FixError(f"the first run's routed JSON: {error}")
     nets = {}
     for name, net in ctx.nets:
         nets[name] = net
-    checked = 0
-    for name, entry in top["netnames"].items():
-        text = entry.get("attributes", {}).get("ROUTING")
-        if text is None:
-            continue
-        fields = text.split(";") if text.strip() else []
-        if len(fields) % 3:
-            raise FixError(f"reference net {name}: ROUTING is not wire, pip and strength triples")
-        theirs = dict(zip(fields[0::3], fields[1::3]))
+    for name, theirs in reference.items():
         net = nets.get(name)
         if net is None:
             raise FixError(f"reference net {name} is not in this run")
@@ -79,10 +79,7 @@ def compare_with_reference(path):
             only_here = sorted(set(ours.items()) - set(theirs.items()))[:1]
             raise FixError(f"net {name} is routed otherwise than in the first run: {only_there} there, "
                            f"{only_here} here")
-        checked += 1
-    if checked == 0:
-        raise FixError(f"{path}: no routed net")
-    return checked
+    return len(reference)
 
 
 def arc_delay(net, sink_wire):
@@ -348,6 +345,23 @@ def main():
     check_all_users(touched)
     record["lengthened"] = len(added)
     record["nets"] = sorted(touched)
+    if record["failures"]:
+        return
+    # nextpnr's router, run again, must find every arc routed and change nothing; it times the
+    # fixed routing for the log and report, and writes its ROUTING attributes for the routed JSON
+    before = {}
+    for name, net in ctx.nets:
+        before[name] = routing_of(net)
+    if not ctx.route():
+        raise FixError("nextpnr's router failed on the fixed routing")
+    changed, count = 0, 0
+    for name, net in ctx.nets:
+        count += 1
+        if before.get(name) != routing_of(net):
+            changed += 1
+    if changed or count != len(before):
+        raise FixError(f"nextpnr's router, run again after the fix, changed the routing of {changed} nets")
+    record["routed_again"] = "no net changed"
 
 
 try:

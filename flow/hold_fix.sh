@@ -6,7 +6,9 @@
 # timaru.config, report.json, pnr.log and exit_code). The routed check of that run lists its hold
 # misses; where the run routed, met nextpnr's clocks and misses in the routed check on hold alone,
 # NEXTPNR_COMMAND runs again with flow/hold_fix.py after routing, writing into SEED_DIR. Otherwise
-# the first run's outputs are copied to SEED_DIR unchanged. SEED_DIR/hold_fix_state says which.
+# the first run's outputs are copied to SEED_DIR unchanged. The fixed routing is then checked
+# against the first run's (scripts/check_routing.py). SEED_DIR/hold_fix_state says which, and
+# begins with "failed:" where the second run or that check failed.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(dirname "$here")
@@ -81,7 +83,13 @@ HOLD_FIX_LIST=$first/hold_fix_list.json HOLD_FIX_REFERENCE=$first/routed.json \
 code=$?
 echo $code > "$seed_dir/exit_code"
 if [ $code -ne 0 ]; then
-  echo "not fixed: the second run exited $code (hold_fix_run.log, hold_fix.json)" > "$state"
+  echo "failed: the second run exited $code (hold_fix_run.log, hold_fix.json)" > "$state"
+  cat "$state"
+  exit 1
+fi
+if ! python3 "$repo/scripts/check_routing.py" "$first/routed.json" "$seed_dir/routed.json" "$seed_dir/hold_fix.json" \
+    > "$seed_dir/check_routing.log" 2>&1; then
+  echo "failed: the fixed routing fails its check (check_routing.log)" > "$state"
   cat "$state"
   exit 1
 fi

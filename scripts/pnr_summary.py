@@ -92,6 +92,9 @@ def hold_fix(folder, result):
         result["error"] = "no hold_fix_state (flow/hold_fix.sh did not run)"
         return
     result["hold_fix"] = open(state_file).read().strip()
+    if result["hold_fix"].startswith("failed:"):
+        result["error"] = "the hold fix " + result["hold_fix"]
+        return
     if not result["hold_fix"].startswith("fixed:"):
         return
     first_file = os.path.join(folder, "unfixed", "routed_timing.json")

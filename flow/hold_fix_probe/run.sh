@@ -99,5 +99,26 @@ if HOLD_FIX_LIST=$out/too_long.json HOLD_FIX_REFERENCE=$first/routed.json HOLD_F
 fi
 grep -q "no arc of its path could be lengthened by 5000 ps" "$out/too_long_fix.json" \
   || fail "too long: $(cat "$out/too_long_fix.json")"
+
+# planted: the routing check on a fixed JSON whose pips do not drive their wires, and on a record
+# naming a net that the fix left as it was
+grep -q "routing check: .* 2 nets changed by the hold fix: met" "$seed/check_routing.log" \
+  || fail "routing check: $(tail -1 "$seed/check_routing.log")"
+if scripts/check_routing.py "$first/routed.json" "$out/altered.json" "$seed/hold_fix.json" > "$out/routing_altered.log"; then
+  fail "the routing check passed a JSON whose pips do not drive their wires"
+fi
+grep -qF "net stage[0]: pip X22/Y30/0_0_Q0_SLICE->0_0_Q0X drives X22/Y30/Q0X, not X22/Y30/Q0" "$out/routing_altered.log" || fail "routing altered: $(tail -1 "$out/routing_altered.log")"
+python3 - "$seed/hold_fix.json" "$out/extra_net.json" <<'PY'
+import json, sys
+record = json.load(open(sys.argv[1]))
+record["nets"].append("stage[1]")
+json.dump(record, open(sys.argv[2], "w"))
+PY
+if scripts/check_routing.py "$first/routed.json" "$seed/routed.json" "$out/extra_net.json" > "$out/routing_extra.log"; then
+  fail "the routing check passed a record naming an unchanged net"
+fi
+grep -qF "net stage[1] is named by the hold fix and routed as in the first run" "$out/routing_extra.log" \
+  || fail "routing extra: $(tail -1 "$out/routing_extra.log")"
 echo "hold fix probe: 2 misses fixed and the routed check and release summary met; an altered first run and a 5 ns"
-echo "miss each stopped the fix; the summary failed the first run and a fix that moved a setup figure"
+echo "miss each stopped the fix; the routing check failed pips that drive no wire of theirs and a net named but unchanged; the summary"
+echo "failed the first run and a fix that moved a setup figure"
