@@ -22,8 +22,8 @@ for them and installs the Debian packages it needs.
 
     make release      # out-of-context runs, four place-and-route seeds of each image, long runs,
                       # coverage, netlist smoke test, I/O cell check
-    make pnr          # both images: synthesis, four place-and-route seeds each, bitstreams,
-                      # timing summary, boot addresses
+    make pnr          # both images: synthesis, four place-and-route seeds each, hold fix,
+                      # bitstreams, timing summary, boot addresses
     make pnr-png      # the placement picture of the golden image's released seed
     make model        # Murphi protocol models (rumur), outside CI
 
@@ -35,6 +35,13 @@ runs `scripts/routed_timing.py` on every seed: setup and hold over every
 endpoint from the routing run's SDF, each clock crossing's data paths against
 the bounds of `doc/crossings.csv`, and a cross-check of every clock's worst
 path against nextpnr's report (`doc/clocks.rst`, section Crossings).
+Each seed is first placed and routed into its `unfixed` folder; where that
+run meets every clock in nextpnr and misses the routed check on hold alone,
+`flow/hold_fix.sh` runs the same command again with `flow/hold_fix.py`
+after routing, which lengthens the routed arc of each hold miss
+(`doc/clocks.rst`, section Hold fix). The summary fails a fixed seed whose
+setup or crossing figures differ from its first run's, and a released seed
+with any hold miss.
 
 `flow/ooc.sh` places one unit out of context. nextpnr leaves an
 out-of-context design's ports untimed, so `flow/ooc_ports.sh` wraps a
@@ -65,9 +72,10 @@ on the development machine; any folder works, set `BUILD=`).
 Release 1.0 is commit 6813ece (`runs/pnr_full_routed.md`,
 `runs/top_long_runs.md`). Since then the RTL has changed in these places,
 and both images were placed and routed afresh on the RTL of f71a705 with
-the floorplan of 78a2ecc, and released on golden seed 7 and update seed 4
-(35201bd); the commits after it change tests and documents only. No ECO or
-patch of an earlier layout was used.
+the floorplan of 78a2ecc, released on golden seed 7 and update seed 4
+(35201bd), and their hold misses lengthened by the flow's hold fix of
+760dbb7, which is part of `make pnr`. No other ECO or patch of a layout was
+used.
 
 - The tag engine's `source_busy` flags are removed (a4b06a9, k-induction
   proof), its die queues offer a command only while the channel's
@@ -97,7 +105,9 @@ patch of an earlier layout was used.
 - `sync_pulse`, which nothing instantiated, is removed.
 - The floorplan leaves the data stages between each channel and its mover
   lane without a region (78a2ecc).
-- `make pnr` places each image's released seed as well as `SEEDS` (35201bd).
+- `make pnr` places each image's released seed as well as `SEEDS` (35201bd),
+  and fixes the hold misses of each seed that misses on hold alone (fc33a8c,
+  760dbb7).
 
 `make pnr` now builds, places, routes and packs both images: the golden
 image (`UPDATE_IMAGE=0`, next boot address 0x400000) and the update image
@@ -118,7 +128,8 @@ CI figures are from the clean-checkout run of 35201bd (`.ci/run`).
 | clock plan check (DR11) | every FREQUENCY line matches the PLL and divider settings in the RTL | `make test-pins` (`scripts/check_clocks.py`) |
 | crossing table | one row for each of the 35 synchronizer instances of the RTL with its real cell, and no row without one; a missing row, a row for an absent instance and a wrong cell each fail | `test-crossings` (`scripts/check_crossings.py`) |
 | clock crossings | every data crossing of every seed of both images is within its bound; closest nand_clk to nand_dqs_clk 1.305 ns of 1.5 (update seed 1), largest nand_clk to core_clk 7.03 ns of 10 (golden seed 1) | `scripts/routed_timing.py` in `make pnr` on f71a705, `runs/pnr_full_routed.md` |
-| every clock met in nextpnr on the released seed and one other | golden image on seeds 2, 3, 5, 7 and 8 of 1 to 8, update image on seeds 1 to 4; released golden seed 7: core_clk 90.12 MHz (80), nand_clk 107.50 (100), sdram_clk 148.70 (133.33), nand_dqs_clk 148.30 (100), rx_clk 111.56 (100), tx_clk 241.60 (100); released update seed 4: 90.26, 106.51, 143.04, 140.61, 123.90, 227.12; the routed check with 0.45 ns of assumed uncertainty finds no setup miss on either (worst golden nand_clk 0.248 ns, update sdram_clk 0.059 ns) | `make pnr` on f71a705 (floorplan of 78a2ecc), golden seeds 5 to 8 on the same synthesis, `runs/pnr_full_routed.md` |
+| every clock met in nextpnr on the released seed and one other | golden image on seeds 2, 3, 5, 7 and 8 of 1 to 8, update image on seeds 1 to 4; released golden seed 7: core_clk 90.12 MHz (80), nand_clk 107.50 (100), sdram_clk 148.70 (133.33), nand_dqs_clk 148.30 (100), rx_clk 111.56 (100), tx_clk 241.60 (100); released update seed 4: 90.26, 106.51, 143.04, 140.61, 123.90, 227.12; the routed check with 0.45 ns of assumed uncertainty finds no setup miss on either (worst golden nand_clk 0.248 ns, update sdram_clk 0.059 ns); the update image's release summary is met (seed 4, and seed 1 as the other) | `make pnr` on f71a705 (floorplan of 78a2ecc), golden seeds 5 to 8 on the same synthesis, the hold fix of 760dbb7, `runs/pnr_full_routed.md` |
+| hold in the routed check | no hold miss on golden seed 7, update seed 4 and update seed 1, worst hold slack 0.006 ns, with the skew classes of known issue 2; their first runs missed 24 checks (worst -0.048 ns), 41 (-0.065 ns) and 21 (-0.058 ns), which the hold fix covered by lengthening 24, 32 and 18 arcs; every setup and crossing figure is the first run's, nextpnr's router run again changes no net, and the routing check finds every changed net a tree and only the named nets changed | `make pnr` flow of 760dbb7 on the netlists of f71a705, `runs/pnr_full_routed.md`; `test-hold-fix` |
 | bitstreams and boot addresses | every seed of both images routed and packed; the golden bitstream carries BOOTADDR 0x400000, the update bitstream none; `test-boot-address` fails on a missing, low or swapped address | `make pnr` on f71a705 (`scripts/check_boot_address.py`) |
 | protocol models | 25 configurations of two Murphi models give their expected result, 13 planted protocol bugs each caught, among them a data received event linking its tag while the link is lost | `make model` on 09b2edb, 24 min 28 s, `runs/model.md` |
 | protocol-model counterexamples as tests | every one of the 12 case files is read line by line and replayed in CI, the cycle-model cases at the tag engine's ports, the message-level cases at the pins; 9 pass, 3 fail on premises of their cases (known issue 11) | CI run of 35201bd, `runs/murphi_replays.md` |
@@ -153,7 +164,7 @@ CI figures are from the clean-checkout run of 35201bd (`.ci/run`).
 
 | Item | State |
 |---|---|
-| hold | nextpnr cannot see hold on a global clock; the routed check misses 24 checks of golden seed 7 and 41 of update seed 4, each by at most 0.065 ns, all in its assumed skew class (known issue 2) |
+| release timing, golden image | `scripts/pnr_summary.py` reports NOT MET for the golden image: seed 7 meets every clock and hold, but no other golden seed passes setup in the routed check (seeds 1 to 4 on 760dbb7, seeds 5, 6 and 8 in the run before it), and the release asks for the released seed and one other (known issue 1) |
 | whole-design LUTs | 54,680 LUT4 in nextpnr's count for the golden image (65%) and 54,838 for the update image, against the estimate of 49,500 (known issue 5) |
 | all-program throughput | 314.2 MB/s on 7f1b5c4, d9fd2c4 and f71a705, below 340 at the die model's tPROG (known issue 4) |
 | long soak | `release-top-long-soak` fails on 7f1b5c4, d9fd2c4 and f71a705 with the same error at the same time and the same counts: a REGISTER RESPONSE came 275 us after its frame, against the bench's 200 us; the 2,712 commands each ended once with an allowed status (known issue 33) |
@@ -171,7 +182,9 @@ reason.
    clock on seeds 2, 3, 5, 7 and 8 of 1 to 8 and misses core_clk on seed 1
    (78.69 MHz) and nand_clk on seeds 4 and 6 (99.94 and 95.52), while the
    update image meets on all four; of these only golden seed 7 and update
-   seeds 1 and 4 also pass setup in the routed check. Each miss is one
+   seeds 1 and 4 also pass setup in the routed check. The release asks for
+   the released seed and one other, so the golden image's release summary
+   is NOT MET. Each miss is one
    routed path of 6 to 13 levels, most of its delay in routing, and the
    paths move between units from one netlist to the next: on f71a705 the
    back end's nand_alive copy through to its report stage (core_clk, 13
@@ -195,11 +208,13 @@ reason.
    (golden seed 7, worst nand_clk 0.248 ns; update seed 4, worst sdram_clk
    0.059 ns), as does update seed 1, and the other nine seeds do not (worst
    -0.919 ns, nand_clk on golden seed 6). For hold it charges 0, 0.15, 0.25 or 0.45 ns by where
-   the two clock pins sit on the routed clock tree (`doc/clocks.rst`); 24
-   checks of golden seed 7 and 41 of update seed 4 miss by at most
-   0.048 and 0.065 ns, all in the "other" class, and the worst on any seed
-   is 0.067 ns. The nand_clk reset global's insertion delay is an assumed
-   4.0 ns.
+   the two clock pins sit on the routed clock tree (`doc/clocks.rst`). The
+   hold fix of `make pnr` lengthens routed arcs until no check misses under
+   these classes (golden seed 7, update seeds 1 and 4, worst hold slack
+   0.006 ns), so the hold verdict is only as sound as the assumed branch,
+   spine and network figures; with 0.45 ns on every check, 502 core_clk
+   and 940 nand_clk checks of update seed 4 would still miss. The nand_clk
+   reset global's insertion delay is an assumed 4.0 ns.
 3. nextpnr 0.11 cannot report a hold violation on an ECP5 global clock: the
    shortest clock to output (0.329 ns) exceeds the largest hold time of any
    input (0.278 ns) in its model, so its hold check finds nothing. It also
@@ -207,7 +222,11 @@ reason.
    the hold probe (`flow/hold_probe`, in `make test-routed-timing`) has a
    real 2.2 ns hold violation that nextpnr does not list and the routed
    check fails. Only an SDF written in the routing run agrees with nextpnr's
-   paths (a reloaded design's SDF differs in the carry arcs). Distributed-RAM
+   paths (a reloaded design's SDF differs in the carry arcs), and a routed
+   full design cannot be loaded back to be routed again (the global router
+   stops on the nand_clk reset global), so the hold fix places and routes a
+   seed a second time, about 15 minutes, and checks that it routes as the
+   first run did. Distributed-RAM
    write-to-read paths are timed by neither. nextpnr's I/O register timing
    is a set of fixed figures, and the edge-clock gearing is not timed.
 4. All-program traffic cannot reach 340 MB/s at the die model's assumed
@@ -420,3 +439,13 @@ reason.
 36. The flash port's `busy` also rises for one cycle after a start whose
     command is not one it runs, because it counts the registered start.
     Found by reading the RTL, not seen in a run.
+37. Weaknesses of the hold fix (fc33a8c, 760dbb7). It places and routes a
+    fixed seed twice and relies on nextpnr giving the same layout for the
+    same netlist, command and seed; the script stops on any difference, so
+    a nextpnr that is not deterministic would leave seeds unfixed rather
+    than wrong. Its detours are the shortest it finds where the shortest
+    route ahead from the branch meets the shortest route back from the
+    sink, not the shortest above the delay wanted: on update seed 4 a miss
+    of 58 ps took 1.41 ns more, within that arc's setup allowance of over
+    8 ns but with more routing than needed. A seed that misses setup as
+    well as hold is not fixed, so its hold misses stay in the summary.

@@ -1,5 +1,94 @@
 # Routed full-size place and route
 
+## Hold fix on f71a705 (flow of 760dbb7)
+
+The released update seed 4 of f71a705 missed hold in the routed check by
+0.065 ns, more than the 0.048 ns that the releases before carried, because
+the seed was chosen by setup slack alone and nothing in the flow acted on
+hold. fc33a8c and 760dbb7 add the hold fix to `make pnr` (`doc/clocks.rst`,
+section Hold fix).
+
+What ran, on a new machine into an empty build folder: synthesis of both
+images from the RTL of f71a705 (41,246 and 41,364 LUT4, as before); the
+first runs of golden seeds 1 to 4 and 7 and update seeds 1 to 4 with the
+flow's command, nine side by side in 17 minutes, which gave every nextpnr
+Fmax of the section below to the hundredth; then `flow/hold_fix.sh` of
+760dbb7 on all nine and `ecppack`, `scripts/pnr_summary.py`,
+`check_boot_address.py`, `check_io_cells.py` and `io_budget.py` directly
+on the results (the make targets are phony and would have placed again).
+Earlier versions of the script ran on the same first runs while it was
+written; the run of 760dbb7 gave the figures here, and its summary equals
+that of the run before it line for line.
+
+The fix ran on the three seeds that met every clock in nextpnr and missed
+the routed check on hold alone; the other six miss setup in the routed
+check or in nextpnr and were left as they were. Each fixed seed's second
+run took about 15 minutes and routed its 112,716 or 113,009 nets exactly as
+the first run did.
+
+| Seed | First run: hold misses (worst) | Arcs lengthened | Added minimum delay, ps (least, median, most) | After: hold misses, worst hold slack |
+|---|---|---|---|---|
+| golden 7 | core_clk 10 (-0.048), nand_clk 13 (-0.046), sdram_clk 1 (-0.038) | 24 | 123, 344, 1,303 | 0, 0.006 ns |
+| update 1 | core_clk 4 (-0.048), nand_clk 17 (-0.058) | 18 | 122, 284, 888 | 0, 0.006 ns |
+| update 4 | core_clk 14 (-0.046), nand_clk 27 (-0.065) | 32 | 123, 157, 1,411 | 0, 0.006 ns |
+
+A miss at a distributed RAM's write address or data (on update seed 4,
+the four parts of three RAMs' write address, and three write data inputs)
+was fixed on the one arc into the RAM's RAMW slice: the arc from the slice
+to the parts runs on fixed wires and has no other route. Update seed 4's worst
+miss, channel 4's status FIFO, took a detour of five pips in place of three:
+
+```
+Hold path for clock 'nand_clk' from 'nand_clk', other: slack -0.065 ns   (first run)
+   clk-to-q  0.329   0.329 Source ...u_status_fifo.write_address_TRELLIS_FF_Q.Q
+    routing  0.280   0.609 Net ...u_status_fifo.fetch_LUT4_Z_D[1] (103,55) -> (105,55)
+      logic  0.000   0.609 ...u_status_fifo.mem.0.0$RAMW_SLICE.D0 -> WADO0
+    routing  0.048   0.657 Net ...mem.0.0$RAMW_SLICE$conn$WADO0 (105,55) -> (105,55)
+       hold -0.272   0.385 Sink ...u_status_fifo.mem.0.0$DPRAM_COMB3.WAD0
+       skew -0.450  -0.065 clock skew, other (assumed)
+hold_fix.json: fetch_LUT4_Z_D[1] into RAMW_SLICE.D0, 280/367 ps -> 622/765 ps (min/max),
+  X103/Y55/Q0 -> V01S0000 -> H02E0601 -> V02N0601 -> X105/Y55/D4 -> D4_SLICE
+```
+
+Every setup slack, worst path and crossing figure of the fixed seeds equals
+its first run's (`pnr_summary.py` compares them), so the setup figures of
+the section below stand. nextpnr's router, run again after the detours,
+found every arc routed and changed no net, and `check_routing.py` found
+every changed net a tree, no wire in two nets, and exactly the named nets
+(24, 18 and 32) changed. Update seed 4, fixed, still has 502 core_clk and
+940 nand_clk checks that would miss with 0.45 ns on every check, as before
+the fix; those are listed by the check and not failed.
+
+```
+== golden image
+seed 7: hold fix fixed: 24 misses, 24 arcs lengthened on 24 nets, 112716 nets routed as in the first run
+seed 7:   first run core_clk 10 hold misses, worst -0.048 ns, nand_clk 13 hold misses, worst -0.046 ns, sdram_clk 1 hold misses, worst -0.038 ns
+seed 7: exit 0, routed yes, bitstream yes, routed timing met, met
+committed seed 7: no hold miss
+committed seed 7: met; other seeds met: none
+release timing: NOT MET
+== update image
+seed 1: exit 0, routed yes, bitstream yes, routed timing met, met
+seed 4: exit 0, routed yes, bitstream yes, routed timing met, met
+committed seed 4: no hold miss
+committed seed 4: met; other seeds met: 1
+release timing: met
+boot addresses: met (golden 0x400000, update 0)
+```
+
+The update image meets the release summary. The golden image does not,
+because no golden seed other than 7 passes setup in the routed check (seeds
+2 and 3 miss nand_clk and sdram_clk by 0.093 and 0.043 ns, seeds 1 and 4
+miss in nextpnr; seeds 5, 6 and 8 were not run again and missed in the
+section below). `check_io_cells.py` finds all 266 port bits on both fixed
+released seeds, 242 with their registers in their I/O cells and 19 listed
+exceptions, and `io_budget.py` ran on both; the fix changes no placement,
+so `runs/placement.png` (golden seed 7) stands. A routed full design,
+fixed or not, cannot be loaded back into nextpnr to be routed again: its
+global router stops on the nand_clk reset global ("cannot route global from
+X0/Y0/G_CLKO_TDCC0 to X0/Y0/G_ULPCLK0"), which is why the fix runs nextpnr a
+second time instead.
+
 ## Both images on f71a705 (NAK kind reported by the retry unit)
 
 f71a705 changes only the link layer's ACK and NAK bookkeeping: link_retry
