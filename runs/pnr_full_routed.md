@@ -76,6 +76,19 @@ release timing: met
 boot addresses: met (golden 0x400000, update 0)
 ```
 
+The same summary on the first runs of update seeds 4 and 1, before the fix
+(their unfixed folders, with a state that says so), fails on the released
+seed's hold misses:
+
+```
+seed 4: exit 0, routed yes, bitstream yes, routed timing NOT MET, NOT MET
+seed 4:   core_clk: 14 hold misses, worst -0.046 ns (other)
+seed 4:   nand_clk: 27 hold misses, worst -0.065 ns (other)
+committed seed 4: 41 hold misses, the bound is none
+committed seed 4: NOT MET; other seeds met: none
+release timing: NOT MET
+```
+
 The update image meets the release summary. The golden image does not,
 because no golden seed other than 7 passes setup in the routed check (seeds
 2 and 3 miss nand_clk and sdram_clk by 0.093 and 0.043 ns, seeds 1 and 4
