@@ -661,8 +661,16 @@ the check misses on hold alone, the same nextpnr command runs again with
   wires, so such a miss is fixed on the arc into the RAMW slice, which serves
   the RAM's four parts at once.
 - A miss that no arc of its path can cover stops nextpnr, as does a route left
-  open. nextpnr writes the routed JSON, SDF and configuration of the fixed
-  routing in the same run, so the SDF still comes from a routing run.
+  open. nextpnr's router then runs again on the fixed routing: it must find
+  every arc routed and change no net, and it times the fixed routing for
+  nextpnr's log and report and writes its ROUTING attributes, which the
+  routed JSON carries. nextpnr writes the routed JSON, SDF and configuration
+  of the fixed routing in the same run, so the SDF still comes from a
+  routing run.
+- ``scripts/check_routing.py`` checks the fixed routed JSON against the first
+  run's: every net off the clock networks is a tree of pips whose source
+  wires it holds, no wire is in two nets, and exactly the nets the fix names
+  differ. A seed whose second run or this check fails is marked failed.
 
 ``scripts/pnr_summary.py`` then runs the routed check on the fixed seed and
 fails it where any setup slack, worst path or crossing figure differs from the
@@ -670,9 +678,13 @@ first run's, and where the committed seed keeps any hold miss.
 ``flow/hold_fix_probe`` (``make test-hold-fix``) places four flip-flops on
 both sides of the edge between the spines of taps C13 and C31 with a counter
 beside them. Its first run misses hold twice by 0.046 ns in the other class,
-as the released layouts did. The fixed run meets the routed check, loads
-again into nextpnr with no arc left to route, and packs. A first run whose
-routing differs in one pip, and a miss of 5 ns, each stop the fix.
+as the released layouts did. The fixed run meets the routed check and the
+release summary, loads again into nextpnr with no arc left to route, and
+packs. A first run whose routing differs in one pip and a miss of 5 ns each
+stop the fix; the routing check fails a JSON whose pips do not drive their
+wires and a record that names a net the fix left alone; and the summary
+fails the first run as released seed and a fixed seed whose first run had
+another setup slack.
 
 The fix removes the misses of the assumed classes. It does not make the
 classes less assumed, and the uniform 0.45 ns figures are left as they were.
