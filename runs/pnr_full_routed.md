@@ -18,7 +18,11 @@ Fmax of the section below to the hundredth; then `flow/hold_fix.sh` of
 on the results (the make targets are phony and would have placed again).
 Earlier versions of the script ran on the same first runs while it was
 written; the run of 760dbb7 gave the figures here, and its summary equals
-that of the run before it line for line.
+that of the run before it line for line. Then `make -j10 pnr` ran from a
+clean export of 2d48b25 into another empty build folder, synthesis, both
+runs of every seed, packing and the summary in 34 min 33 s, and printed the
+same summary line for line; it exits 2, because the golden image's summary
+is NOT MET.
 
 The fix ran on the three seeds that met every clock in nextpnr and missed
 the routed check on hold alone; the other six miss setup in the routed
