@@ -5,16 +5,20 @@ Usage: check_routing.py FIRST_ROUTED_JSON FIXED_ROUTED_JSON HOLD_FIX_RECORD
 
 Every net's ROUTING in the fixed JSON must be a tree: one wire without a pip (the source), every
 other wire driven by a pip whose source wire belongs to the same net and whose destination is that
-wire, and no wire in two nets. Nets on the global and edge clock networks are checked for shared wires only,
-because nextpnr binds their wires under other names than their pips give. The nets whose routing differs from the first run's must be exactly
-the nets the hold fix record names. A full design that nextpnr 0.11 writes cannot be loaded back
-to route again (its global router stops on the nand_clk reset global), so these are checked here.
+wire, and no wire in two nets. Nets on the global and edge clock networks are checked for shared
+wires only, because nextpnr binds their wires under other names than their pips give. The nets
+whose routing differs from the first run's must be exactly the nets the hold fix record names. A
+full design that nextpnr 0.11 writes cannot be loaded back to route again (its global router stops
+on the nand_clk reset global), so these are checked here.
 """
 import json
+import os
 import re
 import sys
 
-RE_PIP = re.compile(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\w+)->(-?\d+)_(-?\d+)_(\w+)$")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from routed_timing import pip_ends  # noqa: E402
+
 # wires of the global and edge clock networks, which nextpnr binds under a tap's, spine's or bank's
 # other name
 RE_GLOBAL = re.compile(r"/(G_|[LR]_HPBX|HPRX|VPTX|BNK_|.*ECLK)")
@@ -36,15 +40,6 @@ def routing(path):
     return nets
 
 
-def ends(pip):
-    m = RE_PIP.match(pip)
-    if not m:
-        raise ValueError(f"unparsed pip {pip}")
-    x, y = int(m.group(1)), int(m.group(2))
-    return (f"X{x + int(m.group(3))}/Y{y + int(m.group(4))}/{m.group(5)}",
-            f"X{x + int(m.group(6))}/Y{y + int(m.group(7))}/{m.group(8)}")
-
-
 def tree_problems(nets):
     problems, owner = [], {}
     for name, wires in nets.items():
@@ -63,11 +58,11 @@ def tree_problems(nets):
             owner[wire] = name
             if not pip:
                 continue
-            try:
-                source, sink = ends(pip)
-            except ValueError as error:
-                problems.append(f"net {name}: {error}")
+            ends = pip_ends(pip)
+            if ends is None:
+                problems.append(f"net {name}: unparsed pip {pip}")
                 continue
+            source, sink = ends
             if sink != wire:
                 problems.append(f"net {name}: pip {pip} drives {sink}, not {wire}")
             if source not in wires:

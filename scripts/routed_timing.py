@@ -403,6 +403,16 @@ def edge_of(netlist, cell, clock_port):
 
 RE_WIRE = re.compile(r"X(\d+)/Y(\d+)/(\w+)$")
 RE_PIP = re.compile(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\w+)->(-?\d+)_(-?\d+)_(\w+)$")
+
+
+def pip_ends(pip):
+    """(source wire, destination wire) of a pip named as nextpnr's ROUTING gives it, or None"""
+    m = RE_PIP.match(pip)
+    if not m:
+        return None
+    x, y = int(m.group(1)), int(m.group(2))
+    return (f"X{x + int(m.group(3))}/Y{y + int(m.group(4))}/{m.group(5)}",
+            f"X{x + int(m.group(6))}/Y{y + int(m.group(7))}/{m.group(8)}")
 CLOCK_PIN_WIRES = {"TRELLIS_FF": "CLK{slice}_SLICE", "TRELLIS_COMB": "WCK{slice}_SLICE", "DP16KD": "J{port}_EBR",
                    "IOLOGIC": "JCLK{letter}_IOLOGIC", "SIOLOGIC": "JCLK{letter}_SIOLOGIC"}
 
@@ -439,11 +449,10 @@ class ClockTree:
             return {}
         drivers = {}
         for wire, pip in zip(fields[0::3], fields[1::3]):
-            m = RE_PIP.match(pip)
-            if pip and not m:
+            ends = pip_ends(pip)
+            if pip and not ends:
                 self.problems.append(f"unparsed pip {pip} in the ROUTING of {self.netlist.bit_names[bit][0]}")
-            drivers[wire] = (f"X{int(m.group(1)) + int(m.group(3))}/Y{int(m.group(2)) + int(m.group(4))}/{m.group(5)}"
-                             if m else None)
+            drivers[wire] = ends[0] if ends else None
         return drivers
 
     def pin_wire(self, cell, port):
