@@ -17,7 +17,14 @@ Fmax of the section below to the hundredth; then `flow/hold_fix.sh` of
 `check_boot_address.py`, `check_io_cells.py` and `io_budget.py` directly
 on the results (the make targets are phony and would have placed again).
 Earlier versions of the script ran on the same first runs while it was
-written; the run of 760dbb7 gave the figures here, and its summary equals
+written. The fix of fc33a8c met the routed check on the three seeds, but its
+routed JSON still held the first run's ROUTING, because nextpnr writes those
+attributes at the end of routing, before a post-route script: the routing
+check, written then, found 0 of the 32 named nets of update seed 4 changed.
+A routed full design could not be loaded back into nextpnr to route it again
+(global router stopped on the nand_clk reset global, with or without the
+fix). 760dbb7 therefore runs nextpnr's router again inside the second run.
+The run of 760dbb7 gave the figures here, and its summary equals
 that of the run before it line for line. Then `make -j10 pnr` ran from a
 clean export of 2d48b25 into another empty build folder, synthesis, both
 runs of every seed, packing and the summary in 34 min 33 s, and printed the
