@@ -117,7 +117,7 @@ comes from place and route names its image.
 ## Status
 
 The figures below name the commit and the run record they come from. The
-CI figures are from the clean-checkout run of 8a3294c (`.ci/run`), unless a
+CI figures are from the clean-checkout run of 4b71b79 (`.ci/run`), unless a
 row names 35201bd.
 
 ### Met
@@ -159,7 +159,7 @@ row names 35201bd.
 | back end statuses at the pins | erased page (ERASED, no DATA IN, DATA CRC `0x25C1FE13`), an all-`0xFF` page (SUCCESS), damaged stored CRCs and a corrupted program buffer (DATA INTEGRITY ERROR, no confirm) | `test-top-erased_page_read`, `test-top-crc_fault_program`, `test-top-crc_fault_read`, `runs/top_queue_tests.md` |
 | window, weight 0 and retry buffer at the pins | windows of 1 and 2 and a WINDOW write below `inflight`, exactly one grant per round for weight 0 among weight 255, the retry buffer stopping below 16 KiB outstanding | `test-top-window_limit`, `test-top-weight_zero_among`, `test-top-retry_buffer_full`, `runs/top_queue_tests.md` |
 | four-state run after reset | no unknown control output in 40,000 samples over 20 us on a word-level netlist of the whole design in Icarus; a planted unknown output fails it | `make test-top-xcheck` |
-| CI | clean-checkout `.ci/run` of 8a3294c: 105 of 109 targets passed, `test-hold-fix` among them, and the 4 listed known misses failed, 13 min 39 s; the later commits are run records and documents | `.ci/run` |
+| CI | clean-checkout `.ci/run` of 4b71b79: 105 of 109 targets passed, `test-hold-fix` among them, and the 4 listed known misses failed, 13 min 16 s; the later commits are run records and documents | `.ci/run` |
 
 ### Open
 
